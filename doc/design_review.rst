@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later by
+reading the plan against the requirements. Each row gives a failing case that the review showed, its severity, what
+the design does about it and the test or run that shows the fix. A row says "covered" only where that test exists and
+passes, and names the run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, status
+   * - R1
+     - high
+     - A commit is pending when a stripe ends. The front end switches at the next stripe's first pixel while the
+       engines are still two rows behind, so the last 64 pixels are bisected with new weights against old targets.
+     - A load waits until no stripe is open and every accepted pixel has left the engines, and the next stripe's first
+       beat waits for it. One shadow set then loads everywhere at once.
+     - bench run ``test=commit``
+   * - R2
+     - high
+     - After a compute reset alone nothing restarts the coefficient transfer, and a refetch from the registers would
+       take half of a set that software is still writing.
+     - Staging registers and a committed copy on the fabric side. A synchronized "set missing" level makes the fabric
+       resend the committed copy when it is valid.
+     - bench run ``test=refetch``
+   * - R3
+     - high
+     - A fabric reset just after a commit clears the coefficients while the compute side still copies them. Status has
+       the same fault under a compute reset.
+     - Held data is never cleared while the other side can see the request. The committed copy is not reset, only its
+       valid flag. The status snapshot follows the same rule.
+     - bench run ``test=reset_handshake``
+   * - R4
+     - medium
+     - An AHB write in the first cycle after ``hresetn`` rises is dropped by a two-stage released reset but answered
+       OKAY.
+     - ``hresetn`` is a synchronous reset used directly, since AMBA releases it synchronously.
+     - bench runs ``test=reset_compute`` and ``test=reset_fabric``
+   * - R5
+     - high
+     - On IHP an upset clears an engine context's valid bit and the pixel never retires, or flips its step count and
+       shifts every later pixel.
+     - Valid bit and step count of every context are triplicated on IHP.
+     - upset injection simulation, not built yet
+   * - R6
+     - high
+     - Synthesis merges the three copies of a triplicated register and the voter becomes a wire, while every check
+       still passes.
+     - The synthesis script keeps the copies, and a project script counts three flops for each protected bit in the
+       synthesized and placed netlists.
+     - ``scripts/count_tmr.py``
+   * - R7
+     - medium
+     - The IHP west region cannot hold the triplicated register file if it is a tenth of the strip.
+     - Regions are sized for each kit from the synthesized area of each hierarchy.
+     - placement run and ``scripts/check_floorplan``
+   * - R8
+     - medium
+     - With a skew of three target entries, odd rows wait for the chroma path latency and the block sustains only 7.7
+       cycles per pixel.
+     - The skew covers the filters' reach and the chroma path latency. The plan derives it from the RTL.
+     - bench run ``test=workload``, ``FIGURE cycles_per_pixel``
+   * - R9
+     - medium
+     - A PQ inverse EOTF with one segment per octave is up to 6.7 codes off, and bit-exactness with the model hides it.
+     - Eight segments per octave.
+     - ``model/test_model.py`` against the floating-point curve
+   * - R10
+     - low
+     - After the last stripe, with the input idle, the last two rows wait for more input.
+     - ``s_axis_tlast`` releases the last two rows with the bottom chroma row replicated.
+     - bench run ``test=workload``, which ends with the input idle
+   * - R11
+     - medium
+     - On IHP, voting a request before a synchronizer breaks the crossing rule, and an upset in a request
+       synchronizer could copy a half-written set.
+     - Single synchronizers fed from voted sources, a committed copy that only changes with the handshake idle, and
+       a triplicated compute reset synchronizer.
+     - crossings check of the sign-off run, upset injection simulation, not built yet
+   * - R12
+     - low
+     - The requirements quote 354 Mpixel/s for three engines, which needs 3.0 cycles per pixel.
+     - The plan quotes 318.75 Mpixel/s and holds the design to 3.7 cycles per pixel.
+     - bench run ``test=workload``
+   * - R13
+     - medium
+     - ``s_axis_tready`` from a flop with a synchronous reset completes a beat at the first edge after ``rst_n``
+       falls.
+     - Superseded by S1. The reset is synchronized on both edges, the handshake flops clear first and the logic
+       behind them one cycle later, so no beat is taken by logic in reset.
+     - bench run ``test=reset_compute``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, status
+   * - S1
+     - high
+     - Gating ``s_axis_tready`` and ``m_axis_tvalid`` by an asynchronously asserted reset lets them fall just before
+       a ``clk`` edge, so the neighbours' flops can disagree or go metastable and their pointers stay corrupt.
+     - Both edges of ``rst_n`` are synchronized. The handshake flops clear at a ``clk`` edge and the logic behind them
+       resets one cycle later.
+     - bench run ``test=reset_compute``
+   * - S2
+     - high
+     - A commit is pending and the upstream block restarts mid-stripe, so the open stripe never gets its
+       ``s_axis_tlast``. With the input held for the load, the last rows can never drain and the stream hangs.
+     - A beat with ``s_axis_tuser`` high closes the open stripe, padding its row pair with zero pixels, and the load
+       waits only for the engines to empty.
+     - bench run ``test=framing``
+   * - S3
+     - high
+     - On IHP an upset in a valid bit that is not triplicated, between the engines and the output, loses a pixel that
+       the packer waits for, and the block hangs.
+     - Not built yet. Every valid, occupancy, pointer and ordering bit from the input skid to the output skid must be
+       triplicated on IHP and included in the injection simulation.
+     - open
+   * - S4
+     - high
+     - An upset in the fabric side's acknowledge synchronizer during a pending commit ends the commit early, and the
+       set is never loaded while software is told it was.
+     - On IHP a changed request or acknowledge is acted on only after four equal samples, with the filter state
+       triplicated.
+     - upset injection simulation, not built yet
+   * - S5
+     - high
+     - Loading a set only at a stripe's first pixel hangs after a compute reset in mid-stripe, or at start-up when the
+       driver commits before starting the camera.
+     - A requested set loads whenever no stripe is open and the engines are empty, without waiting for a pixel. After a
+       compute reset the input discards beats until ``s_axis_tuser``.
+     - bench runs ``test=reset_compute`` and ``test=registers``
+   * - S6
+     - medium
+     - The three copies of a protected bit are placed side by side, and one particle strike upsets two of them.
+     - Not built yet. The IHP placement must keep the copies of each bit apart by more than the charge-sharing
+       distance, and a script must check it on the final placement.
+     - open

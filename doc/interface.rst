@@ -1,0 +1,376 @@
+Powell-CSS interface
+====================
+
+Powell-CSS takes linear RGB video on an AXI4-Stream input in 32-pixel vertical stripes and returns luma-adjusted
+10-bit Y'CbCr 4:2:0 with PQ transfer on a 40-bit AXI4-Stream output. Software programs it through an AHB-Lite slave on
+the fabric clock. This page gives everything that is seen at the ports and in the registers. The internal design is
+in the plan (``plan.rst``).
+
+Ports
+-----
+
+Every port is registered at the boundary. ``s_axis_tready`` and ``m_axis_tvalid`` come from flops, and no handshake
+passes combinationally from input to output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - Compute clock, 1.0625 GHz on ASAP7 and 175 MHz on IHP SG13G2
+   * - ``rst_n``
+     - in
+     - none
+     - Compute reset, active low, with no timing to ``clk``
+   * - ``s_axis_tvalid``
+     - in
+     - ``clk``
+     - Input beat valid
+   * - ``s_axis_tready``
+     - out
+     - ``clk``
+     - Input beat accepted when both are high
+   * - ``s_axis_tdata[53:0]``
+     - in
+     - ``clk``
+     - One linear pixel, {B, G, R}, R in bits 17 to 0, each unsigned 18 bit
+   * - ``s_axis_tuser``
+     - in
+     - ``clk``
+     - First pixel of a stripe
+   * - ``s_axis_tlast``
+     - in
+     - ``clk``
+     - Last pixel of a stripe
+   * - ``m_axis_tvalid``
+     - out
+     - ``clk``
+     - Output beat valid
+   * - ``m_axis_tready``
+     - in
+     - ``clk``
+     - Output beat taken when both are high
+   * - ``m_axis_tdata[39:0]``
+     - out
+     - ``clk``
+     - Four 10-bit samples, see `Output stream`_
+   * - ``m_axis_tuser[1:0]``
+     - out
+     - ``clk``
+     - Bit 0 marks the first beat of a stripe, bit 1 a chroma beat
+   * - ``m_axis_tlast``
+     - out
+     - ``clk``
+     - Last beat of a stripe
+   * - ``hclk``
+     - in
+     -
+     - Fabric clock, 400 MHz on ASAP7 and 75 MHz on IHP SG13G2, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - ``hclk``
+     - Fabric reset, active low, released synchronously to ``hclk`` as AMBA requires
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``,
+       ``hwdata[31:0]``, ``hready``
+     - in
+     - ``hclk``
+     - AHB-Lite slave inputs. ``hburst`` and ``hprot`` are accepted and ignored.
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - out
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - ``hclk``
+     - Interrupt, active high, level
+   * - ``test_mode``
+     - in
+     - none
+     - Held at 0 in functional operation. At 1 the compute reset synchronizer is bypassed and every clock gate is open.
+   * - ``scan_en``
+     - in
+     - none
+     - Scan shift enable, held at 0 in functional operation
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - ``clk``, ``hclk``
+     - Scan chains 0 to 6 on ``clk``, chain 7 on ``hclk``. In the RTL the outputs are tied low and the chains are
+       stitched in the layout.
+
+Input stream
+------------
+
+A frame arrives as vertical stripes, each 32 pixels wide, with a 4-pixel overlap between neighbouring stripes. A stripe
+is sent in raster order, one pixel per beat, from its top-left pixel with ``s_axis_tuser`` high to its bottom-right
+pixel with ``s_axis_tlast`` high. The height is set by ``s_axis_tlast`` and must be even, since chroma is decimated
+over row pairs. There is no other limit on the height.
+
+Each component is linear light, where code ``c`` stands for ``c / 2^18`` of 10,000 cd/m2. Every input pixel gives an
+output pixel, overlap columns included. The encoder discards two columns on each side of an overlap, where the edge
+replication of the filters differs from a full-frame result.
+
+``s_axis_tready`` is low while the input buffers are full, during a compute reset, and at the first beat of a stripe
+while a coefficient set is waiting to load or no set has been loaded (see `Coefficient sets`_).
+
+Framing errors
+~~~~~~~~~~~~~~
+
+A stripe is well framed when its first beat has ``s_axis_tuser`` high and its only ``s_axis_tlast`` is on column 31
+of an odd row. The block repairs every other case, so that the output always consists of whole row pairs and every
+output stripe ends with ``m_axis_tlast``. Each case below adds one to ``FRAMING_ERRORS`` and sets
+``IRQ_STATUS.FRAMING``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input
+     - What the block does
+   * - Beats with ``s_axis_tuser`` low while no stripe is open
+     - Accepts and discards them until a beat with ``s_axis_tuser`` high. A run of such beats counts once. The first
+       run after a compute reset is not counted.
+   * - ``s_axis_tlast`` on any beat other than column 31 of an odd row, including a beat that also has
+       ``s_axis_tuser`` high
+     - Ends the stripe at that beat and completes its current row pair with zero pixels (R = G = B = 0)
+   * - ``s_axis_tuser`` high while a stripe is open
+     - Ends the open stripe before this beat. If the previous beat completed a row pair, the stripe ends there.
+       Otherwise its current row pair is completed with zero pixels. The beat then starts the next stripe.
+
+Zero pixels are processed like any other pixel, so a repaired stripe gives the same output as an input that carried
+those zero pixels with correct framing.
+
+Output stream
+-------------
+
+For each row pair ``n`` of a stripe, rows ``2n`` and ``2n+1``, the block sends eight luma beats of row ``2n``, eight
+luma beats of row ``2n+1`` and eight chroma beats of chroma row ``n``. A stripe of ``H`` rows gives ``12 H`` beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - ``[9:0]``
+     - ``[19:10]``
+     - ``[29:20]``
+     - ``[39:30]``
+     - ``tuser[1]``
+   * - Luma beat ``j`` of a row
+     - Y'[4j]
+     - Y'[4j+1]
+     - Y'[4j+2]
+     - Y'[4j+3]
+     - 0
+   * - Chroma beat ``j`` of chroma row ``n``
+     - Cb[2j]
+     - Cr[2j]
+     - Cb[2j+1]
+     - Cr[2j+1]
+     - 1
+
+``m_axis_tuser[0]`` is high on the first beat of a stripe and ``m_axis_tlast`` on its last beat, the last chroma beat
+of its last row pair. Codes are full range: Y' is 1023 times the PQ-coded luma and chroma is 512 plus 1023 times the
+colour difference, both saturated to 0 to 1023. Chroma is sited at even columns horizontally and between the two rows
+of a pair vertically. The exact arithmetic is in the plan, and the reference model in ``model/`` is bit-exact with the
+RTL.
+
+A beat is held with ``m_axis_tvalid`` high until ``m_axis_tready`` takes it. While the output is stalled the block
+keeps accepting input until its buffers are full.
+
+Registers
+---------
+
+The registers sit on the fabric clock. Only 32-bit accesses are supported. OKAY responses have no wait state, and
+read data follows in the data phase. A write takes effect at the end of its data phase, so a read in the next
+transfer returns the new value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4353_5301
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - [3:0] engine count, [7:4] step-loop cycles, [8] triplicated registers present
+   * - 0x008
+     - ``CTRL``
+     - RW
+     - [0] ``COMMIT``. Writing 1 starts a commit, reads 1 while the commit is pending.
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - [0] ``COMMIT_PENDING``, [1] ``SET_MISSING`` (the compute side holds no set), [2] ``COMMITTED_VALID``
+   * - 0x010
+     - ``IRQ_STATUS``
+     - RW1C
+     - [0] ``COMMIT_DONE``, [1] ``FRAMING`` (the framing error count rose), [2] ``UPSET`` (a corrected upset count rose)
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - [2:0], one enable for each ``IRQ_STATUS`` bit
+   * - 0x018
+     - ``STRIPES``
+     - RO
+     - Stripes completed at the output, counting from the compute reset, wrapping at 32 bits
+   * - 0x01C
+     - ``FRAMING_ERRORS``
+     - RO
+     - [15:0] framing errors since the compute reset, saturating
+   * - 0x020
+     - ``UPSETS``
+     - RO
+     - [15:0] corrected upsets in the compute domain, [31:16] in the fabric domain, both saturating. Always 0 on ASAP7.
+   * - 0x040 + 4i
+     - ``COEF[i]``
+     - RW
+     - [15:0] staging coefficient ``i``, ``i`` from 0 to 15, see the next table
+
+Unused bits read as zero and ignore writes. ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its
+enable bit, and comes from a flop.
+
+.. list-table:: Coefficients
+   :header-rows: 1
+   :widths: 8 22 14 56
+
+   * - i
+     - Name
+     - Format
+     - Reset value and meaning
+   * - 0 to 2
+     - ``M_YR``, ``M_YG``, ``M_YB``
+     - s1.14
+     - BT.2020 Kr, Kg, Kb. Y' row of the matrix.
+   * - 3 to 5
+     - ``M_UR``, ``M_UG``, ``M_UB``
+     - s1.14
+     - Cb row, BT.2020
+   * - 6 to 8
+     - ``M_VR``, ``M_VG``, ``M_VB``
+     - s1.14
+     - Cr row, BT.2020
+   * - 9
+     - ``I_RV``
+     - s1.14
+     - Cr to R' of the inverse matrix, 2(1 - Kr)
+   * - 10, 11
+     - ``I_GU``, ``I_GV``
+     - s1.14
+     - Cb and Cr to G', -2Kb(1 - Kb)/Kg and -2Kr(1 - Kr)/Kg
+   * - 12
+     - ``I_BU``
+     - s1.14
+     - Cb to B', 2(1 - Kb)
+   * - 13 to 15
+     - ``W_R``, ``W_G``, ``W_B``
+     - u0.16
+     - Luminance weights Kr, Kg, Kb for the target and the engines
+
+The s1.14 format is two's complement with 14 fraction bits, and u0.16 is unsigned with 16 fraction bits. The reference
+model (``model/css_model.py``) gives the BT.2020 and BT.709 register values.
+
+Error responses
+~~~~~~~~~~~~~~~
+
+The slave answers with the two-cycle ERROR response, and changes nothing, for an access to an unmapped offset, an
+access whose ``hsize`` is not a word, and a write to ``COEF[i]`` or to ``CTRL.COMMIT`` while a commit is pending.
+Writes to read-only registers are ignored with an OKAY response.
+
+Coefficient sets
+----------------
+
+Software writes the staging registers and then sets ``CTRL.COMMIT``. The fabric side copies the staging registers into
+a committed copy, which is the only data that crosses to the compute clock, and raises a request. The compute side
+loads the committed copy into its shadow set at the next point where no stripe is open and every accepted pixel has
+left the engines, and then acknowledges. The request falls, the acknowledge follows, and ``IRQ_STATUS.COMMIT_DONE``
+sets when the fabric side sees the acknowledge low. ``CTRL.COMMIT`` and ``STATUS.COMMIT_PENDING`` read 1 from the
+write until then.
+
+A new set takes effect between stripes and everywhere at once, so no pixel is computed with parts of two sets. While a
+load is waiting, the first beat of the next stripe is held with ``s_axis_tready`` low until the previous stripe has
+left the engines. The set then loads without waiting for further input. This costs about 300 cycles on ASAP7 and 400
+on IHP, and only when a commit is pending. A commit with the input idle completes within a few cycles of both clocks.
+
+Commits and stripes may meet in any order. A commit that is seen before the first beat of a stripe applies to that
+stripe, and one that is seen later applies from the next stripe on. Software that needs a known stripe boundary waits
+for ``COMMIT_DONE`` before sending the stripe.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` alone
+     - 4 ``clk`` cycles and 3 ``hclk`` cycles
+     - Every pixel in flight is lost. ``s_axis_tready`` and ``m_axis_tvalid`` fall at a ``clk`` edge, and the logic
+       behind them is reset one cycle later, so no port accepts a transfer while that logic is in reset. The stripe,
+       framing and compute upset counts clear and the shadow set is lost. After release the input discards beats
+       until one with ``s_axis_tuser`` high. The compute side reports a missing set, and the fabric side resends its
+       committed copy if it holds a valid one, with no software action and no interrupt. Otherwise ``STATUS.SET_MISSING``
+       reads 1 and stripes wait for a commit.
+   * - ``hresetn`` alone
+     - 2 ``hclk`` cycles and 3 ``clk`` cycles
+     - The registers return to their reset values, the staging coefficients to BT.2020, and the committed copy's valid
+       flag clears. The committed data itself is kept, and so is the compute side's shadow set, so the stream runs
+       on. A commit in progress is abandoned. During the reset ``hreadyout`` is high and ``hresp`` is OKAY. The first
+       address phase after release is accepted.
+   * - both
+     - both of the above
+     - As both alone. After release ``STATUS.SET_MISSING`` reads 1 until software commits a set.
+
+``rst_n`` is synchronized on both edges by two stages, so the block needs ``clk`` running during the reset. A reset
+shorter than its minimum length may be missed by the other clock's synchronizers. ``hresetn`` is used directly as a
+synchronous reset, since AMBA releases it synchronously to ``hclk``.
+
+Interrupt
+---------
+
+``IRQ_STATUS`` bits set on their events and clear when software writes 1 to them. ``irq`` is high while any set bit
+is enabled. When an event and a write of 1 to its bit fall in the same cycle, the event wins and the bit stays set.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - A coefficient write or a commit while a commit is pending
+     - ERROR response, nothing changes
+   * - A commit and the first beat of a stripe
+     - The stripe waits for the load if the compute side has seen the request, and runs on the old set otherwise
+   * - A read of ``STRIPES``, ``FRAMING_ERRORS`` or ``UPSETS`` and a status update
+     - The three registers change together in one ``hclk`` cycle, so a read returns the old or the new value, each
+       consistent with one snapshot. Snapshots follow each other every few cycles of the slower clock.
+   * - A write of 1 to an ``IRQ_STATUS`` bit and its event
+     - The event wins
+   * - ``hresetn`` and a commit
+     - The reset wins, and the commit is abandoned unless the compute side has already loaded the set
+   * - ``rst_n`` and a commit
+     - The compute side loses its set and loads the committed copy again once out of reset
+
+Test
+----
+
+In the shift mode ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at the shift rate, 100 MHz on ASAP7
+and 25 MHz on IHP SG13G2. Chains 0 to 6 hold compute-domain flops and chain 7 the fabric-domain flops, so no chain
+crosses clocks.
