@@ -152,9 +152,9 @@ Offsets and bisection
 The dispatcher turns the pixel's chroma into offsets on R', G' and B' in 1/32 code, with ``dB = Ub - 4096`` and
 ``dR = Ur - 4096``::
 
-    offR = round(I_RV dR, 12)
-    offG = round(I_GU dB + I_GV dR, 12)
-    offB = round(I_BU dB, 12)
+    offR = round(I_RV dR, 12) - 16
+    offG = round(I_GU dB + I_GV dR, 12) - 16
+    offB = round(I_BU dB, 12) - 16
 
 The engine then decides the ten bits of Y', most significant first. For a candidate ``t``, each component is
 ``v = sat(32 t + off, 0, 32736)``, its linear value is read from the 128-segment EOTF table with ``i = v >> 8`` and
@@ -163,9 +163,14 @@ The engine then decides the ten bits of Y', most significant first. For a candid
     L = EOTF_BASE[i] + ((EOTF_DELTA[i] * f + 128) >> 8)           (2^-24 of full scale)
     S = W_R Lr + W_G Lg + W_B Lb
 
-and the candidate's bit is kept when ``S <= T * 2^16``. The result is the largest code whose reconstructed luminance
-does not exceed the target. ``EOTF_BASE[i]`` is ``2^24 PQ(8i / 1023)`` rounded, and the last segment ends just above
-full scale, so that the clipped maximum ``v = 32736`` lies inside it.
+and the candidate's bit is kept when ``S <= T * 2^16``. Bisection alone finds the largest code whose luminance does
+not exceed the target. The offsets carry half a code less (the ``- 16`` above), so every candidate is judged half a code
+lower and the result is the nearest code instead. Without this the output was on average 0.57 code darker than the
+front end's rounded Y' on grey, and full-scale white came out as 1022.
+
+``EOTF_BASE[i]`` is ``2^24 PQ(8i / 1023)`` rounded. The last segment would end above full scale, so its slope is set to
+read exactly full scale at code 1023 (``v = 32736``). A clipped component then adds no light that a display cannot
+show.
 
 Widths and errors
 ~~~~~~~~~~~~~~~~~
