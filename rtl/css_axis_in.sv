@@ -1,0 +1,290 @@
+// Stream input. A two-entry skid takes the beats with s_axis_tready from a flop, and a framing controller hands
+// the front end whole row pairs: it discards beats outside a stripe, completes a short row pair with zero pixels
+// and closes every stripe with an end event, on its last pixel or alone. Pixels leave only against free target
+// buffer entries and chroma row slots, and a stripe starts only with a loaded coefficient set, which is replaced
+// only after every pixel in flight has retired.
+module css_axis_in #(
+  parameter int TARGET_ENTRIES = 71,
+  parameter int PAIR_SLOTS = 3,
+  parameter int SETTLE_CYCLES = 6
+) (
+  input  logic        clk,
+  input  logic        port_reset,
+  input  logic        core_reset,
+  input  logic        s_axis_tvalid,
+  output logic        s_axis_tready,
+  input  logic [53:0] s_axis_tdata,
+  input  logic        s_axis_tuser,
+  input  logic        s_axis_tlast,
+  input  logic        load_wanted,
+  input  logic        shadow_valid,
+  output logic        load_grant,
+  input  logic        target_release,
+  input  logic        pair_release,
+  input  logic        pixel_retired,
+  output logic        front_valid,
+  output logic        front_pixel,
+  output logic        front_first,
+  output logic        front_end,
+  output logic [53:0] front_rgb,
+  output logic [15:0] framing_errors,
+  output logic        upset
+);
+
+  localparam int CREDIT_BITS = $clog2(TARGET_ENTRIES + 1);
+
+  typedef struct packed {
+    logic [1:0]             skid_count;
+    logic                   skid_write;
+    logic                   skid_read;
+    logic                   stripe_open;
+    logic                   padding;
+    logic                   odd_row;
+    logic [4:0]             column;
+    logic                   discarding;
+    logic                   after_reset;
+    logic [2:0]             settle;
+    logic [CREDIT_BITS-1:0] target_credits;
+    logic [1:0]             pairs_open;
+    logic [7:0]             in_flight;
+    logic [15:0]            errors;
+  } control_t;
+
+  localparam control_t CONTROL_RESET = '{
+    after_reset: 1'b1,
+    target_credits: CREDIT_BITS'(TARGET_ENTRIES),
+    default: '0
+  };
+
+  control_t               state;
+  control_t               next;
+  logic                   ready_q;
+  logic [55:0]            skid_entry [2];
+  logic                   push;
+  logic                   pop;
+  logic                   head_valid;
+  logic [55:0]            head;
+  logic                   head_last;
+  logic                   head_user;
+  logic                   pair_start;
+  logic                   pair_end;
+  logic                   target_free;
+  logic                   pair_free;
+  logic                   start_allowed;
+  logic                   emit_pixel;
+  logic                   emit_zero;
+  logic                   emit_first;
+  logic                   emit_end;
+  logic                   count_error;
+  logic                   grant;
+  logic                   grant_q;
+  logic                   tlast_waiting;
+  logic                   closing;
+  logic                   hold_input;
+  logic [CREDIT_BITS-1:0] target_credits_less;
+  logic [CREDIT_BITS-1:0] target_credits_more;
+  logic [1:0]             pairs_open_less;
+  logic [1:0]             pairs_open_more;
+  logic [7:0]             in_flight_less;
+  logic [7:0]             in_flight_more;
+  logic [15:0]            errors_more;
+
+  // Input skid
+  assign s_axis_tready = ready_q;
+  assign push = s_axis_tvalid && ready_q;
+  assign head_valid = state.skid_count != 2'd0;
+  assign head = skid_entry[state.skid_read];
+  assign head_last = head[55];
+  assign head_user = head[54];
+
+  // The free entry takes the bus in every ready cycle, so s_axis_tvalid only moves the pointers
+  always_ff @(posedge clk) begin
+    if (ready_q) begin
+      skid_entry[state.skid_write] <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+    end
+  end
+
+  // Neighbouring counts
+  assign target_credits_less = state.target_credits - 1'b1;
+  assign target_credits_more = state.target_credits + 1'b1;
+  assign pairs_open_less = state.pairs_open - 2'd1;
+  assign pairs_open_more = state.pairs_open + 2'd1;
+  assign in_flight_less = state.in_flight - 8'd1;
+  assign in_flight_more = state.in_flight + 8'd1;
+  assign errors_more = state.errors == 16'hFFFF ? state.errors : state.errors + 16'd1;
+
+  // Framing decision
+  assign pair_start = !state.odd_row && state.column == 5'd0;
+  assign pair_end = state.odd_row && state.column == 5'd31;
+  assign target_free = state.target_credits != '0;
+  assign pair_free = 32'(state.pairs_open) < PAIR_SLOTS;
+  assign start_allowed = !load_wanted && shadow_valid && state.settle == 3'd0;
+
+  always_comb begin
+    pop = 1'b0;
+    emit_pixel = 1'b0;
+    emit_zero = 1'b0;
+    emit_first = 1'b0;
+    emit_end = 1'b0;
+    count_error = 1'b0;
+    next = state;
+
+    if (state.padding) begin
+      if (target_free) begin
+        emit_pixel = 1'b1;
+        emit_zero = 1'b1;
+        if (pair_end) begin
+          emit_end = 1'b1;
+          next.padding = 1'b0;
+          next.stripe_open = 1'b0;
+        end
+      end
+    end else if (head_valid && !state.stripe_open) begin
+      if (head_user) begin
+        if (start_allowed && target_free && pair_free) begin
+          pop = 1'b1;
+          emit_pixel = 1'b1;
+          emit_first = 1'b1;
+          next.stripe_open = 1'b1;
+          next.discarding = 1'b0;
+          next.after_reset = 1'b0;
+          if (head_last) begin
+            count_error = 1'b1;
+            next.padding = 1'b1;
+          end
+        end
+      end else begin
+        pop = 1'b1;
+        next.discarding = 1'b1;
+        count_error = !state.discarding && !state.after_reset;
+      end
+    end else if (head_valid && head_user) begin
+      // A new stripe closes the open one before its first beat is taken
+      count_error = 1'b1;
+      if (pair_start) begin
+        emit_end = 1'b1;
+        next.stripe_open = 1'b0;
+      end else begin
+        next.padding = 1'b1;
+      end
+    end else if (head_valid) begin
+      if (target_free && (pair_free || !pair_start)) begin
+        pop = 1'b1;
+        emit_pixel = 1'b1;
+        if (head_last && pair_end) begin
+          emit_end = 1'b1;
+          next.stripe_open = 1'b0;
+        end else if (head_last) begin
+          count_error = 1'b1;
+          next.padding = 1'b1;
+        end
+      end
+    end
+
+    // Position in the row pair
+    if (emit_pixel) begin
+      next.column = state.column + 5'd1;
+      if (state.column == 5'd31) begin
+        next.odd_row = !state.odd_row;
+      end
+    end
+
+    // Skid pointers
+    next.skid_count = state.skid_count + 2'(push) - 2'(pop);
+    next.skid_write = state.skid_write ^ push;
+    next.skid_read = state.skid_read ^ pop;
+
+    // Credits and pixels in flight
+    // Each count selects among its precomputed neighbours, which keeps the adders out of the decision path.
+    if (emit_pixel && !target_release) begin
+      next.target_credits = target_credits_less;
+    end else if (!emit_pixel && target_release) begin
+      next.target_credits = target_credits_more;
+    end
+    if (emit_pixel && pair_start && !pair_release) begin
+      next.pairs_open = pairs_open_more;
+    end else if (!(emit_pixel && pair_start) && pair_release) begin
+      next.pairs_open = pairs_open_less;
+    end
+    if (emit_pixel && !pixel_retired) begin
+      next.in_flight = in_flight_more;
+    end else if (!emit_pixel && pixel_retired) begin
+      next.in_flight = in_flight_less;
+    end
+
+    // Framing error count, saturating
+    if (count_error) begin
+      next.errors = errors_more;
+    end
+
+    // Coefficient load
+    // A new set reaches every region's coefficient register a few cycles after the grant, so stripe starts and
+    // further grants wait SETTLE_CYCLES.
+    grant = load_wanted && !state.stripe_open && state.in_flight == 8'd0 && state.settle == 3'd0;
+    if (grant) begin
+      next.settle = 3'(SETTLE_CYCLES);
+    end else if (state.settle != 3'd0) begin
+      next.settle = state.settle - 3'd1;
+    end
+  end
+
+  css_tmr_reg #(
+    .WIDTH       ($bits(control_t)),
+    .RESET_VALUE (CONTROL_RESET)
+  ) u_control (
+    .clk    (clk),
+    .reset  (core_reset),
+    .enable (1'b1),
+    .d      (next),
+    .q      (state),
+    .upset  (upset)
+  );
+
+  // Ready from a flop, low through both resets and while the skid is full. While a stripe start has to wait for a
+  // coefficient set, it is also low from the beat with tlast on, so the next stripe's first beat stays outside.
+  assign tlast_waiting = (head_valid && head_last) || (state.skid_count == 2'd2 && skid_entry[!state.skid_read][55]);
+  assign closing = (push && s_axis_tlast) || tlast_waiting || next.padding || !next.stripe_open;
+  assign hold_input = (load_wanted || !shadow_valid) && closing;
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= next.skid_count != 2'd2 && !hold_input;
+    end
+  end
+
+  // Front end input
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      front_valid <= 1'b0;
+      grant_q <= 1'b0;
+    end else begin
+      front_valid <= emit_pixel || emit_end;
+      grant_q <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    front_pixel <= emit_pixel;
+    front_first <= emit_first;
+    front_end <= emit_end;
+    if (emit_zero) begin
+      front_rgb <= '0;
+    end else begin
+      front_rgb <= head[53:0];
+    end
+  end
+
+  assign load_grant = grant_q;
+  assign framing_errors = state.errors;
+
+  // Credits never exceed what was handed out
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(target_release && state.target_credits == CREDIT_BITS'(TARGET_ENTRIES)));
+      assert (!(pixel_retired && state.in_flight == 8'd0));
+    end
+  end
+
+endmodule

@@ -1,0 +1,159 @@
+// Chroma decimator. Each component is filtered [1 2 1]/4 across at the even columns, with the left edge replicated,
+// as the odd column of the pair arrives. An even row's filtered values wait in a row buffer until the odd row below
+// arrives, and the two are averaged into one 10-bit chroma sample per column pair. The end event is delayed with
+// the data so that it follows the last sample of its stripe.
+module css_decimator (
+  input  logic        clk,
+  input  logic        core_reset,
+  input  logic        test_mode,
+  input  logic        in_valid,
+  input  logic        in_pixel,
+  input  logic        in_first,
+  input  logic        in_end,
+  input  logic [11:0] in_chroma_blue,
+  input  logic [11:0] in_chroma_red,
+  output logic        out_valid,
+  output logic [3:0]  out_index,
+  output logic        out_first,
+  output logic [9:0]  out_chroma_blue,
+  output logic [9:0]  out_chroma_red,
+  output logic        out_end,
+  output logic        upset
+);
+
+  logic             pixel;
+  logic             end_event;
+  logic [4:0]       column;
+  logic             odd_row;
+  logic             pair_first;
+  logic [4:0]       position_column;
+  logic             position_odd;
+  logic             position_pair_first;
+  logic [1:0][11:0] chroma;
+  logic [1:0][11:0] left;
+  logic [1:0][11:0] center;
+  logic [1:0][13:0] filtered_q;
+  logic [1:0][13:0] stored_q;
+  logic             filtered_valid;
+  logic [3:0]       filtered_index;
+  logic             filtered_odd;
+  logic             filtered_first;
+  logic             end_q;
+  logic             buffer_write;
+  logic             buffer_clk;
+  logic [1:0][13:0] row_buffer [16];
+
+  assign pixel = in_valid && in_pixel;
+  assign end_event = in_valid && in_end;
+  assign chroma = {in_chroma_red, in_chroma_blue};
+
+  // Position in the row pair, restarted by each stripe's first pixel
+  assign position_column = in_first ? 5'd0 : column;
+  assign position_odd = in_first ? 1'b0 : odd_row;
+
+  always_comb begin
+    if (in_first) begin
+      position_pair_first = 1'b1;
+    end else if (position_column == 5'd0 && !position_odd) begin
+      position_pair_first = 1'b0;
+    end else begin
+      position_pair_first = pair_first;
+    end
+  end
+
+  css_tmr_reg #(
+    .WIDTH (7)
+  ) u_position (
+    .clk    (clk),
+    .reset  (core_reset),
+    .enable (pixel),
+    .d      ({position_column + 5'd1, position_odd ^ (position_column == 5'd31), position_pair_first}),
+    .q      ({column, odd_row, pair_first}),
+    .upset  (upset)
+  );
+
+  // Horizontal filter
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (pixel && !position_column[0]) begin
+        center[c] <= chroma[c];
+      end
+      if (pixel && (position_column == 5'd0 || position_column[0])) begin
+        left[c] <= chroma[c];
+      end
+      if (pixel && position_column[0]) begin
+        filtered_q[c] <= 14'(left[c]) + {1'b0, center[c], 1'b0} + 14'(chroma[c]);
+        stored_q[c] <= row_buffer[position_column[4:1]][c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      filtered_valid <= 1'b0;
+      end_q <= 1'b0;
+    end else begin
+      filtered_valid <= pixel && position_column[0];
+      end_q <= end_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    filtered_index <= position_column[4:1];
+    filtered_odd <= position_odd;
+    filtered_first <= position_pair_first;
+  end
+
+  // Even row buffer
+  assign buffer_write = filtered_valid && !filtered_odd;
+
+  css_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (buffer_write),
+    .test_enable (test_mode),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    if (buffer_write) begin
+      row_buffer[filtered_index] <= filtered_q;
+    end
+  end
+
+  // Vertical average; the even row's value was read with the odd one, a row after it was written
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      out_valid <= 1'b0;
+      out_end <= 1'b0;
+    end else begin
+      out_valid <= filtered_valid && filtered_odd;
+      out_end <= end_q;
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_average
+    logic [14:0] sum;
+    logic [10:0] rounded;
+    logic [9:0]  sample;
+
+    assign sum = 15'(stored_q[c]) + 15'(filtered_q[c]);
+    assign rounded = 11'((sum + 15'd16) >> 5);
+    assign sample = rounded[10] ? 10'd1023 : rounded[9:0];
+
+    if (c == 0) begin : g_blue
+      always_ff @(posedge clk) begin
+        out_chroma_blue <= sample;
+      end
+    end else begin : g_red
+      always_ff @(posedge clk) begin
+        out_chroma_red <= sample;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_index <= filtered_index;
+    out_first <= filtered_first;
+  end
+
+endmodule

@@ -1,0 +1,248 @@
+// Luma bisection engine. Each pixel's 10-bit luma code is found in ten steps, most significant bit first: a step
+// adds the pixel's chroma offsets to the candidate code, evaluates the PQ EOTF of each component from the table,
+// weights and sums the three luminances and keeps the candidate bit when the sum does not exceed the target.
+// The step loop is a ring of STEP_CYCLES registers holding STEP_CYCLES pixel contexts, so every pixel leaves
+// exactly 10*STEP_CYCLES cycles after it entered, and a new pixel takes the slot of the one that retires.
+module css_engine
+  import css_product_pkg::*;
+  import css_tables_pkg::*;
+(
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               test_mode,
+  input  logic [15:0]        weight_red,
+  input  logic [15:0]        weight_green,
+  input  logic [15:0]        weight_blue,
+  input  logic               in_valid,
+  output logic               in_ready,
+  input  logic [23:0]        in_target,
+  input  logic signed [17:0] in_offset_red,
+  input  logic signed [17:0] in_offset_green,
+  input  logic signed [17:0] in_offset_blue,
+  output logic               out_valid,
+  output logic [9:0]         out_code,
+  output logic               busy,
+  output logic               upset
+);
+
+  // Ring positions
+  // Position 0 registers the entering pixel. The step logic then registers the clipped signal at 1, the slope at
+  // 2, the luminance at 3, the weighted luminance at 4 and the resolved code at 5, so STEP_CYCLES must be at
+  // least 6; further positions hold only the context.
+  localparam int LAST = STEP_CYCLES - 1;
+  localparam int STAGE_INDEX = 1;
+  localparam int STAGE_COMPARE = 5;
+
+  localparam int LUMINANCE_BITS = (EOTF_BASE_BITS > EOTF_DELTA_BITS ? EOTF_BASE_BITS : EOTF_DELTA_BITS) + 1;
+  localparam int INTERPOLATED_BITS = LUMINANCE_BITS + 8;
+  localparam int WEIGHTED_BITS = LUMINANCE_BITS + 16;
+  localparam int SUM_BITS = WEIGHTED_BITS + 2;
+
+  typedef struct packed {
+    logic [9:0]       code;
+    logic [23:0]      target;
+    logic [2:0][17:0] offset;
+  } context_t;
+
+  logic                            loop_clk;
+  logic                            loop_enable;
+  logic [2:0][15:0]                weight;
+  logic                            retire;
+  logic                            accept;
+  logic                            entry_valid;
+  logic [3:0]                      entry_step;
+  context_t                        entry_context;
+  logic [LAST:0]                   valid_d;
+  logic [LAST:0]                   valid_q;
+  logic [LAST:0]                   valid_upset;
+  logic [3:0]                      step_d [STEP_CYCLES];
+  logic [3:0]                      step_q [STEP_CYCLES];
+  logic [LAST:0]                   step_upset;
+  context_t                        context_d [STEP_CYCLES];
+  context_t                        context_q [STEP_CYCLES];
+  logic [2:0][6:0]                 index_d;
+  logic [2:0][7:0]                 fraction_d;
+  logic [2:0][6:0]                 index_q;
+  logic [2:0][7:0]                 fraction_q;
+  logic [2:0][EOTF_DELTA_BITS-1:0] delta_d;
+  logic [2:0][EOTF_DELTA_BITS-1:0] delta_q;
+  logic [2:0][6:0]                 table_index_q;
+  logic [2:0][7:0]                 table_fraction_q;
+  logic [2:0][EOTF_BASE_BITS-1:0]  base;
+  logic [2:0][LUMINANCE_BITS-1:0]  luminance_d;
+  logic [2:0][LUMINANCE_BITS-1:0]  luminance_q;
+  logic [2:0][WEIGHTED_BITS-1:0]   weighted_d;
+  logic [2:0][WEIGHTED_BITS-1:0]   weighted_q;
+  logic [SUM_BITS-1:0]             sum;
+  logic                            keep;
+  logic [9:0]                      step_bit;
+  context_t                        compared;
+  context_t                        resolved;
+
+  // Clock gate
+  // Reset and a disagreement between copies also open the gate, so that both are acted on while the ring is idle.
+  assign loop_enable = busy || in_valid || reset || upset;
+
+  css_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (loop_enable),
+    .test_enable(test_mode),
+    .gated_clk  (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk) begin
+    weight <= {weight_blue, weight_green, weight_red};
+  end
+
+  // Ring entry
+  assign retire = valid_q[LAST] && step_q[LAST] == 4'd9;
+  assign in_ready = !valid_q[LAST] || retire;
+  assign accept = in_valid && in_ready;
+
+  always_comb begin
+    if (accept) begin
+      entry_valid = 1'b1;
+      entry_step = 4'd0;
+      entry_context.code = 10'h200;
+      entry_context.target = in_target;
+      entry_context.offset = {in_offset_blue, in_offset_green, in_offset_red};
+    end else begin
+      entry_valid = valid_q[LAST] && !retire;
+      entry_step = step_q[LAST] + 4'd1;
+      entry_context = context_q[LAST];
+    end
+  end
+
+  // Context ring
+  assign valid_d[0] = entry_valid;
+  assign step_d[0] = entry_step;
+  assign context_d[0] = entry_context;
+
+  for (genvar s = 1; s < STEP_CYCLES; s++) begin : g_follow
+    assign valid_d[s] = valid_q[s-1];
+    assign step_d[s] = step_q[s-1];
+
+    if (s == STAGE_COMPARE) begin : g_resolved
+      assign context_d[s] = resolved;
+    end else begin : g_passed
+      assign context_d[s] = context_q[s-1];
+    end
+  end
+
+  for (genvar s = 0; s < STEP_CYCLES; s++) begin : g_ring
+    css_tmr_reg #(
+      .WIDTH(1)
+    ) u_valid (
+      .clk   (loop_clk),
+      .reset (reset),
+      .enable(1'b1),
+      .d     (valid_d[s]),
+      .q     (valid_q[s]),
+      .upset (valid_upset[s])
+    );
+
+    css_tmr_reg #(
+      .WIDTH(4)
+    ) u_step (
+      .clk   (loop_clk),
+      .reset (reset),
+      .enable(1'b1),
+      .d     (step_d[s]),
+      .q     (step_q[s]),
+      .upset (step_upset[s])
+    );
+
+    always_ff @(posedge loop_clk) begin
+      context_q[s] <= context_d[s];
+    end
+  end
+
+  assign busy = |valid_q;
+  assign upset = |valid_upset || |step_upset;
+
+  // Candidate plus offsets, clipped
+  for (genvar c = 0; c < 3; c++) begin : g_index
+    logic signed [18:0] candidate;
+    logic signed [18:0] offset;
+    logic signed [18:0] shifted;
+    logic [14:0]        clipped;
+
+    assign candidate = {4'd0, context_q[STAGE_INDEX-1].code, 5'd0};
+    assign offset = 19'($signed(context_q[STAGE_INDEX-1].offset[c]));
+    assign shifted = candidate + offset;
+
+    always_comb begin
+      if (shifted < 0) begin
+        clipped = 15'd0;
+      end else if (shifted > 19'sd32736) begin
+        clipped = 15'd32736;
+      end else begin
+        clipped = shifted[14:0];
+      end
+    end
+
+    assign index_d[c] = clipped[14:8];
+    assign fraction_d[c] = clipped[7:0];
+  end
+
+  always_ff @(posedge loop_clk) begin
+    index_q <= index_d;
+    fraction_q <= fraction_d;
+  end
+
+  // Slope lookup
+  // The base is looked up only in the next stage, beside the multiply, so this stage carries the 7-bit index
+  // rather than the 24-bit base.
+  for (genvar c = 0; c < 3; c++) begin : g_table
+    assign delta_d[c] = eotf_delta(index_q[c]);
+  end
+
+  always_ff @(posedge loop_clk) begin
+    delta_q <= delta_d;
+    table_index_q <= index_q;
+    table_fraction_q <= fraction_q;
+  end
+
+  // Interpolation
+  // The base enters the product's sum scaled by 256, so the rounding needs no adder of its own.
+  for (genvar c = 0; c < 3; c++) begin : g_luminance
+    logic [INTERPOLATED_BITS-1:0] interpolated;
+
+    assign base[c] = eotf_base(table_index_q[c]);
+    assign interpolated = {base[c], 8'd0} + delta_q[c] * table_fraction_q[c] + INTERPOLATED_BITS'(128);
+    assign luminance_d[c] = interpolated[INTERPOLATED_BITS-1:8];
+  end
+
+  always_ff @(posedge loop_clk) begin
+    luminance_q <= luminance_d;
+  end
+
+  // Weighted luminance
+  for (genvar c = 0; c < 3; c++) begin : g_weighted
+    assign weighted_d[c] = weight[c] * luminance_q[c];
+  end
+
+  always_ff @(posedge loop_clk) begin
+    weighted_q <= weighted_d;
+  end
+
+  // Compare, resolve the candidate bit and set the next one
+  assign compared = context_q[STAGE_COMPARE-1];
+  assign sum = SUM_BITS'(weighted_q[0]) + SUM_BITS'(weighted_q[1]) + SUM_BITS'(weighted_q[2]);
+  assign keep = sum <= SUM_BITS'({compared.target, 16'd0});
+  assign step_bit = 10'h200 >> step_q[STAGE_COMPARE-1];
+
+  always_comb begin
+    resolved = compared;
+    if (keep) begin
+      resolved.code = compared.code | (step_bit >> 1);
+    end else begin
+      resolved.code = (compared.code & ~step_bit) | (step_bit >> 1);
+    end
+  end
+
+  // Result
+  assign out_valid = retire;
+  assign out_code = retire ? context_q[LAST].code : 10'd0;
+
+endmodule

@@ -1,0 +1,202 @@
+// Front end. Each linear RGB component passes the PQ inverse EOTF, a piecewise-linear table indexed by its
+// leading-one position and the next three bits, and the programmed matrix turns the three signals into Cb and Cr
+// in quarter codes. The target luminance is the weighted sum of the linear components. The pipeline takes one
+// pixel in every cycle and never stalls; the tag travels beside the pixel unchanged.
+module css_front
+  import css_tables_pkg::*;
+  import css_latency_pkg::*;
+#(
+  parameter int TAG_BITS = 1
+) (
+  input  logic                clk,
+  input  logic [8:0][15:0]    matrix,
+  input  logic [2:0][15:0]    weights,
+  input  logic                in_valid,
+  input  logic [53:0]         in_rgb,
+  input  logic [TAG_BITS-1:0] in_tag,
+  output logic                out_valid,
+  output logic [11:0]         out_chroma_blue,
+  output logic [11:0]         out_chroma_red,
+  output logic [23:0]         out_target,
+  output logic [TAG_BITS-1:0] out_tag
+);
+
+  // The pixel registers its normalized input, slope, signal and matrix products before the output register,
+  // and the target waits for it in a short delay line.
+  localparam int LATENCY = FRONT_LATENCY;
+  localparam int SIGNAL_BITS = 16;
+  localparam int INTERPOLATED_BITS = PQI_BASE_BITS + 15;
+  localparam int PRODUCT_BITS = SIGNAL_BITS + 15;
+  localparam int MATRIX_SUM_BITS = PRODUCT_BITS + 2;
+  localparam logic signed [MATRIX_SUM_BITS-1:0] CHROMA_CONSTANT = MATRIX_SUM_BITS'((2048 << 17) + (1 << 16));
+  localparam int TARGET_PRODUCT_BITS = 34;
+  localparam int TARGET_SUM_BITS = TARGET_PRODUCT_BITS + 2;
+
+  logic [5:0][15:0]                      matrix_q;
+  logic [2:0][15:0]                      weight_q;
+  logic [LATENCY-1:0]                    valid_q;
+  logic [TAG_BITS-1:0]                   tag_q [LATENCY];
+  logic [2:0][17:0]                      component;
+  logic [2:0]                            zero_d;
+  logic [2:0][7:0]                       index_d;
+  logic [2:0][13:0]                      fraction_d;
+  logic [2:0]                            zero_q;
+  logic [2:0][7:0]                       index_q;
+  logic [2:0][13:0]                      fraction_q;
+  logic [2:0][PQI_DELTA_BITS-1:0]        delta_d;
+  logic [2:0]                            table_zero_q;
+  logic [2:0][7:0]                       table_index_q;
+  logic [2:0][13:0]                      table_fraction_q;
+  logic [2:0][PQI_DELTA_BITS-1:0]        delta_q;
+  logic [2:0][SIGNAL_BITS-1:0]           signal_d;
+  logic [2:0][SIGNAL_BITS-1:0]           signal_q;
+  logic [5:0][PRODUCT_BITS-1:0]          product_d;
+  logic [5:0][PRODUCT_BITS-1:0]          product_q;
+  logic signed [MATRIX_SUM_BITS-1:0]     blue_sum;
+  logic signed [MATRIX_SUM_BITS-1:0]     red_sum;
+  logic [11:0]                           chroma_blue;
+  logic [11:0]                           chroma_red;
+  logic [2:0][TARGET_PRODUCT_BITS-1:0]   target_product_d;
+  logic [2:0][TARGET_PRODUCT_BITS-1:0]   target_product_q;
+  logic [TARGET_SUM_BITS-1:0]            target_sum;
+  logic [23:0]                           target;
+  logic [23:0]                           target_q [LATENCY-1];
+
+  function automatic logic signed [MATRIX_SUM_BITS-1:0] wide(input logic [PRODUCT_BITS-1:0] product);
+    return MATRIX_SUM_BITS'($signed(product));
+  endfunction
+
+  function automatic logic [11:0] saturate_chroma(input logic signed [MATRIX_SUM_BITS-1:0] sum);
+    logic signed [MATRIX_SUM_BITS-18:0] shifted;
+
+    shifted = sum[MATRIX_SUM_BITS-1:17];
+    if (shifted < 0) begin
+      return 12'd0;
+    end else if (shifted > 4095) begin
+      return 12'd4095;
+    end else begin
+      return shifted[11:0];
+    end
+  endfunction
+
+  // Coefficients
+  // The luma row of the matrix is not used here, because the engines find the luma code.
+  always_ff @(posedge clk) begin
+    matrix_q <= matrix[8:3];
+    weight_q <= weights;
+  end
+
+  // Valid and tag
+  always_ff @(posedge clk) begin
+    valid_q <= {valid_q[LATENCY-2:0], in_valid};
+    tag_q[0] <= in_tag;
+    for (int stage = 1; stage < LATENCY; stage++) begin
+      tag_q[stage] <= tag_q[stage-1];
+    end
+  end
+
+  assign out_valid = valid_q[LATENCY-1];
+  assign out_tag = tag_q[LATENCY-1];
+
+  // Leading one, segment and fraction
+  assign component = in_rgb;
+
+  for (genvar c = 0; c < 3; c++) begin : g_normalize
+    logic [4:0]  octave;
+    logic [17:0] normalized;
+
+    always_comb begin
+      octave = 5'd0;
+      for (int bit_index = 1; bit_index < 18; bit_index++) begin
+        if (component[c][bit_index]) begin
+          octave = 5'(bit_index);
+        end
+      end
+    end
+
+    assign normalized = component[c] << (5'd17 - octave);
+    assign zero_d[c] = component[c] == 18'd0;
+    assign index_d[c] = {octave, normalized[16:14]};
+    assign fraction_d[c] = normalized[13:0];
+  end
+
+  always_ff @(posedge clk) begin
+    zero_q <= zero_d;
+    index_q <= index_d;
+    fraction_q <= fraction_d;
+  end
+
+  // Slope lookup
+  for (genvar c = 0; c < 3; c++) begin : g_slope
+    assign delta_d[c] = pq_inverse_delta(index_q[c]);
+  end
+
+  always_ff @(posedge clk) begin
+    table_zero_q <= zero_q;
+    table_index_q <= index_q;
+    table_fraction_q <= fraction_q;
+    delta_q <= delta_d;
+  end
+
+  // Interpolation
+  // The base enters the product's sum scaled by 2^14, so the rounding needs no adder of its own.
+  for (genvar c = 0; c < 3; c++) begin : g_signal
+    logic [PQI_BASE_BITS-1:0]     base;
+    logic [INTERPOLATED_BITS-1:0] interpolated;
+
+    assign base = pq_inverse_base(table_index_q[c]);
+    assign interpolated = {base, 14'd0} + delta_q[c] * table_fraction_q[c] + INTERPOLATED_BITS'(1 << 13);
+    assign signal_d[c] = table_zero_q[c] ? '0 : SIGNAL_BITS'(interpolated[INTERPOLATED_BITS-1:14]);
+  end
+
+  always_ff @(posedge clk) begin
+    signal_q <= signal_d;
+  end
+
+  // Matrix products
+  for (genvar row = 0; row < 2; row++) begin : g_row
+    for (genvar c = 0; c < 3; c++) begin : g_column
+      assign product_d[3*row+c] = PRODUCT_BITS'($signed(matrix_q[3*row+c]) * $signed(signal_q[c]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_q <= product_d;
+  end
+
+  // Chroma rounding and saturation
+  // The sums are rounded at bit 17 and offset by 2048, both folded into one constant.
+  assign blue_sum = wide(product_q[0]) + wide(product_q[1]) + wide(product_q[2]) + CHROMA_CONSTANT;
+  assign red_sum = wide(product_q[3]) + wide(product_q[4]) + wide(product_q[5]) + CHROMA_CONSTANT;
+
+  assign chroma_blue = saturate_chroma(blue_sum);
+  assign chroma_red = saturate_chroma(red_sum);
+
+  always_ff @(posedge clk) begin
+    out_chroma_blue <= chroma_blue;
+    out_chroma_red <= chroma_red;
+  end
+
+  // Target luminance
+  for (genvar c = 0; c < 3; c++) begin : g_target
+    assign target_product_d[c] = weight_q[c] * component[c];
+  end
+
+  always_ff @(posedge clk) begin
+    target_product_q <= target_product_d;
+  end
+
+  assign target_sum = TARGET_SUM_BITS'(target_product_q[0]) + TARGET_SUM_BITS'(target_product_q[1])
+                    + TARGET_SUM_BITS'(target_product_q[2]) + TARGET_SUM_BITS'(512);
+  assign target = |target_sum[TARGET_SUM_BITS-1:TARGET_PRODUCT_BITS] ? 24'hFF_FFFF : target_sum[TARGET_PRODUCT_BITS-1:10];
+
+  always_ff @(posedge clk) begin
+    target_q[0] <= target;
+    for (int stage = 1; stage < LATENCY - 1; stage++) begin
+      target_q[stage] <= target_q[stage-1];
+    end
+  end
+
+  assign out_target = target_q[LATENCY-2];
+
+endmodule

@@ -1,0 +1,8 @@
+// Product parameters of the ASAP7 hardening
+package css_product_pkg;
+
+  localparam int ENGINES = 3;
+  localparam int STEP_CYCLES = 8;
+  localparam bit CONFIG_TMR = 1'b0;
+
+endpackage
