@@ -1,0 +1,36 @@
+# Powell-CSS on ASAP7, scan shift mode, in ps and fF
+
+set css_shift_period 10000.0
+set css_clk_period $css_shift_period
+set css_hclk_period $css_shift_period
+set css_setup_uncertainty 28.0
+set css_hold_uncertainty 8.0
+set css_port_driver BUFx4_ASAP7_75t_R
+set css_port_load 4.0
+set css_stream_delay [expr {0.4 * $css_shift_period}]
+set css_ahb_delay [expr {0.4 * $css_shift_period}]
+set css_test_share 0.4
+
+# The shared files lie beside this one, or in CSS_CONSTRAINTS where a flow reads a copy of it.
+if {[info exists ::env(CSS_CONSTRAINTS)]} {
+    set css_constraints $::env(CSS_CONSTRAINTS)
+} else {
+    set css_constraints [file dirname [info script]]
+}
+source [file join $css_constraints css_clocks.sdc]
+
+# The chains shift.
+set_case_analysis 1 [get_ports scan_en]
+# The clock gates are held open and the compute reset bypasses its synchronizer.
+set_case_analysis 1 [get_ports test_mode]
+
+source /opt/signoff/sdc.tcl
+source [file join $css_constraints css_stream.sdc]
+source [file join $css_constraints css_ahb.sdc]
+source [file join $css_constraints css_test.sdc]
+source [file join $css_constraints css_crossings.sdc]
+
+# With test_mode high the compute reset comes straight from the tester, which times it like a data input.
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max [expr {$css_test_share * $css_clk_period}] [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]

@@ -1,0 +1,39 @@
+# Powell-CSS on IHP SG13G2, functional mode, in ns and pF
+
+set css_clk_period 5.7143
+set css_hclk_period 13.3333
+set css_setup_uncertainty 0.17
+set css_hold_uncertainty 0.05
+set css_port_driver sg13g2_buf_4
+set css_port_load 0.010
+set css_stream_delay 2.3
+set css_ahb_delay 7.3
+set css_test_share 0.4
+
+# The shared files lie beside this one, or in CSS_CONSTRAINTS where a flow reads a copy of it.
+if {[info exists ::env(CSS_CONSTRAINTS)]} {
+    set css_constraints $::env(CSS_CONSTRAINTS)
+} else {
+    set css_constraints [file dirname [info script]]
+}
+source [file join $css_constraints css_clocks.sdc]
+
+# A flow that repairs the shift paths with this file sets CSS_TEST_FREE to 1 and leaves both test controls free.
+if {![info exists ::env(CSS_TEST_FREE)] || !$::env(CSS_TEST_FREE)} {
+    # Scan is off, so every register loads its functional data.
+    set_case_analysis 0 [get_ports scan_en]
+    # The clock gates follow their enables and the compute reset passes its synchronizer.
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+source /opt/signoff/sdc.tcl
+source [file join $css_constraints css_stream.sdc]
+source [file join $css_constraints css_ahb.sdc]
+source [file join $css_constraints css_test.sdc]
+source [file join $css_constraints css_crossings.sdc]
+
+# The compute reset keeps no timing to any clock and enters the reset synchronizer, so its paths get the
+# crossings' bound.
+set_max_delay $css_crossing_bound -ignore_clock_latency -from [get_ports rst_n]
+# The compute reset is asynchronous to both clocks, so it has no hold check.
+set_false_path -hold -from [get_ports rst_n]
