@@ -300,8 +300,13 @@ write until then.
 
 A new set takes effect between stripes and everywhere at once, so no pixel is computed with parts of two sets. While a
 load is waiting, the first beat of the next stripe is held with ``s_axis_tready`` low until the previous stripe has
-left the engines. The set then loads without waiting for further input. This costs about 300 cycles on ASAP7 and 400
-on IHP, and only when a commit is pending. A commit with the input idle completes within a few cycles of both clocks.
+left the engines. The set then loads without waiting for further input. The bench measured the first beat of a stripe
+waiting at most 337 cycles on ASAP7 and 455 on IHP, and only when a commit is pending. A commit with the input idle
+completes in about 10 ``hclk`` cycles on ASAP7 and 25 on IHP, where every handshake level is filtered over four
+samples.
+
+The resend after a compute reset uses the same handshake, so ``COMMIT_PENDING`` reads 1 while it runs and a commit
+written then gets an ERROR response. Software retries the commit once ``COMMIT_PENDING`` reads 0.
 
 Commits and stripes may meet in any order. A commit that is seen before the first beat of a stripe applies to that
 stripe, and one that is seen later applies from the next stripe on. Software that needs a known stripe boundary waits
@@ -319,8 +324,8 @@ Resets
      - Effect
    * - ``rst_n`` alone
      - 4 ``clk`` cycles and 3 ``hclk`` cycles
-     - Every pixel in flight is lost. ``s_axis_tready`` and ``m_axis_tvalid`` fall at a ``clk`` edge, and the logic
-       behind them is reset one cycle later, so no port accepts a transfer while that logic is in reset. The stripe,
+     - Every pixel in flight is lost. ``s_axis_tready`` and ``m_axis_tvalid`` fall at the fourth ``clk`` edge after
+       ``rst_n`` falls at the latest, and the logic behind them is reset one cycle later, so no port accepts a transfer while that logic is in reset. The stripe,
        framing and compute upset counts clear and the shadow set is lost. After release the input discards beats
        until one with ``s_axis_tuser`` high. The compute side reports a missing set, and the fabric side resends its
        committed copy if it holds a valid one, with no software action and no interrupt. Otherwise ``STATUS.SET_MISSING``

@@ -1,0 +1,40 @@
+include = "signoff/css_asap7.limits.toml"
+design = "designs/css_asap7.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/css_asap7_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/css_asap7_shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the compute reset enters its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.u_fabric_state.single.value[0]", "u_config_sync.u_compute_state.single.value", "u_status_sync.u_request.single.value", "u_status_sync.u_fabric_state.single.value[0]"]
+gated_by = ["u_reset_sync.u_state.single.value"]
+reason = "request and acknowledge levels of the four-phase handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.u_committed.single.value"]
+to = ["u_config_sync.u_shadow.single.value"]
+reason = "committed coefficients, held while the request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.u_held.single.value"]
+to = ["u_status_sync.u_fabric_snapshot.single.value", "u_status_sync.u_fabric_state.single.value"]
+reason = "held status snapshot, copied behind the synchronized request"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout flow"

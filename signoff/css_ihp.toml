@@ -1,0 +1,40 @@
+include = "signoff/css_ihp.limits.toml"
+design = "designs/css_ihp.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/css_ihp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/css_ihp_shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the compute reset enters its three two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.launch.request_launch", "u_config_sync.launch.acknowledge_launch", "u_config_sync.launch.missing_launch", "u_status_sync.launch.request_launch", "u_status_sync.launch.acknowledge_launch"]
+gated_by = ["u_reset_sync.u_state.triple.copy_0", "u_reset_sync.u_state.triple.copy_1", "u_reset_sync.u_state.triple.copy_2"]
+reason = "request and acknowledge levels of the four-phase handshakes, each from one flop after its voter"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.u_committed.triple.copy_0", "u_config_sync.u_committed.triple.copy_1", "u_config_sync.u_committed.triple.copy_2"]
+to = ["u_config_sync.u_shadow.triple.copy_0", "u_config_sync.u_shadow.triple.copy_1", "u_config_sync.u_shadow.triple.copy_2"]
+reason = "committed coefficients, held while the request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.u_held.triple.copy_0", "u_status_sync.u_held.triple.copy_1", "u_status_sync.u_held.triple.copy_2"]
+to = ["u_status_sync.u_fabric_snapshot.triple.copy_0", "u_status_sync.u_fabric_snapshot.triple.copy_1", "u_status_sync.u_fabric_snapshot.triple.copy_2", "u_status_sync.u_fabric_state.triple.copy_0", "u_status_sync.u_fabric_state.triple.copy_1", "u_status_sync.u_fabric_state.triple.copy_2"]
+reason = "held status snapshot, copied behind the synchronized request"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout flow"

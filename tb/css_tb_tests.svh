@@ -1,0 +1,1016 @@
+// Tests of css_tb, included inside the bench module
+
+  // Shared steps
+
+  task automatic clear_interrupts();
+    write_register(ADDR_IRQ_STATUS, 32'h7);
+  endtask
+
+  // A commit that meets a resend is refused while that handshake is pending, so software retries it
+  task automatic commit_until_accepted(output int refusals);
+    ahb_response_t response;
+    refusals = 0;
+    forever begin
+      ahb_access(write_request(ADDR_CTRL, 32'h1), response);
+      if (!response.error) break;
+      refusals++;
+      if (refusals > 200) begin
+        fail("CTRL.COMMIT refused for 200 tries");
+        return;
+      end
+    end
+    sets.push_back(staging);
+    committed_valid = 1'b1;
+    commit_outstanding = 1'b1;
+    commit_issued_time = $realtime;
+  endtask
+
+  task automatic expect_irq(bit expected, string what);
+    hclk_wait(2);
+    if (sample_irq !== expected) fail($sformatf("irq is %0b, expected %0b (%s)", sample_irq, expected, what));
+  endtask
+
+  task automatic expect_status(logic [2:0] expected, string what, int limit_reads = 200);
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      read_register(ADDR_STATUS, status);
+      reads++;
+    end while (status[2:0] !== expected && reads < limit_reads);
+    if (status !== {29'd0, expected}) fail($sformatf("STATUS reads 0x%08h, expected 0x%08h (%s)", status, expected, what));
+  endtask
+
+  task automatic expect_set_in_staging(coef_set_t expected, string what);
+    for (int i = 0; i < 16; i++) begin
+      expect_register(ADDR_COEF + 12'(4 * i), {16'h0000, expected[i]}, 32'hFFFF_FFFF, $sformatf("COEF[%0d] %s", i, what));
+    end
+  endtask
+
+  // Write and read in back-to-back cycles, the write's address phase in the current cycle
+  task automatic write_then_read(logic [11:0] address, logic [31:0] data, string what);
+    ahb_request_t requests [$];
+    ahb_response_t responses [$];
+    requests.push_back(write_request(address, data));
+    requests.push_back(read_request(address));
+    ahb_run(requests, responses);
+    if (responses[0].error || responses[1].error) fail($sformatf("access in the first cycle after %s refused", what));
+    if (responses[1].data !== data) begin
+      fail($sformatf("first-cycle write after %s: 0x%03h reads 0x%08h, wrote 0x%08h", what, address, responses[1].data,
+                     data));
+    end
+    if (address >= ADDR_COEF && address < ADDR_COEF + 64 && !responses[0].error) begin
+      staging[(address - ADDR_COEF) / 4] = data[15:0];
+    end
+  endtask
+
+  // Input and output valid/ready change every few hundred cycles between light and heavy stalls
+  bit stall_pattern_running;
+
+  task automatic run_stall_pattern();
+    int choices [4] = '{15, 50, 85, 100};
+    while (stall_pattern_running) begin
+      input_valid_percent = choices[random_below(4)];
+      output_ready_percent = choices[random_below(4)];
+      repeat (50 + random_below(300)) begin
+        @(posedge clk);
+        if (!stall_pattern_running) break;
+      end
+    end
+    input_valid_percent = 100;
+    output_ready_percent = 100;
+  endtask
+
+  // Handshake length of a commit with the stream idle, in hclk cycles after the CTRL write
+  task automatic measure_commit_cycles(coef_set_t set, output int cycles);
+    ahb_request_t requests [$];
+    ahb_response_t responses [$];
+    write_set(set);
+    requests.push_back(write_request(ADDR_CTRL, 32'h1));
+    for (int i = 0; i < 60; i++) requests.push_back(read_request(ADDR_STATUS));
+    ahb_run(requests, responses);
+    sets.push_back(staging);
+    committed_valid = 1'b1;
+    cycles = -1;
+    for (int i = 1; i < responses.size(); i++) begin
+      if (!responses[i].data[0]) begin
+        cycles = i;
+        break;
+      end
+    end
+    if (responses[0].error || cycles < 0) begin
+      fail("commit handshake does not finish within 60 hclk cycles");
+      cycles = 20;
+    end
+    definite_set = sets.size() - 1;
+    $display("commit handshake with the stream idle: COMMIT_PENDING reads 0 %0d hclk cycles after the write", cycles);
+  endtask
+
+  // Both resets at their minimum lengths; rst_n falls offset_ns after hresetn is first sampled low
+  task automatic both_resets(real offset_ns);
+    int fabric_cycles;
+    fabric_cycles = fabric_reset_minimum_cycles();
+    hclk_align();
+    fabric_reset_effects();
+    input_drop = 1'b1;
+    reset_flush_done = 1'b0;
+    fork
+      begin
+        fabric_reset_cycles(fabric_cycles);
+        write_then_read(ADDR_IRQ_ENABLE, 32'h5, "the fabric reset");
+        write_register(ADDR_IRQ_ENABLE, 32'h0);
+      end
+      begin
+        #(hclk_period_ns - DRIVE_DELAY + offset_ns);
+        rst_n = 1'b0;
+        #(compute_reset_minimum_ns());
+        rst_n = 1'b1;
+      end
+    join
+    wait_compute_flush();
+  endtask
+
+  // After both resets: the block is at its reset state and waits for a commit
+  task automatic check_after_both_resets(bit full);
+    expect_status(3'b010, "after both resets", 400);
+    if (full) begin
+      expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "after both resets");
+      expect_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "after both resets");
+      expect_set_in_staging(bt2020_coef, "after both resets");
+    end
+    expect_status_counts(0, 0);
+  endtask
+
+  // Run 1: sustained throughput over the workload case
+  task automatic test_workload();
+    case_data_t work;
+    longint cycles;
+    longint pixels;
+    watchdog_cycles = 120000;
+    load_case("workload", work);
+    power_on();
+    commit_set(work.coef);
+    clear_interrupts();
+    use_reference(work);
+    queue_beats(work, 0, work.inputs.size());
+    wait_input_sent();
+    wait_output_drained();
+    cycles = last_luma_cycle - first_luma_cycle;
+    pixels = luma_pixels - first_luma_pixels;
+    if (pixels <= 0) begin
+      fail("no output pixels to measure");
+    end else begin
+      $display("workload: %0d output pixels over %0d clk cycles after the first", pixels, cycles);
+      $display("FIGURE cycles_per_pixel %0.2f", real'(cycles) / real'(pixels));
+    end
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "after the workload");
+    finish_checks();
+    if (stripes_done != 4) fail($sformatf("%0d stripes out of 4", stripes_done));
+  endtask
+
+  // Run 2: random stalls on both streams
+  task automatic test_stalls();
+    case_data_t first;
+    case_data_t second;
+    watchdog_cycles = 150000;
+    load_case("commit_a", first);
+    load_case("extremes", second);
+    power_on();
+    commit_set(first.coef);
+    if (second.coef != first.coef) fail("stall cases need one coefficient set");
+    use_reference(first);
+    use_reference(second);
+    stall_pattern_running = 1'b1;
+    fork
+      run_stall_pattern();
+    join_none
+    queue_beats(first, 0, first.inputs.size());
+    queue_beats(second, 0, second.inputs.size());
+    wait_output_drained();
+    stall_pattern_running = 1'b0;
+    finish_checks();
+    if (stripes_done != 7) fail($sformatf("%0d stripes out of 7", stripes_done));
+  endtask
+
+  // Compute reset asserted where both handshakes of the input are high
+  task automatic compute_reset_with_beat_taken();
+    bit asserted;
+    asserted = 1'b0;
+    reset_flush_done = 1'b0;
+    while (!asserted) begin
+      @(posedge clk);
+      #(0.37 * clk_period_ns);
+      if (s_axis_tvalid && s_axis_tready && m_axis_tvalid) begin
+        rst_n = 1'b0;
+        asserted = 1'b1;
+      end
+    end
+    latest_ready_edge = -1;
+    #(compute_reset_minimum_ns());
+    first_ready_edge = -1;
+    rst_n = 1'b1;
+  endtask
+
+  // Run 3: compute reset alone in mid-traffic, and accesses in the first cycle after it
+  task automatic test_compute_reset();
+    case_data_t work;
+    int starts [$];
+    logic [31:0] status;
+    watchdog_cycles = 120000;
+    load_case("workload", work);
+    split_stripes(work, starts);
+    power_on();
+    commit_set(work.coef);
+    write_register(ADDR_IRQ_ENABLE, 32'h7);
+    clear_interrupts();
+
+    // Reset in the middle of stripe 1
+    queue_beats(work, 0, work.inputs.size());
+    wait_accepted(starts[1] + 200);
+    compute_reset_with_beat_taken();
+    hclk_step();
+    write_then_read(ADDR_IRQ_ENABLE, 32'h3, "the compute reset");
+    wait_compute_flush();
+    wait_output_drained();
+    $display("compute reset: handshake outputs last high after clk edge %0d of rst_n low, s_axis_tready high again after edge %0d of rst_n high",
+             latest_ready_edge, first_ready_edge);
+    if (stripes_done != 2) fail($sformatf("%0d stripes after the reset, expected 2", stripes_done));
+    expect_status_counts(2, 0);
+    expect_status(3'b100, "after the refetch");
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "a refetch raises no interrupt");
+
+    // Reset while the next stripe's first beat waits, so it is the first beat after release
+    input_hold = 1'b1;
+    queue_beats(work, starts[2], starts[3] - starts[2]);
+    hclk_wait(20);
+    reset_flush_done = 1'b0;
+    latest_ready_edge = -1;
+    first_ready_edge = -1;
+    fork
+      compute_reset_pulse(compute_reset_minimum_ns(), 0.61);
+      begin
+        wait (edges_low > RESET_EDGES);
+        first_ready_edge = -1;
+        input_hold = 1'b0;
+      end
+    join
+    hclk_step();
+    write_then_read(ADDR_COEF, {16'h0000, staging[0]}, "the compute reset");
+    read_register(ADDR_STATUS, status);
+    wait_compute_flush();
+    wait_output_drained();
+    $display("compute reset with the input idle: s_axis_tready last high after clk edge %0d of rst_n low, high again after edge %0d of rst_n high",
+             latest_ready_edge, first_ready_edge);
+    if (latest_ready_edge < 0 || latest_ready_edge >= RESET_EDGES) fail("s_axis_tready does not fall in time for the compute reset");
+    if (stripes_done != 1) fail($sformatf("stripe presented through the reset: %0d stripes out, expected 1", stripes_done));
+    if (accepted_beats == 0) fail("no beat accepted");
+    finish_checks();
+  endtask
+
+  // Run 4: fabric reset alone in mid-traffic
+  task automatic test_fabric_reset();
+    case_data_t work;
+    int starts [$];
+    int fabric_cycles;
+    logic [31:0] value;
+    watchdog_cycles = 150000;
+    load_case("workload", work);
+    split_stripes(work, starts);
+    power_on();
+    commit_set(work.coef);
+    write_set(bt709_coef);
+    write_register(ADDR_IRQ_ENABLE, 32'h7);
+    expect_register(ADDR_IRQ_ENABLE, 32'h7);
+
+    queue_beats(work, 0, work.inputs.size());
+    wait_accepted(starts[1] + 300);
+    fabric_cycles = fabric_reset_minimum_cycles();
+    fabric_reset_cycles(fabric_cycles);
+    write_then_read(ADDR_COEF + 12'h00C, 32'h0000_1234, "the fabric reset");
+    expect_register(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "after the fabric reset");
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "after the fabric reset");
+    expect_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "after the fabric reset");
+    expect_status(3'b000, "after the fabric reset");
+    write_register(ADDR_COEF + 12'h00C, {16'h0000, bt2020_coef[3]});
+    expect_set_in_staging(bt2020_coef, "after the fabric reset");
+    if (expected_stripes.size() == 0 || accepted_beats >= work.inputs.size()) fail("stream was not running through the fabric reset");
+    wait_output_drained();
+    if (stripes_done != 4) fail($sformatf("%0d stripes out of 4 across the fabric reset", stripes_done));
+    expect_status_counts(4, 0);
+
+    // Compute reset with no committed copy left: the block waits for software
+    compute_reset_now();
+    expect_status(3'b010, "compute reset after the fabric reset");
+    value = 32'(output_beats);
+    queue_stripe(work, 0, 4);
+    hclk_wait(200);
+    if (output_beats != longint'(value)) fail("output sent with no coefficient set loaded");
+    expect_status(3'b010, "waiting for a commit");
+    commit_set(bt709_coef);
+    wait_output_drained();
+    if (stripes_done != 1) fail($sformatf("%0d stripes after the commit, expected 1", stripes_done));
+    finish_checks();
+  endtask
+
+  // Run 5: both resets together at minimum length, from random states and over a commit handshake
+  task automatic test_both_resets();
+    case_data_t data_a;
+    case_data_t data_b;
+    int handshake_cycles;
+    watchdog_cycles = 200000;
+    load_case("commit_a", data_a);
+    load_case("commit_b", data_b);
+    power_on();
+    commit_set(data_a.coef);
+
+    // Random start states
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      int action;
+      stall_pattern_running = 1'b1;
+      fork
+        run_stall_pattern();
+      join_none
+      queue_stripe(data_a, random_below(768), 2 * (1 + random_below(4)));
+      if (random_below(2) == 1) queue_stripe(data_a, random_below(768), 2);
+      hclk_wait(random_below(120));
+      action = random_below(3);
+      if (action == 0) begin
+        write_set(random_below(2) == 1 ? data_b.coef : data_a.coef, 0, random_below(16));
+      end else if (action == 1) begin
+        write_set(random_below(2) == 1 ? data_b.coef : data_a.coef);
+        issue_commit();
+      end
+      hclk_wait(random_below(150));
+      stall_pattern_running = 1'b0;
+      both_resets(random_below(1000) / 1000.0 * hclk_period_ns);
+      check_after_both_resets(1'b1);
+      commit_set(random_below(2) == 1 ? data_b.coef : data_a.coef);
+      queue_stripe(data_a, random_below(768), 2);
+      wait_output_drained();
+      if (stripes_done != 1) fail($sformatf("random start %0d: %0d stripes after the resets", iteration, stripes_done));
+    end
+
+    // Every hclk cycle of a commit handshake
+    measure_commit_cycles(data_b.coef, handshake_cycles);
+    for (int cycle = 0; cycle <= handshake_cycles + 1; cycle++) begin
+      write_set(cycle % 2 == 0 ? data_a.coef : data_b.coef);
+      issue_commit();
+      hclk_wait(cycle);
+      both_resets(random_below(1000) / 1000.0 * hclk_period_ns);
+      check_after_both_resets(1'b0);
+      commit_set(cycle % 2 == 0 ? data_b.coef : data_a.coef);
+      queue_stripe(data_a, 32 * cycle, 2);
+      wait_output_drained();
+    end
+    finish_checks();
+  endtask
+
+  // Run 6: commits in every phase of a stripe and of the drain
+  task automatic test_commits();
+    case_data_t data_a;
+    case_data_t data_b;
+    int starts [$];
+    int phases [9] = '{0, 1, 31, 32, 100, 128, 192, 254, 255};
+    int drain_waits [4] = '{0, 10, 40, 120};
+    longint base;
+    watchdog_cycles = 250000;
+    load_case("commit_a", data_a);
+    load_case("commit_b", data_b);
+    split_stripes(data_a, starts);
+    power_on();
+    commit_set(data_a.coef);
+    clear_interrupts();
+
+    // Stripes back to back, a commit inside every other one
+    base = accepted_beats;
+    for (int s = 0; s < 19; s++) queue_beats(data_a, starts[s % 3], 256);
+    for (int s = 0; s < 9; s++) begin
+      longint target;
+      target = base + 512 * s + phases[s];
+      if (accepted_beats > target) note($sformatf("commit %0d: stripe phase %0d already passed", s, phases[s]));
+      write_set(s % 2 == 0 ? data_b.coef : data_a.coef);
+      wait_accepted(target);
+      issue_commit();
+      wait_commit_done();
+      expect_register(ADDR_IRQ_STATUS, 32'h1, 32'h1, "after a commit");
+      clear_interrupts();
+    end
+    wait_output_drained();
+
+    // Commits while the last stripe drains with the input idle
+    for (int d = 0; d < 4; d++) begin
+      write_set(d % 2 == 0 ? data_b.coef : data_a.coef);
+      queue_stripe(data_a, 128 * d, 4);
+      wait_input_sent();
+      hclk_wait(drain_waits[d]);
+      issue_commit();
+      wait_commit_done();
+    end
+    // A stripe's first and last beats in each clk cycle around a commit, with the pipeline empty
+    for (int cycle = 0; cycle < 28; cycle++) begin
+      write_set(cycle % 2 == 0 ? data_b.coef : data_a.coef);
+      input_hold = 1'b1;
+      queue_stripe(data_a, 64 * cycle, 2);
+      hclk_align();
+      fork
+        issue_commit();
+        begin
+          repeat (cycle) @(posedge clk);
+          input_hold = 1'b0;
+        end
+      join
+      wait_commit_done();
+      wait_output_drained();
+    end
+    for (int cycle = 0; cycle < 28; cycle++) begin
+      logic [55:0] last_beat;
+      write_set(cycle % 2 == 0 ? data_b.coef : data_a.coef);
+      queue_stripe(data_a, 64 * cycle + 32, 2);
+      last_beat = input_queue.pop_back();
+      wait_input_sent();
+      hclk_wait(2);
+      fork
+        issue_commit();
+        begin
+          repeat (cycle) @(posedge clk);
+          input_queue.push_back(last_beat);
+        end
+      join
+      wait_commit_done();
+      wait_output_drained();
+    end
+
+    queue_stripe(data_a, 0, 2);
+    wait_output_drained();
+    $display("commits: a stripe's first beat waited at most %0d clk cycles", longest_start_wait);
+    if (last_matched_set != sets.size() - 1) fail("the last committed set was not applied");
+    finish_checks();
+  endtask
+
+  // Run 7: compute reset with a staging set half written
+  task automatic test_half_written();
+    case_data_t data_a;
+    case_data_t data_b;
+    int starts [$];
+    logic [31:0] status;
+    int reads;
+    coef_set_t half;
+    watchdog_cycles = 150000;
+    load_case("commit_a", data_a);
+    load_case("commit_b", data_b);
+    split_stripes(data_a, starts);
+    power_on();
+    commit_set(data_a.coef);
+    clear_interrupts();
+
+    queue_beats(data_a, 0, data_a.inputs.size());
+    wait_accepted(300);
+    write_set(data_b.coef, 0, 7);
+    compute_reset_now();
+    expect_status(3'b100, "after the refetch", 400);
+    half = data_a.coef;
+    for (int i = 0; i < 8; i++) half[i] = data_b.coef[i];
+    expect_set_in_staging(half, "half written across the compute reset");
+    wait_output_drained();
+    if (stripes_done != 1) fail($sformatf("%0d stripes after the reset, expected 1", stripes_done));
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "a refetch raises no interrupt");
+
+    // Finishing the set and committing it applies it
+    write_set(data_b.coef, 8, 15);
+    issue_commit();
+    wait_commit_done();
+    expect_register(ADDR_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "after the commit");
+    queue_beats(data_a, starts[0], starts[1]);
+    wait_output_drained();
+    if (last_matched_set != sets.size() - 1) fail("the completed set was not applied");
+    finish_checks();
+  endtask
+
+  // Run 8: fabric reset over a commit, compute reset over status and commit transfers
+  task automatic test_reset_sweep();
+    case_data_t data_a;
+    case_data_t data_b;
+    int handshake_cycles;
+    int fabric_cycles;
+    int status_cycles;
+    int total_refusals;
+    watchdog_cycles = 300000;
+    load_case("commit_a", data_a);
+    load_case("commit_b", data_b);
+    power_on();
+    commit_set(data_a.coef);
+    fabric_cycles = fabric_reset_minimum_cycles();
+    measure_commit_cycles(data_b.coef, handshake_cycles);
+
+    // Fabric reset in each hclk cycle of a commit; a stripe after it must use one whole set
+    for (int cycle = 0; cycle <= handshake_cycles + 1; cycle++) begin
+      write_set(cycle % 2 == 0 ? data_a.coef : data_b.coef);
+      issue_commit();
+      hclk_wait(cycle);
+      fabric_reset_cycles(fabric_cycles);
+      wait_commit_done();
+      queue_stripe(data_a, 64 * cycle, 2);
+      wait_output_drained();
+      commit_set(cycle % 2 == 0 ? data_b.coef : data_a.coef);
+      queue_stripe(data_a, 64 * cycle + 32, 2);
+      wait_output_drained();
+    end
+
+    // The same with a stripe in flight, so the load waits for the drain
+    for (int cycle = 0; cycle <= handshake_cycles + 1; cycle += 3) begin
+      longint accepted_before;
+      write_set(cycle % 2 == 0 ? data_a.coef : data_b.coef);
+      accepted_before = accepted_beats;
+      queue_stripe(data_a, 64 * cycle, 4);
+      wait_accepted(accepted_before + 20);
+      issue_commit();
+      hclk_wait(cycle);
+      fabric_reset_cycles(fabric_cycles);
+      wait_commit_done();
+      queue_stripe(data_a, 64 * cycle, 2);
+      wait_output_drained();
+      commit_set(cycle % 2 == 0 ? data_b.coef : data_a.coef);
+    end
+
+    // Compute reset in each clk cycle of a status transfer
+    status_cycles = int'((4.0 * hclk_period_ns + 4.0 * clk_period_ns) / clk_period_ns) + 4;
+    compute_reset_now();
+    wait_commit_done();
+    expect_status(3'b100, "before the status sweep");
+    for (int cycle = 0; cycle < status_cycles; cycle++) begin
+      logic [55:0] beat;
+      logic [31:0] stripes_seen;
+      logic [31:0] framing_seen;
+      bit cleared;
+      beat = {2'b11, data_a.inputs[cycle][53:0]};
+      input_queue.push_back(beat);
+      beat = {2'b00, data_a.inputs[cycle + 1][53:0]};
+      input_queue.push_back(beat);
+      wait_output_drained();
+      expect_status_counts(1, 2);
+      hclk_align();
+      reset_flush_done = 1'b0;
+      repeat (cycle) @(posedge clk);
+      compute_reset_pulse(compute_reset_minimum_ns(), 0.5);
+      hclk_align();
+      cleared = 1'b0;
+      for (int read = 0; read < 12; read++) begin
+        read_register(ADDR_STRIPES, stripes_seen);
+        read_register(ADDR_FRAMING, framing_seen);
+        if (!(stripes_seen == 1 && !cleared) && stripes_seen != 0) fail($sformatf("STRIPES reads %0d across a compute reset", stripes_seen));
+        if (!(framing_seen == 2 && !cleared) && framing_seen != 0) fail($sformatf("FRAMING_ERRORS reads %0d across a compute reset", framing_seen));
+        if (stripes_seen == 0 && framing_seen == 0) cleared = 1'b1;
+      end
+      wait_compute_flush();
+      expect_status_counts(0, 0);
+      expect_status(3'b100, "after a compute reset over a status transfer");
+    end
+
+    // Commit in each hclk cycle around a compute reset and its resend
+    total_refusals = 0;
+    for (int cycle = 0; cycle < 18; cycle++) begin
+      int refusals;
+      logic [31:0] irq_status;
+      clear_interrupts();
+      write_set(cycle % 2 == 0 ? data_a.coef : data_b.coef);
+      reset_flush_done = 1'b0;
+      fork
+        compute_reset_pulse(compute_reset_minimum_ns(), 0.5);
+        begin
+          hclk_wait(cycle);
+          commit_until_accepted(refusals);
+          total_refusals += refusals;
+        end
+      join
+      wait_compute_flush();
+      wait_commit_done();
+      read_register(ADDR_IRQ_STATUS, irq_status);
+      if (irq_status[0] !== 1'b1) fail($sformatf("commit %0d hclk cycles into a compute reset: no COMMIT_DONE", cycle));
+      expect_status(3'b100, "after a commit that met a resend");
+      queue_stripe(data_a, 32 * cycle, 2);
+      wait_output_drained();
+      if (last_matched_set != sets.size() - 1) fail($sformatf("commit %0d hclk cycles into a compute reset not applied", cycle));
+    end
+
+    $display("reset sweep: %0d commits refused while a resend was pending", total_refusals);
+
+    // Compute reset in each clk cycle of a commit
+    for (int cycle = 0; cycle <= status_cycles; cycle++) begin
+      write_set(cycle % 2 == 0 ? data_b.coef : data_a.coef);
+      issue_commit();
+      reset_flush_done = 1'b0;
+      repeat (cycle) @(posedge clk);
+      compute_reset_pulse(compute_reset_minimum_ns(), 0.5);
+      wait_compute_flush();
+      wait_commit_done();
+      expect_status(3'b100, "after a compute reset over a commit");
+      queue_stripe(data_a, 32 * cycle, 2);
+      wait_output_drained();
+      if (last_matched_set != sets.size() - 1) fail("the set committed across a compute reset was not applied");
+    end
+    finish_checks();
+  endtask
+
+  function automatic logic [55:0] pixel_beat(case_data_t data, int index, bit user, bit last);
+    return {last, user, data.inputs[index % data.inputs.size()][53:0]};
+  endfunction
+
+  function automatic void queue_generated_framing(case_data_t data);
+    // tlast on a discarded beat, inside a run
+    input_queue.push_back(pixel_beat(data, 1, 1'b0, 1'b1));
+    input_queue.push_back(pixel_beat(data, 2, 1'b0, 1'b0));
+    // tuser with tlast while a stripe is open, then twice more alone
+    for (int i = 0; i < 40; i++) input_queue.push_back(pixel_beat(data, 3 + i, i == 0, 1'b0));
+    for (int i = 0; i < 3; i++) input_queue.push_back(pixel_beat(data, 50 + i, 1'b1, 1'b1));
+    // tlast on the first beat of a row pair
+    for (int i = 0; i <= 64; i++) input_queue.push_back(pixel_beat(data, 60 + i, i == 0, i == 64));
+    // tlast at the end of an odd row, then at column 31 of an even row
+    for (int i = 0; i < 64; i++) input_queue.push_back(pixel_beat(data, 130 + i, i == 0, i == 63));
+    for (int i = 0; i < 96; i++) input_queue.push_back(pixel_beat(data, 200 + i, i == 0, i == 95));
+    // tuser at the start of the second row and at a row pair boundary
+    for (int i = 0; i < 32; i++) input_queue.push_back(pixel_beat(data, 300 + i, i == 0, 1'b0));
+    for (int i = 0; i < 128; i++) input_queue.push_back(pixel_beat(data, 340 + i, i == 0, 1'b0));
+    // a discarded run of one beat between clean stripes
+    for (int i = 0; i < 64; i++) input_queue.push_back(pixel_beat(data, 10 + i, i == 0, i == 63));
+    input_queue.push_back(pixel_beat(data, 5, 1'b0, 1'b0));
+    for (int i = 0; i < 128; i++) input_queue.push_back(pixel_beat(data, 80 + i, i == 0, i == 127));
+  endfunction
+
+  // Run 9: framing errors and their interrupt
+  task automatic test_framing();
+    case_data_t framing;
+    watchdog_cycles = 150000;
+    load_case("framing", framing);
+    power_on();
+    write_register(ADDR_IRQ_ENABLE, 32'h2);
+    commit_set(framing.coef);
+    expect_register(ADDR_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "after the commit");
+    expect_irq(1'b0, "COMMIT_DONE not enabled");
+    clear_interrupts();
+
+    use_reference(framing);
+    queue_beats(framing, 0, framing.inputs.size());
+    wait_output_drained();
+    if (parser.errors != framing.errors) fail("bench framing count differs from the case");
+    expect_status_counts(stripes_done, framing.errors);
+    expect_register(ADDR_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF, "after framing errors");
+    expect_irq(1'b1, "FRAMING enabled and raised");
+    write_register(ADDR_IRQ_STATUS, 32'h5);
+    expect_register(ADDR_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF, "W1C of other bits");
+    write_register(ADDR_IRQ_STATUS, 32'h2);
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "after W1C");
+    expect_irq(1'b0, "FRAMING cleared");
+
+    // Again with stalls; the leading beats now count, as no reset precedes them
+    use_reference(framing);
+    stall_pattern_running = 1'b1;
+    fork
+      run_stall_pattern();
+    join_none
+    queue_beats(framing, 0, framing.inputs.size());
+    wait_output_drained();
+    stall_pattern_running = 1'b0;
+    if (parser.errors != 2 * framing.errors + 1) fail($sformatf("bench counts %0d framing errors", parser.errors));
+    expect_status_counts(stripes_done, parser.errors);
+    expect_irq(1'b1, "FRAMING raised again");
+    write_register(ADDR_IRQ_ENABLE, 32'h5);
+    expect_irq(1'b0, "FRAMING disabled");
+
+    // Framing cases the case file leaves out, with stalls
+    end_reference();
+    stall_pattern_running = 1'b1;
+    fork
+      run_stall_pattern();
+    join_none
+    queue_generated_framing(framing);
+    wait_output_drained();
+    stall_pattern_running = 1'b0;
+    expect_status_counts(stripes_done, parser.errors);
+    finish_checks();
+  endtask
+
+  // Run 10: every register
+  task automatic test_registers();
+    logic [11:0] unmapped [14] = '{12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h080, 12'h084,
+                                   12'h0C0, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    logic [11:0] read_only [6] = '{ADDR_ID, ADDR_CONFIG, ADDR_STATUS, ADDR_STRIPES, ADDR_FRAMING, ADDR_UPSETS};
+    logic [31:0] config_value;
+    coef_set_t pattern;
+    case_data_t data_a;
+    ahb_request_t request;
+    ahb_response_t response;
+    watchdog_cycles = 100000;
+    load_case("commit_a", data_a);
+    power_on();
+
+    // Reset values
+    config_value = {23'd0, 1'(CONFIG_TMR), 4'(STEP_CYCLES), 4'(ENGINES)};
+    expect_status(3'b010, "after reset");
+    expect_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    expect_register(ADDR_CONFIG, config_value, 32'hFFFF_FFFF, "CONFIG");
+    expect_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL");
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS");
+    expect_register(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    expect_register(ADDR_STRIPES, 32'h0, 32'hFFFF_FFFF, "STRIPES");
+    expect_register(ADDR_FRAMING, 32'h0, 32'hFFFF_FFFF, "FRAMING_ERRORS");
+    expect_register(ADDR_UPSETS, 32'h0, 32'hFFFF_FFFF, "UPSETS");
+    expect_set_in_staging(bt2020_coef, "reset value");
+    if (irq !== 1'b0) fail("irq high after reset");
+
+    // Writes to read-only registers are ignored
+    foreach (read_only[i]) write_register(read_only[i], 32'hFFFF_FFFF);
+    expect_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    expect_register(ADDR_CONFIG, config_value, 32'hFFFF_FFFF, "CONFIG after a write");
+    expect_status(3'b010, "after a write");
+    expect_register(ADDR_STRIPES, 32'h0, 32'hFFFF_FFFF, "STRIPES after a write");
+    expect_register(ADDR_FRAMING, 32'h0, 32'hFFFF_FFFF, "FRAMING_ERRORS after a write");
+    expect_register(ADDR_UPSETS, 32'h0, 32'hFFFF_FFFF, "UPSETS after a write");
+
+    // Read and write
+    for (int i = 0; i < 16; i++) begin
+      pattern[i] = 16'h5A5A ^ 16'(i * 16'h1111);
+      write_register(ADDR_COEF + 12'(4 * i), {16'hFFFF, pattern[i]});
+    end
+    expect_set_in_staging(pattern, "pattern");
+    for (int i = 0; i < 16; i++) write_register(ADDR_COEF + 12'(4 * i), {16'hFFFF, ~pattern[i]});
+    for (int i = 0; i < 16; i++) pattern[i] = ~pattern[i];
+    expect_set_in_staging(pattern, "inverted pattern");
+    write_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(ADDR_IRQ_ENABLE, 32'h7, 32'hFFFF_FFFF, "IRQ_ENABLE all ones");
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+    write_register(ADDR_CTRL, 32'hFFFF_FFFE);
+    expect_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after writing 0 to COMMIT");
+    expect_status(3'b010, "CTRL write of 0 starts no commit");
+    write_register(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "W1C with nothing set");
+
+    // ERROR responses change nothing
+    foreach (unmapped[i]) begin
+      logic [31:0] ignored;
+      write_register(unmapped[i], 32'hFFFF_FFFF, 1'b1);
+      read_register(unmapped[i], ignored, 1'b1);
+    end
+    for (int size = 0; size < 2; size++) begin
+      request = write_request(ADDR_COEF, 32'h0000_1111);
+      request.size = 3'(size);
+      ahb_access(request, response);
+      if (!response.error) fail($sformatf("COEF write with hsize %0d accepted", size));
+      request = write_request(ADDR_IRQ_ENABLE, 32'h7);
+      request.size = 3'(size);
+      ahb_access(request, response);
+      if (!response.error) fail($sformatf("IRQ_ENABLE write with hsize %0d accepted", size));
+      request = write_request(ADDR_CTRL, 32'h1);
+      request.size = 3'(size);
+      ahb_access(request, response);
+      if (!response.error) fail($sformatf("CTRL write with hsize %0d accepted", size));
+      request = read_request(ADDR_ID);
+      request.size = 3'(size);
+      ahb_access(request, response);
+      if (!response.error) fail($sformatf("ID read with hsize %0d accepted", size));
+    end
+    // Word accesses off a word boundary are not in the map
+    for (int offset = 1; offset < 4; offset++) begin
+      logic [31:0] ignored;
+      write_register(ADDR_COEF + 12'(offset), 32'h0000_1111, 1'b1);
+      write_register(ADDR_IRQ_ENABLE + 12'(offset), 32'h7, 1'b1);
+      write_register(ADDR_CTRL + 12'(offset), 32'h1, 1'b1);
+      read_register(ADDR_ID + 12'(offset), ignored, 1'b1);
+    end
+    expect_set_in_staging(pattern, "after ERROR responses");
+    expect_register(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "after ERROR responses");
+    expect_status(3'b010, "after ERROR responses");
+
+    // No transfer without hsel, or with htrans IDLE
+    hclk_align();
+    hsel = 1'b0;
+    htrans = 2'b10;
+    haddr = ADDR_COEF;
+    hwrite = 1'b1;
+    hclk_step();
+    ahb_idle_bus();
+    hwdata = 32'h0000_2222;
+    hclk_step();
+    hsel = 1'b1;
+    htrans = 2'b00;
+    haddr = ADDR_COEF + 12'h004;
+    hwrite = 1'b1;
+    hclk_step();
+    ahb_idle_bus();
+    hwdata = 32'h0000_3333;
+    hclk_step();
+    expect_set_in_staging(pattern, "after transfers not addressed to the block");
+
+    // An address phase held by hready low is taken once, when hready rises
+    hclk_align();
+    hready_hold = 1'b1;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = ADDR_COEF + 12'h008;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    hwdata = 32'h0000_4444;
+    hclk_step();
+    hclk_step();
+    hready_hold = 1'b0;
+    hclk_step();
+    ahb_idle_bus();
+    hwdata = 32'h0000_5555;
+    hclk_step();
+    hwdata = 32'h0000_6666;
+    hclk_step();
+    pattern[2] = 16'h5555;
+    staging[2] = 16'h5555;
+    expect_set_in_staging(pattern, "after an address phase held by hready");
+
+    // A commit held pending by an open stripe
+    commit_set(data_a.coef);
+    expect_status(3'b100, "after the first commit");
+    expect_register(ADDR_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "COMMIT_DONE");
+    expect_irq(1'b0, "COMMIT_DONE not enabled");
+    write_register(ADDR_IRQ_ENABLE, 32'h1);
+    expect_irq(1'b1, "COMMIT_DONE enabled");
+    write_register(ADDR_IRQ_STATUS, 32'h6);
+    expect_irq(1'b1, "W1C of other bits");
+    write_register(ADDR_IRQ_STATUS, 32'h1);
+    expect_irq(1'b0, "COMMIT_DONE cleared");
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "after W1C");
+
+    begin
+      logic [55:0] last_beat;
+      queue_stripe(data_a, 64, 2);
+      last_beat = input_queue.pop_back();
+      wait_input_sent();
+      write_set(bt709_coef);
+      issue_commit();
+      expect_register(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL while pending");
+      expect_status(3'b101, "while pending");
+      write_register(ADDR_COEF + 12'h010, 32'h0000_7777, 1'b1);
+      write_register(ADDR_CTRL, 32'h1, 1'b1);
+      expect_set_in_staging(bt709_coef, "after refused writes while pending");
+      hclk_wait(100);
+      expect_status(3'b101, "pending while a stripe is open");
+      input_queue.push_back(last_beat);
+    end
+    wait_commit_done();
+    expect_register(ADDR_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "COMMIT_DONE after the pending commit");
+    expect_irq(1'b1, "COMMIT_DONE enabled");
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+    expect_irq(1'b0, "interrupts disabled");
+    expect_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after the commit");
+    queue_stripe(data_a, 128, 2);
+    wait_output_drained();
+    if (last_matched_set != sets.size() - 1) fail("the pending set was not applied");
+    finish_checks();
+  endtask
+
+  // Run 11: extreme pixels and BT.709, stripe heights 2, 4 and 6
+  task automatic test_cases();
+    case_data_t extremes;
+    case_data_t bt709;
+    watchdog_cycles = 150000;
+    load_case("extremes", extremes);
+    load_case("bt709", bt709);
+    power_on();
+    commit_set(extremes.coef);
+    use_reference(extremes);
+    queue_beats(extremes, 0, extremes.inputs.size());
+    wait_output_drained();
+    commit_set(bt709.coef);
+    use_reference(bt709);
+    queue_beats(bt709, 0, bt709.inputs.size());
+    wait_output_drained();
+    end_reference();
+
+    // BT.709 pixels in short stripes
+    queue_stripe(bt709, 0, 2);
+    queue_stripe(bt709, 64, 6);
+    queue_stripe(bt709, 256, 4);
+    queue_stripe(extremes, 0, 2);
+    wait_output_drained();
+
+    // Sets with their low and middle bits changed, so every coefficient bit takes both values
+    for (int variant = 0; variant < 5; variant++) begin
+      coef_set_t changed;
+      for (int i = 0; i < 16; i++) begin
+        case (variant)
+          0: changed[i] = bt2020_coef[i] ^ 16'h00FF;
+          1: changed[i] = bt709_coef[i] ^ 16'h0F00;
+          2: changed[i] = bt2020_coef[i] ^ 16'h0A5A;
+          default: changed[i] = bt709_coef[i];
+        endcase
+      end
+      // Largest weights, where the weighted sums reach their top bits
+      if (variant == 3) begin
+        changed[13] = 16'hFFFF;
+        changed[14] = 16'hFFFF;
+        changed[15] = 16'hFFFF;
+      end
+      if (variant == 4) begin
+        changed[13] = 16'h8000;
+        changed[14] = 16'hFFFF;
+        changed[15] = 16'h0001;
+      end
+      commit_set(changed);
+      queue_stripe(bt709, 128 * variant, 2);
+      queue_stripe(extremes, 64 * variant, 2);
+      wait_output_drained();
+      if (last_matched_set != sets.size() - 1) fail($sformatf("changed set %0d not applied", variant));
+    end
+    finish_checks();
+    if (stripes_done != 20) fail($sformatf("%0d stripes out of 20", stripes_done));
+  endtask
+
+  // Each test runs in its own process
+  bit tests_may_start;
+
+  function automatic bit known_test(string name);
+    return name inside {"workload", "stalls", "compute_reset", "fabric_reset", "both_resets", "commits", "half_written", "reset_sweep", "framing", "registers", "cases"};
+  endfunction
+
+  initial begin
+    wait (tests_may_start);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_may_start);
+    if (test_name == "stalls") begin
+      test_stalls();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_may_start);
+    if (test_name == "compute_reset") begin
+      test_compute_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_may_start);
+    if (test_name == "fabric_reset") begin
+      test_fabric_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_may_start);
+    if (test_name == "both_resets") begin
+      test_both_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_may_start);
+    if (test_name == "commits") begin
+      test_commits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_may_start);
+    if (test_name == "half_written") begin
+      test_half_written();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_may_start);
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_may_start);
+    if (test_name == "framing") begin
+      test_framing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_may_start);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_may_start);
+    if (test_name == "cases") begin
+      test_cases();
+      finish_run();
+    end
+  end
