@@ -1,0 +1,117 @@
+# Powell-CSS: synthesis, layout and checks of both levels
+
+include tools/tools.mk
+
+BUILD ?= build
+LEVELS := css_asap7 css_ihp
+PLATFORM_css_asap7 := asap7
+PLATFORM_css_ihp := ihp-sg13g2
+
+# Threads of each level's layout run; CI runs both levels side by side
+FLOW_CORES ?= 4
+
+.PHONY: all place checks check-floorplan check-tmr images ci-flow
+all: place
+
+# Layout flow of one level, in the stock flow's make with the level's config.mk.
+# The stock flow starts from the synthesized netlist, copied into its results
+# and named old with -o, so that make never asks for its own synthesis.
+define flow_level
+$(1)_WORK := $(abspath $(BUILD)/$(1))
+$(1)_RESULTS := $(abspath $(BUILD)/$(1))/results/$(PLATFORM_$(1))/$(1)/base
+$(1)_FLOW = $$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$($(1)_WORK) NUM_CORES=$(FLOW_CORES) \
+	SYNTH_NETLIST_FILES=$$(abspath $$(SYNTH_NETLIST_$(1))) SDC_FILE=$$(abspath $$(SYNTH_SDC_$(1))) \
+	$$(if $$(OPENROAD_EXE),OPENROAD_EXE=$$(OPENROAD_EXE)) \
+	-o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
+
+.PHONY: $(1)-place $(1)-check-floorplan $(1)-image
+$(1)-place: $(BUILD)/$(1)/placed.def
+
+$(BUILD)/$(1)/placed.def: $$(SYNTH_NETLIST_$(1)) $$(SYNTH_SDC_$(1)) constraints/*.sdc \
+		flow/$(1)/config.mk $(wildcard flow/scripts/*.tcl)
+	rm -rf $$($(1)_RESULTS) $$($(1)_WORK)/logs $$($(1)_WORK)/reports $$($(1)_WORK)/objects
+	mkdir -p $$($(1)_RESULTS)
+	cp $$(SYNTH_NETLIST_$(1)) $$($(1)_RESULTS)/1_2_yosys.v
+	cp $$(SYNTH_SDC_$(1)) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_FLOW) place
+	$$($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed.tcl RUN_LOG_NAME_STEM=3_7_placed \
+		PLACED_DEF=$$(abspath $$@) PLACED_NETLIST=$$($(1)_WORK)/placed.v
+	$$($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing.tcl RUN_LOG_NAME_STEM=3_8_timing \
+		TIMING_REPORT=$$($(1)_WORK)/placed_timing.rpt
+
+$(1)-check-floorplan: $(BUILD)/$(1)/placed.def
+	$$($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		LIMITS_FILE=$(CURDIR)/signoff/$(1).limits.toml CHECK_STAGE=floorplan \
+		HIER_AREA_FILE=$$(abspath $$(dir $$(SYNTH_NETLIST_$(1))))/hier_area.csv
+	$$($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_placed \
+		LIMITS_FILE=$(CURDIR)/signoff/$(1).limits.toml CHECK_STAGE=placed
+
+$(1)-image: doc/images/$(1)_placed.png
+doc/images/$(1)_placed.png: $(BUILD)/$(1)/placed.def flow/scripts/image.tcl flow/scripts/png_palette.py
+	mkdir -p $$(@D)
+	$$($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/image.tcl RUN_LOG_NAME_STEM=image \
+		OPENROAD_EXE=$$(shell command -v openroad) QT_QPA_PLATFORM=offscreen \
+		PLACED_DEF=$$(abspath $$<) IMAGE_FILE=$$($(1)_WORK)/placed_full.png
+	python3 flow/scripts/png_palette.py $$($(1)_WORK)/placed_full.png $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
+
+place: $(addsuffix -place,$(LEVELS))
+check-floorplan: $(addsuffix -check-floorplan,$(LEVELS))
+images: $(addsuffix -image,$(LEVELS))
+
+# Three flops per protected bit, in the synthesized and the placed netlist
+check-tmr: $(SYNTH_NETLIST_css_ihp) $(BUILD)/css_ihp/placed.def
+	python3 scripts/count_tmr.py $(SYNTH_NETLIST_css_ihp) --reference $(dir $(SYNTH_NETLIST_css_ihp))registers.tsv
+	python3 scripts/count_tmr.py $(BUILD)/css_ihp/placed.v --reference $(SYNTH_NETLIST_css_ihp)
+
+# The layout part of CI: both levels placed and checked, side by side
+checks: check-floorplan check-tmr
+
+# Continuous integration: model, bench and mutants, placement and its checks, equivalence of the
+# placed netlist and the early sign-off of each level. Each step leaves a mark in build/ci/passed,
+# and the summary counts the marks, so one failing step does not hide the others.
+CI_OUT := $(BUILD)/ci
+CI_JOBS ?= 3
+CI_STEPS := model $(foreach level,$(LEVELS),function-$(level) equivalence-$(level) early-$(level)) flow
+
+.PHONY: ci ci-steps ci-summary $(addprefix ci-,$(CI_STEPS))
+ci:
+	rm -rf $(CI_OUT)
+	mkdir -p $(CI_OUT)/passed
+	$(MAKE) tools-present
+	-$(MAKE) -k -j4 ci-steps
+	$(MAKE) ci-summary
+
+ci-steps: $(addprefix ci-,$(CI_STEPS))
+
+ci-summary:
+	@passed=$$(ls $(CI_OUT)/passed | wc -l); failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	for step in $(CI_STEPS); do [ -e $(CI_OUT)/passed/$$step ] || echo "failed step: $$step"; done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+ci-model:
+	python3 model/gen_tables.py --check
+	python3 model/gen_vectors.py --check
+	python3 model/test_model.py > $(CI_OUT)/model.log 2>&1 || { tail -30 $(CI_OUT)/model.log; exit 1; }
+	touch $(CI_OUT)/passed/model
+
+ci-flow:
+	$(MAKE) -j2 checks
+	touch $(CI_OUT)/passed/flow
+
+define ci_level
+ci-function-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_$(1)
+	touch $(CI_OUT)/passed/function-$(1)
+
+ci-equivalence-$(1): ci-flow
+	$(MAKE) equivalence-$(1) EQ_NETLIST_$(1)=$(BUILD)/$(1)/placed.v EQ_SCAN=1
+	touch $(CI_OUT)/passed/equivalence-$(1)
+
+ci-early-$(1): ci-flow
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/placed.def --out $(CI_OUT)/early_$(1)
+	touch $(CI_OUT)/passed/early-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_level,$(level))))

@@ -1,0 +1,64 @@
+# Flow settings of the ASAP7 hardening. The top Makefile passes the synthesized
+# netlist (SYNTH_NETLIST_FILES) and the constraints (SDC_FILE) on its command line.
+export FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../scripts)
+
+export DESIGN_NAME = css_top
+export DESIGN_NICKNAME = css_asap7
+export PLATFORM = asap7
+
+# The constraints source their shared files from here, and leave the test
+# controls free so that shift paths get repaired too
+export CSS_CONSTRAINTS = $(abspath $(FLOW_SCRIPTS)/../../constraints)
+export CSS_TEST_FREE = 1
+
+# Libraries and corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Threshold voltage flavours by cell name, for the cell mix report
+export VT_SUFFIXES = _R RVT _L LVT _SL SLVT
+
+# The platform assigns this list, so only an override keeps ours. DFFHQx4 has
+# no scan twin, and the scan flops stay free for sizing.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+export DONT_USE_CELLS
+
+# Layer M8 and M9 resistance for the grid above M7
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/asap7_layer_rc.tcl
+
+# Floorplan
+export CORE_UTILIZATION = 58
+export CORE_ASPECT_RATIO = 0.2
+export CORE_MARGIN = 1.08
+export REGION_CHANNEL = 1.08
+export REGION_TYPE = INCLUSIVE
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+
+# Scan
+export SCAN_FLOP_MAP = DFFHQN SDFH DFFLQN SDFL
+export SCAN_DATA_PIN = SI
+export SCAN_ENABLE_PIN = SE
+export SCAN_OUTPUT_PINS = QN
+export SCAN_CHAIN_CLOCKS = clk clk clk clk clk clk clk hclk
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT = 16
+
+# Power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_asap7.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_check.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_enable_tree.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export MAX_WIRE_LENGTH = 200
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/region_members.tcl

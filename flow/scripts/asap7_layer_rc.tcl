@@ -1,0 +1,7 @@
+# Platform values, plus M8 and M9 for the grid above M7
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform leaves both layers without resistance, which stops grid
+# analysis (PSM-0021). The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
