@@ -1,6 +1,10 @@
 # Synthesis and equivalence targets of both levels, included by the Makefile
 
 FLOW_HOME ?= /opt/orfs/flow
+
+# The layout flow runs on laypnr in place of openroad
+OPENROAD_EXE ?= /usr/local/bin/laypnr
+export OPENROAD_EXE
 BUILD ?= build
 DESIGNS ?= designs
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
@@ -113,3 +117,16 @@ eqcheck-$(1): $$(EQ_NETLIST_$(1)) $$(SYNTH_NETLIST_$(1))
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call eqcheck_level,$(level))))
 eqcheck: $(addprefix eqcheck-,$(SYNTH_LEVELS))
+
+# Tool-neutral names for the Makefile, and a check that every tool is installed
+define equivalence_alias
+.PHONY: equivalence-$(1)
+equivalence-$(1): eqcheck-$(1)
+endef
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call equivalence_alias,$(level))))
+
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
