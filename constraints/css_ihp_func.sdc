@@ -33,7 +33,8 @@ source [file join $css_constraints css_test.sdc]
 source [file join $css_constraints css_crossings.sdc]
 
 # The compute reset keeps no timing to any clock and enters the reset synchronizer, so its paths get the
-# crossings' bound.
+# crossings' bound. The zero delay gives the port an arrival for the bound to start from.
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
 set_max_delay $css_crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 # The compute reset is asynchronous to both clocks, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]

@@ -18,3 +18,15 @@ set_input_delay {*}$outside -max $fabric_test_delay [get_ports {scan_in[7]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$outside -max $fabric_test_delay [get_ports {scan_out[7]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[7]}]
+
+# A layout flow that leaves the test controls free times them into both domains. They are tester levels
+# that settle before either clock starts, so each domain's flops are timed against their own clock only.
+if {[info exists ::env(CSS_TEST_FREE)] && $::env(CSS_TEST_FREE)} {
+    set outside [at_mean_arrival hclk]
+    set_input_delay {*}$outside -max $fabric_test_delay -add_delay [get_ports {test_mode scan_en}]
+    set_input_delay {*}$outside -min 0 -add_delay [get_ports {test_mode scan_en}]
+    # A control launched against the compute clock is not captured by fabric flops, and the reverse.
+    set_false_path -from [get_clocks clk] -through [get_ports {test_mode scan_en}] -to [get_clocks hclk]
+    # The same for a control launched against the fabric clock and captured by compute flops.
+    set_false_path -from [get_clocks hclk] -through [get_ports {test_mode scan_en}] -to [get_clocks clk]
+}
