@@ -34,6 +34,7 @@ module css_dispatch
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int SLOT_BITS = $clog2(RESULT_SLOTS + 1);
   localparam int ENGINE_BITS = ENGINES > 1 ? $clog2(ENGINES) : 1;
+  localparam int READY_PLACES = 2 ** ENGINE_BITS;
 
   typedef struct packed {
     logic [23:0]        target;
@@ -79,6 +80,7 @@ module css_dispatch
   logic [ENGINE_BITS-1:0]   pointer_next;
   logic [ENGINE_BITS-1:0]   chosen;
   logic                     found;
+  logic [READY_PLACES-1:0]  ready_view;
 
   // Inverse coefficients, registered once in this region
   always_ff @(posedge clk) begin
@@ -135,6 +137,9 @@ module css_dispatch
   assign offsets.offset_blue = 18'(sum_blue >>> 12);
 
   // Round-robin choice among engines with a free entering slot
+  // The ready flags are widened to a power of two, so that the choice never reads past their end.
+  assign ready_view = READY_PLACES'(engine_ready);
+
   always_comb begin
     logic [ENGINE_BITS:0] candidate;
     found = 1'b0;
@@ -144,7 +149,7 @@ module css_dispatch
       if (candidate >= (ENGINE_BITS + 1)'(ENGINES)) begin
         candidate = candidate - (ENGINE_BITS + 1)'(ENGINES);
       end
-      if (!found && engine_ready[candidate[ENGINE_BITS-1:0]]) begin
+      if (!found && ready_view[candidate[ENGINE_BITS-1:0]]) begin
         found = 1'b1;
         chosen = candidate[ENGINE_BITS-1:0];
       end

@@ -26,12 +26,14 @@ module css_engine
 );
 
   // Ring positions
-  // Position 0 registers the entering pixel. The step logic then registers the clipped signal at 1, the slope at
-  // 2, the luminance at 3, the weighted luminance at 4 and the resolved code at 5, so STEP_CYCLES must be at
-  // least 6; further positions hold only the context.
+  // Position 0 registers the entering pixel. The step logic then registers the clipped signal at 1, the table's
+  // base and slope at 2, the luminance at 3, the weighted luminance at 4 and the resolved code at 5, so STEP_CYCLES
+  // must be at least 6; further positions hold only the context. A ring of seven or more positions spends one of
+  // them on the weight multiply, whose thirds are registered at 4 and summed at 5, and resolves the code at 6.
   localparam int LAST = STEP_CYCLES - 1;
   localparam int STAGE_INDEX = 1;
-  localparam int STAGE_COMPARE = 5;
+  localparam bit SPLIT_WEIGHTS = STEP_CYCLES >= 7;
+  localparam int STAGE_COMPARE = SPLIT_WEIGHTS ? 6 : 5;
 
   localparam int LUMINANCE_BITS = (EOTF_BASE_BITS > EOTF_DELTA_BITS ? EOTF_BASE_BITS : EOTF_DELTA_BITS) + 1;
   localparam int INTERPOLATED_BITS = LUMINANCE_BITS + 8;
@@ -66,9 +68,9 @@ module css_engine
   logic [2:0][7:0]                 fraction_q;
   logic [2:0][EOTF_DELTA_BITS-1:0] delta_d;
   logic [2:0][EOTF_DELTA_BITS-1:0] delta_q;
-  logic [2:0][6:0]                 table_index_q;
+  logic [2:0][EOTF_BASE_BITS-1:0]  base_d;
+  logic [2:0][EOTF_BASE_BITS-1:0]  base_q;
   logic [2:0][7:0]                 table_fraction_q;
-  logic [2:0][EOTF_BASE_BITS-1:0]  base;
   logic [2:0][LUMINANCE_BITS-1:0]  luminance_d;
   logic [2:0][LUMINANCE_BITS-1:0]  luminance_q;
   logic [2:0][WEIGHTED_BITS-1:0]   weighted_d;
@@ -190,16 +192,16 @@ module css_engine
     fraction_q <= fraction_d;
   end
 
-  // Slope lookup
-  // The base is looked up only in the next stage, beside the multiply, so this stage carries the 7-bit index
-  // rather than the 24-bit base.
+  // Table lookup
+  // Base and slope are both looked up here, so that the next stage holds only the multiply and its sum.
   for (genvar c = 0; c < 3; c++) begin : g_table
     assign delta_d[c] = eotf_delta(index_q[c]);
+    assign base_d[c] = eotf_base(index_q[c]);
   end
 
   always_ff @(posedge loop_clk) begin
     delta_q <= delta_d;
-    table_index_q <= index_q;
+    base_q <= base_d;
     table_fraction_q <= fraction_q;
   end
 
@@ -208,8 +210,7 @@ module css_engine
   for (genvar c = 0; c < 3; c++) begin : g_luminance
     logic [INTERPOLATED_BITS-1:0] interpolated;
 
-    assign base[c] = eotf_base(table_index_q[c]);
-    assign interpolated = {base[c], 8'd0} + delta_q[c] * table_fraction_q[c] + INTERPOLATED_BITS'(128);
+    assign interpolated = {base_q[c], 8'd0} + delta_q[c] * table_fraction_q[c] + INTERPOLATED_BITS'(128);
     assign luminance_d[c] = interpolated[INTERPOLATED_BITS-1:8];
   end
 
@@ -218,8 +219,35 @@ module css_engine
   end
 
   // Weighted luminance
-  for (genvar c = 0; c < 3; c++) begin : g_weighted
-    assign weighted_d[c] = weight[c] * luminance_q[c];
+  if (SPLIT_WEIGHTS) begin : g_split
+    logic [2:0][LUMINANCE_BITS+4:0] low_d;
+    logic [2:0][LUMINANCE_BITS+4:0] middle_d;
+    logic [2:0][LUMINANCE_BITS+5:0] high_d;
+    logic [2:0][LUMINANCE_BITS+4:0] low_q;
+    logic [2:0][LUMINANCE_BITS+4:0] middle_q;
+    logic [2:0][LUMINANCE_BITS+5:0] high_q;
+
+    // Thirds split at bits 5 and 10 of the weight, so that each product adds only three or four rows
+    for (genvar c = 0; c < 3; c++) begin : g_third
+      assign low_d[c] = weight[c][4:0] * luminance_q[c];
+      assign middle_d[c] = weight[c][9:5] * luminance_q[c];
+      assign high_d[c] = weight[c][15:10] * luminance_q[c];
+    end
+
+    always_ff @(posedge loop_clk) begin
+      low_q <= low_d;
+      middle_q <= middle_d;
+      high_q <= high_d;
+    end
+
+    for (genvar c = 0; c < 3; c++) begin : g_weighted
+      assign weighted_d[c] = (WEIGHTED_BITS'(high_q[c]) << 10) + (WEIGHTED_BITS'(middle_q[c]) << 5)
+                           + WEIGHTED_BITS'(low_q[c]);
+    end
+  end else begin : g_whole
+    for (genvar c = 0; c < 3; c++) begin : g_weighted
+      assign weighted_d[c] = weight[c] * luminance_q[c];
+    end
   end
 
   always_ff @(posedge loop_clk) begin

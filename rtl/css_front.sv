@@ -21,50 +21,66 @@ module css_front
   output logic [TAG_BITS-1:0] out_tag
 );
 
-  // The pixel registers its normalized input, slope, signal and matrix products before the output register,
-  // and the target waits for it in a short delay line.
+  // The pixel registers its normalized input, slope, the two halves of the interpolation product, signal, the
+  // two halves of each matrix product and two partial sums of each chroma row before the output register. Each
+  // multiply is split over two stages to fit the ASAP7 cycle. The target's two product halves are summed at once,
+  // and the target waits for the chroma in a short delay line.
   localparam int LATENCY = FRONT_LATENCY;
-  localparam int SIGNAL_BITS = 16;
+  localparam int SIGNAL_BITS = 15;
   localparam int INTERPOLATED_BITS = PQI_BASE_BITS + 15;
-  localparam int PRODUCT_BITS = SIGNAL_BITS + 15;
-  localparam int MATRIX_SUM_BITS = PRODUCT_BITS + 2;
+  localparam int INTERPOLATION_HALF_BITS = PQI_DELTA_BITS + 7;
+  localparam int PRODUCT_HALF_BITS = 24;
+  localparam int MATRIX_SUM_BITS = 33;
   localparam logic signed [MATRIX_SUM_BITS-1:0] CHROMA_CONSTANT = MATRIX_SUM_BITS'((2048 << 17) + (1 << 16));
+  localparam int TARGET_HALF_BITS = 25;
   localparam int TARGET_PRODUCT_BITS = 34;
   localparam int TARGET_SUM_BITS = TARGET_PRODUCT_BITS + 2;
 
-  logic [5:0][15:0]                      matrix_q;
-  logic [2:0][15:0]                      weight_q;
-  logic [LATENCY-1:0]                    valid_q;
-  logic [TAG_BITS-1:0]                   tag_q [LATENCY];
-  logic [2:0][17:0]                      component;
-  logic [2:0]                            zero_d;
-  logic [2:0][7:0]                       index_d;
-  logic [2:0][13:0]                      fraction_d;
-  logic [2:0]                            zero_q;
-  logic [2:0][7:0]                       index_q;
-  logic [2:0][13:0]                      fraction_q;
-  logic [2:0][PQI_DELTA_BITS-1:0]        delta_d;
-  logic [2:0]                            table_zero_q;
-  logic [2:0][7:0]                       table_index_q;
-  logic [2:0][13:0]                      table_fraction_q;
-  logic [2:0][PQI_DELTA_BITS-1:0]        delta_q;
-  logic [2:0][SIGNAL_BITS-1:0]           signal_d;
-  logic [2:0][SIGNAL_BITS-1:0]           signal_q;
-  logic [5:0][PRODUCT_BITS-1:0]          product_d;
-  logic [5:0][PRODUCT_BITS-1:0]          product_q;
-  logic signed [MATRIX_SUM_BITS-1:0]     blue_sum;
-  logic signed [MATRIX_SUM_BITS-1:0]     red_sum;
-  logic [11:0]                           chroma_blue;
-  logic [11:0]                           chroma_red;
-  logic [2:0][TARGET_PRODUCT_BITS-1:0]   target_product_d;
-  logic [2:0][TARGET_PRODUCT_BITS-1:0]   target_product_q;
-  logic [TARGET_SUM_BITS-1:0]            target_sum;
-  logic [23:0]                           target;
-  logic [23:0]                           target_q [LATENCY-1];
-
-  function automatic logic signed [MATRIX_SUM_BITS-1:0] wide(input logic [PRODUCT_BITS-1:0] product);
-    return MATRIX_SUM_BITS'($signed(product));
-  endfunction
+  logic [5:0][15:0]                          matrix_q;
+  logic [2:0][15:0]                          weight_q;
+  logic [LATENCY-1:0]                        valid_q;
+  logic [TAG_BITS-1:0]                       tag_q [LATENCY];
+  logic [2:0][17:0]                          component;
+  logic [2:0]                                zero_d;
+  logic [2:0][7:0]                           index_d;
+  logic [2:0][13:0]                          fraction_d;
+  logic [2:0]                                zero_q;
+  logic [2:0][7:0]                           index_q;
+  logic [2:0][13:0]                          fraction_q;
+  logic [2:0][PQI_DELTA_BITS-1:0]            delta_d;
+  logic [2:0]                                table_zero_q;
+  logic [2:0][7:0]                           table_index_q;
+  logic [2:0][13:0]                          table_fraction_q;
+  logic [2:0][PQI_DELTA_BITS-1:0]            delta_q;
+  logic [2:0][PQI_BASE_BITS-1:0]             base_d;
+  logic [2:0][INTERPOLATION_HALF_BITS-1:0]   interpolation_low_d;
+  logic [2:0][INTERPOLATION_HALF_BITS-1:0]   interpolation_high_d;
+  logic [2:0]                                interpolation_zero_q;
+  logic [2:0][PQI_BASE_BITS-1:0]             base_q;
+  logic [2:0][INTERPOLATION_HALF_BITS-1:0]   interpolation_low_q;
+  logic [2:0][INTERPOLATION_HALF_BITS-1:0]   interpolation_high_q;
+  logic [2:0][SIGNAL_BITS-1:0]               signal_d;
+  logic [1:0][2:0][SIGNAL_BITS-1:0]          signal_q;
+  logic signed [PRODUCT_HALF_BITS-1:0]       product_low_d [6];
+  logic signed [PRODUCT_HALF_BITS-1:0]       product_high_d [6];
+  logic signed [PRODUCT_HALF_BITS-1:0]       product_low_q [6];
+  logic signed [PRODUCT_HALF_BITS-1:0]       product_high_q [6];
+  logic signed [MATRIX_SUM_BITS-1:0]         product [6];
+  logic signed [MATRIX_SUM_BITS-1:0]         first_sum_d [2];
+  logic signed [MATRIX_SUM_BITS-1:0]         last_sum_d [2];
+  logic signed [MATRIX_SUM_BITS-1:0]         first_sum_q [2];
+  logic signed [MATRIX_SUM_BITS-1:0]         last_sum_q [2];
+  logic signed [MATRIX_SUM_BITS-1:0]         blue_sum;
+  logic signed [MATRIX_SUM_BITS-1:0]         red_sum;
+  logic [11:0]                               chroma_blue;
+  logic [11:0]                               chroma_red;
+  logic [2:0][TARGET_HALF_BITS-1:0]          target_low_d;
+  logic [2:0][TARGET_HALF_BITS-1:0]          target_high_d;
+  logic [2:0][TARGET_HALF_BITS-1:0]          target_low_q;
+  logic [2:0][TARGET_HALF_BITS-1:0]          target_high_q;
+  logic [TARGET_SUM_BITS-1:0]                target_sum;
+  logic [23:0]                               target;
+  logic [23:0]                               target_q [LATENCY-1];
 
   function automatic logic [11:0] saturate_chroma(input logic signed [MATRIX_SUM_BITS-1:0] sum);
     logic signed [MATRIX_SUM_BITS-18:0] shifted;
@@ -138,36 +154,68 @@ module css_front
     delta_q <= delta_d;
   end
 
-  // Interpolation
-  // The base enters the product's sum scaled by 2^14, so the rounding needs no adder of its own.
-  for (genvar c = 0; c < 3; c++) begin : g_signal
-    logic [PQI_BASE_BITS-1:0]     base;
-    logic [INTERPOLATED_BITS-1:0] interpolated;
-
-    assign base = pq_inverse_base(table_index_q[c]);
-    assign interpolated = {base, 14'd0} + delta_q[c] * table_fraction_q[c] + INTERPOLATED_BITS'(1 << 13);
-    assign signal_d[c] = table_zero_q[c] ? '0 : SIGNAL_BITS'(interpolated[INTERPOLATED_BITS-1:14]);
+  // Interpolation products, split at bit 7 of the fraction
+  for (genvar c = 0; c < 3; c++) begin : g_interpolation
+    assign base_d[c] = pq_inverse_base(table_index_q[c]);
+    assign interpolation_low_d[c] = delta_q[c] * table_fraction_q[c][6:0];
+    assign interpolation_high_d[c] = delta_q[c] * table_fraction_q[c][13:7];
   end
 
   always_ff @(posedge clk) begin
-    signal_q <= signal_d;
+    interpolation_zero_q <= table_zero_q;
+    base_q <= base_d;
+    interpolation_low_q <= interpolation_low_d;
+    interpolation_high_q <= interpolation_high_d;
   end
 
-  // Matrix products
+  // Signal
+  // The base enters the sum scaled by 2^14, so the rounding needs no adder of its own. The signal is at most
+  // 32736, so 15 bits hold it.
+  for (genvar c = 0; c < 3; c++) begin : g_signal
+    logic [INTERPOLATED_BITS-1:0] interpolated;
+
+    assign interpolated = {base_q[c], 14'd0} + (INTERPOLATED_BITS'(interpolation_high_q[c]) << 7)
+                        + INTERPOLATED_BITS'(interpolation_low_q[c]) + INTERPOLATED_BITS'(1 << 13);
+    assign signal_d[c] = interpolation_zero_q[c] ? '0 : SIGNAL_BITS'(interpolated[INTERPOLATED_BITS-1:14]);
+  end
+
+  // One copy of the signal for each matrix row, so that the rows do not share the recoding of the multiplier
+  always_ff @(posedge clk) begin
+    signal_q <= {signal_d, signal_d};
+  end
+
+  // Matrix product halves, split at bit 8 of the signal
   for (genvar row = 0; row < 2; row++) begin : g_row
     for (genvar c = 0; c < 3; c++) begin : g_column
-      assign product_d[3*row+c] = PRODUCT_BITS'($signed(matrix_q[3*row+c]) * $signed(signal_q[c]));
+      assign product_low_d[3*row+c] = $signed(matrix_q[3*row+c]) * $signed({1'b0, signal_q[row][c][7:0]});
+      assign product_high_d[3*row+c] = $signed(matrix_q[3*row+c]) * $signed({1'b0, signal_q[row][c][14:8]});
     end
   end
 
   always_ff @(posedge clk) begin
-    product_q <= product_d;
+    product_low_q <= product_low_d;
+    product_high_q <= product_high_d;
+  end
+
+  // Partial sums of each chroma row, the first two products and the third with the constant
+  // The sums are rounded at bit 17 and offset by 2048, both folded into one constant.
+  for (genvar k = 0; k < 6; k++) begin : g_product
+    assign product[k] = (MATRIX_SUM_BITS'(product_high_q[k]) <<< 8) + MATRIX_SUM_BITS'(product_low_q[k]);
+  end
+
+  for (genvar row = 0; row < 2; row++) begin : g_partial
+    assign first_sum_d[row] = product[3*row] + product[3*row+1];
+    assign last_sum_d[row] = product[3*row+2] + CHROMA_CONSTANT;
+  end
+
+  always_ff @(posedge clk) begin
+    first_sum_q <= first_sum_d;
+    last_sum_q <= last_sum_d;
   end
 
   // Chroma rounding and saturation
-  // The sums are rounded at bit 17 and offset by 2048, both folded into one constant.
-  assign blue_sum = wide(product_q[0]) + wide(product_q[1]) + wide(product_q[2]) + CHROMA_CONSTANT;
-  assign red_sum = wide(product_q[3]) + wide(product_q[4]) + wide(product_q[5]) + CHROMA_CONSTANT;
+  assign blue_sum = first_sum_q[0] + last_sum_q[0];
+  assign red_sum = first_sum_q[1] + last_sum_q[1];
 
   assign chroma_blue = saturate_chroma(blue_sum);
   assign chroma_red = saturate_chroma(red_sum);
@@ -177,17 +225,21 @@ module css_front
     out_chroma_red <= chroma_red;
   end
 
-  // Target luminance
+  // Target luminance, the products split at bit 9 of the component
   for (genvar c = 0; c < 3; c++) begin : g_target
-    assign target_product_d[c] = weight_q[c] * component[c];
+    assign target_low_d[c] = weight_q[c] * component[c][8:0];
+    assign target_high_d[c] = weight_q[c] * component[c][17:9];
   end
 
   always_ff @(posedge clk) begin
-    target_product_q <= target_product_d;
+    target_low_q <= target_low_d;
+    target_high_q <= target_high_d;
   end
 
-  assign target_sum = TARGET_SUM_BITS'(target_product_q[0]) + TARGET_SUM_BITS'(target_product_q[1])
-                    + TARGET_SUM_BITS'(target_product_q[2]) + TARGET_SUM_BITS'(512);
+  assign target_sum = TARGET_SUM_BITS'(target_low_q[0]) + TARGET_SUM_BITS'(target_low_q[1])
+                    + TARGET_SUM_BITS'(target_low_q[2]) + (TARGET_SUM_BITS'(target_high_q[0]) << 9)
+                    + (TARGET_SUM_BITS'(target_high_q[1]) << 9) + (TARGET_SUM_BITS'(target_high_q[2]) << 9)
+                    + TARGET_SUM_BITS'(512);
   assign target = |target_sum[TARGET_SUM_BITS-1:TARGET_PRODUCT_BITS] ? 24'hFF_FFFF : target_sum[TARGET_PRODUCT_BITS-1:10];
 
   always_ff @(posedge clk) begin

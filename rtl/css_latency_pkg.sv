@@ -3,6 +3,6 @@ package css_latency_pkg;
 
   // Cycles from a pixel at the front end's input to its result at the output; this is the number of register
   // stages that css_front builds.
-  localparam int FRONT_LATENCY = 5;
+  localparam int FRONT_LATENCY = 7;
 
 endpackage

@@ -63,7 +63,12 @@ module css_reset_sync
   );
 
   // Scan bypass
-  assign port_reset = test_mode ? ~rst_n : reset_state[0];
-  assign core_reset = test_mode ? ~rst_n : reset_state[1];
+  // The bypass is a kept gate that test_mode alone opens. Written as a multiplexer, synthesis merged it with the
+  // synchronized path into one gate that rst_n reached even with test_mode at 0.
+  (* keep *) logic bypass;
+
+  assign bypass = test_mode & ~rst_n;
+  assign port_reset = bypass | (~test_mode & reset_state[0]);
+  assign core_reset = bypass | (~test_mode & reset_state[1]);
 
 endmodule

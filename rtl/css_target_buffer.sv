@@ -27,6 +27,8 @@ module css_target_buffer #(
   logic [POINTER_BITS-1:0] read_pointer_more;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] read_pointer_next;
+  logic [POINTER_BITS-1:0] write_place;
+  logic [POINTER_BITS-1:0] read_place;
   logic [ENTRIES-1:0]      read_select;
   logic [23:0]             read_value;
   logic [READ_LATENCY-1:0] delay_valid;
@@ -42,7 +44,7 @@ module css_target_buffer #(
 
   always_ff @(posedge buffer_clk) begin
     if (write_valid) begin
-      entry[write_pointer] <= write_target;
+      entry[write_place] <= write_target;
     end
   end
 
@@ -63,10 +65,27 @@ module css_target_buffer #(
     .upset  (upset)
   );
 
-  // The read pointer is also kept one-hot, decoded anew in every cycle, so an upset there lasts one cycle
+  // Plain copies of both pointers, reloaded in every cycle, drive the ring's write decoder and the read select,
+  // so that each voted pointer loads only its own increment. An upset in a copy lasts one cycle.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      write_place <= '0;
+      read_place <= '0;
+    end else begin
+      write_place <= write_pointer_next;
+      read_place <= read_pointer_next;
+    end
+  end
+
+  // The read pointer is also kept one-hot, decoded anew in every cycle from its copy. A read selects the entry
+  // after the copy's, so no increment lies before the decoder.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      read_select[i] <= read_pointer_next == POINTER_BITS'(i);
+      if (read) begin
+        read_select[i] <= read_place == POINTER_BITS'(i == 0 ? ENTRIES - 1 : i - 1);
+      end else begin
+        read_select[i] <= read_place == POINTER_BITS'(i);
+      end
     end
   end
 

@@ -84,6 +84,7 @@ module css_top
 
   logic [8:0][15:0]         front_matrix;
   logic [2:0][15:0]         front_weights;
+  logic [2:0][15:0]         engine_weights [ENGINES];
   logic [3:0][15:0]         dispatch_inverse;
 
   logic                     front_in_valid;
@@ -144,8 +145,9 @@ module css_top
   logic                     target_upset;
   logic                     dispatch_upset;
 
-  logic                     stream_upset;
-  logic                     control_upset;
+  logic [5:0]               stream_upsets;
+  logic [4:0]               control_upsets;
+  logic [ENGINES-1:0]       engine_upsets;
   logic                     compute_upset;
   logic [15:0]              compute_upsets;
   logic [15:0]              compute_upsets_next;
@@ -239,6 +241,16 @@ module css_top
     end
     for (int i = 0; i < 4; i++) begin
       dispatch_inverse[i] <= shadow[16*(9+i) +: 16];
+    end
+  end
+
+  // The weights reach the engines through a chain of stages, one for each engine, so that no wire carries them
+  // from the shadow set to the far end of the strip in one cycle. Each engine registers them once more at its
+  // input.
+  always_ff @(posedge clk) begin
+    engine_weights[0] <= shadow[16*13 +: 48];
+    for (int e = 1; e < ENGINES; e++) begin
+      engine_weights[e] <= engine_weights[e-1];
     end
   end
 
@@ -401,21 +413,13 @@ module css_top
 
   // Engines
   for (genvar e = 0; e < ENGINES; e++) begin : gen_engine
-    logic [2:0][15:0] weights;
-
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < 3; i++) begin
-        weights[i] <= shadow[16*(13+i) +: 16];
-      end
-    end
-
     css_engine u_engine (
       .clk             (clk),
       .reset           (core_reset),
       .test_mode       (test_mode),
-      .weight_red      (weights[0]),
-      .weight_green    (weights[1]),
-      .weight_blue     (weights[2]),
+      .weight_red      (engine_weights[e][0]),
+      .weight_green    (engine_weights[e][1]),
+      .weight_blue     (engine_weights[e][2]),
       .in_valid        (engine_valid[e]),
       .in_ready        (engine_ready[e]),
       .in_target       (engine_target),
@@ -455,9 +459,20 @@ module css_top
   );
 
   // Corrected upsets in the compute domain, saturating
-  assign stream_upset = input_upset || decimator_upset || upsampler_upset || target_upset || dispatch_upset || packer_upset;
-  assign control_upset = reset_upset || config_upset_compute || status_upset_compute || flush_upset || counter_upset;
-  assign compute_upset = stream_upset || control_upset || |engine_upset;
+  // Each unit's flag is registered before the flags are combined, because they come from the whole strip.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      stream_upsets <= '0;
+      control_upsets <= '0;
+      engine_upsets <= '0;
+    end else begin
+      stream_upsets <= {input_upset, decimator_upset, upsampler_upset, target_upset, dispatch_upset, packer_upset};
+      control_upsets <= {reset_upset, config_upset_compute, status_upset_compute, flush_upset, counter_upset};
+      engine_upsets <= engine_upset;
+    end
+  end
+
+  assign compute_upset = |stream_upsets || |control_upsets || |engine_upsets;
   assign compute_upsets_next = compute_upset && compute_upsets != 16'hFFFF ? compute_upsets + 16'd1 : compute_upsets;
 
   css_tmr_reg #(

@@ -69,8 +69,13 @@ module css_upsampler (
   logic                  vertical_odd;
   logic [1:0][11:0]      vertical_left;
   logic [1:0][11:0]      vertical_right;
-  logic [3:0]            row_even;
-  logic [3:0]            row_odd;
+  logic [39:0]           beat_view [8];
+  logic [1:0][9:0]       sample_view [4][16];
+  logic [3:0][4:0]       written_view;
+  logic [3:0]            slot_first_view;
+  logic [3:0]            slot_last_view;
+  logic [3:0]            slot_first_next_view;
+  logic [3:0]            slot_last_next_view;
 
   // Row slot ring
   assign pair_started = write_valid && write_index == 4'd0;
@@ -89,6 +94,21 @@ module css_upsampler (
     end
   end
 
+  // Slot reads
+  // A slot number is 0 to 2. Every read goes through a view of four slots, in which the unused number 3 reads
+  // slot 2, so that no read passes the end of an array.
+  for (genvar slot = 0; slot < 4; slot++) begin : g_view
+    for (genvar index = 0; index < 16; index++) begin : g_index
+      assign sample_view[slot][index] = sample[slot < 3 ? slot : 2][index];
+    end
+  end
+
+  assign written_view = {written[2], written};
+  assign slot_first_view = {slot_first[2], slot_first};
+  assign slot_last_view = {slot_last[2], slot_last};
+  assign slot_first_next_view = {slot_first_next[2], slot_first_next};
+  assign slot_last_next_view = {slot_last_next[2], slot_last_next};
+
   always_comb begin
     slot_first_next = slot_first;
     slot_last_next = slot_last;
@@ -104,16 +124,17 @@ module css_upsampler (
   always_comb begin
     written_next = written;
     if (write_valid) begin
-      written_next[write_slot] = pair_started ? 5'd1 : written[write_slot] + 5'd1;
+      written_next[write_slot] = pair_started ? 5'd1 : written_view[write_slot] + 5'd1;
     end
   end
 
   // Issue condition
   assign following_slot = read_slot == 2'd2 ? 2'd0 : read_slot + 2'd1;
   assign needed = 6'((read_column + 5'd1) >> 1) + 6'd1;
-  assign even_ready = pairs_ready != 2'd0 && written[read_slot] == 5'd16;
-  assign following_ready = pairs_ready >= 2'd2 && (6'(written[following_slot]) >= needed || written[following_slot] == 5'd16);
-  assign odd_ready = slot_last[read_slot] || following_ready;
+  assign even_ready = pairs_ready != 2'd0 && written_view[read_slot] == 5'd16;
+  assign following_ready = pairs_ready >= 2'd2 && (6'(written_view[following_slot]) >= needed
+                         || written_view[following_slot] == 5'd16);
+  assign odd_ready = slot_last_view[read_slot] || following_ready;
   assign issue = issue_allowed && (read_odd ? odd_ready : even_ready);
   assign pair_done = issue && read_odd && read_column == 5'd31;
 
@@ -137,13 +158,13 @@ module css_upsampler (
   // sample multiplexers are driven from flops.
   always_comb begin
     if (read_odd_next) begin
-      if (slot_last_next[read_slot_next]) begin
+      if (slot_last_next_view[read_slot_next]) begin
         far_slot_next = read_slot_next;
       end else begin
         far_slot_next = read_slot_next == 2'd2 ? 2'd0 : read_slot_next + 2'd1;
       end
     end else begin
-      if (slot_first_next[read_slot_next]) begin
+      if (slot_first_next_view[read_slot_next]) begin
         far_slot_next = read_slot_next;
       end else begin
         far_slot_next = read_slot_next == 2'd0 ? 2'd2 : read_slot_next - 2'd1;
@@ -173,8 +194,8 @@ module css_upsampler (
   assign near_index = read_column[4:1];
   assign right_index = near_index == 4'd15 ? 4'd15 : near_index + 4'd1;
   assign source_index = read_column[0] ? right_index : near_index;
-  assign near_sample = sample[read_slot][source_index];
-  assign far_sample = sample[far_slot][source_index];
+  assign near_sample = sample_view[read_slot][source_index];
+  assign far_sample = sample_view[far_slot][source_index];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -221,12 +242,14 @@ module css_upsampler (
     end
   end
 
-  // Packer chroma beats
-  assign row_even = {row_beat, 1'b0};
-  assign row_odd = {row_beat, 1'b1};
-  assign row_data = {sample[row_slot][row_odd], sample[row_slot][row_even]};
-  assign row_first = slot_first[row_slot];
-  assign row_last = slot_last[row_slot];
+  // Packer chroma beats, two columns each
+  for (genvar beat = 0; beat < 8; beat++) begin : g_beat
+    assign beat_view[beat] = {sample_view[row_slot][2*beat+1], sample_view[row_slot][2*beat]};
+  end
+
+  assign row_data = beat_view[row_beat];
+  assign row_first = slot_first_view[row_slot];
+  assign row_last = slot_last_view[row_slot];
 
   // The target buffer keeps the writer at most one pair ahead of the reader
   always_ff @(posedge clk) begin
