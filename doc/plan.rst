@@ -175,12 +175,171 @@ show.
 Widths and errors
 ~~~~~~~~~~~~~~~~~
 
-Pending: the model test's figures.
+``python3 model/test_model.py`` compares every step with floating point and reports the range of every intermediate
+value. The widths below hold for any register contents, so the RTL stays bit-exact whatever software programs. The
+errors are from the run of the model at this revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Unit
+     - Width
+   * - PQ signal ``E``
+     - 1/32 code
+     - u15
+   * - PQ inverse table base, delta
+     - 1/32 code
+     - u15, u9
+   * - matrix sum
+     - 2^-19 code
+     - s33
+   * - ``C4b``, ``C4r``
+     - 1/4 code
+     - u12
+   * - target sum, ``T``
+     - 2^-34, 2^-24 of full scale
+     - u36, u24
+   * - ``Ch``, ``Cd``, ``V``, ``U``
+     - 1/16, 1, 1/4, 1/8 code
+     - u14, u10, u12, u13
+   * - offsets
+     - 1/32 code
+     - s18
+   * - engine signal ``v`` before and after clipping
+     - 1/32 code
+     - s18, u15
+   * - EOTF table base, delta
+     - 2^-24 of full scale
+     - u24, u21
+   * - light ``L``
+     - 2^-24 of full scale
+     - u25
+   * - weighted sum ``S``
+     - 2^-40 of full scale
+     - u42
+
+The PQ signal carries five fraction bits, so its rounding adds at most 1/64 code to the table's own error. The target
+keeps 24 bits because the darkest input step is ``2^-18`` of full scale and the weights need six more bits to keep it.
+Light in the engine uses the same unit as the target, so the compare needs no scaling beyond ``2^16``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Worst error
+     - Where
+   * - PQ inverse, all 2^18 inputs
+     - 0.215 code
+     - input 69456
+   * - EOTF interpolation, all signals at or above 2^-18 of full scale
+     - 0.325 code, 1.6% of light
+     - code 52
+   * - front end Y'
+     - 0.667 code
+     - includes the rounding to a code
+   * - front end Cb, Cr
+     - 0.226 code
+     -
+   * - bisection against a floating-point bisection on the same offsets
+     - 1 code, mean 0.045
+     - 4,096 pixels
+   * - whole chain against floating-point chroma and bisection
+     - 1 code, mean 0.140
+     - 4,096 pixels, 3,521 exact
+
+One segment per octave in the PQ inverse table would be up to 6.7 codes off, against 0.215 with eight.
 
 Sizes and margins
 -----------------
 
-Pending: buffer sizes, the target-buffer skew and the step-loop split, from the RTL.
+Step loop
+~~~~~~~~~
+
+A candidate code must reach the next candidate within the step loop's cycles, 8 on ASAP7 and 6 on IHP. The loop is a
+ring of pipeline positions. Each position holds one context (target, offsets, code, step count and valid bit), so an
+engine holds as many pixels as the ring has positions. Both kits share the first four positions. ASAP7 splits the
+weight products over two positions to fit 941 ps, and its last position only carries the context.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Position
+     - ASAP7 (8)
+     - IHP SG13G2 (6)
+   * - 0
+     - entry, where a new pixel takes a free context
+     - the same
+   * - 1
+     - candidate plus offset for each component, clip to 0 to 32736, table index and fraction
+     - the same
+   * - 2
+     - EOTF base and delta lookups
+     - the same
+   * - 3
+     - interpolation, summed as ``256 base + delta f + 128``
+     - the same
+   * - 4
+     - weight products in thirds, at weight bits 5 and 10
+     - three weight products, 16 by 25 bits
+   * - 5
+     - sum of the thirds
+     - three-input add, compare with ``T << 16``, keep or clear the bit and set the next one
+   * - 6
+     - three-input add and compare
+     -
+   * - 7
+     - context only
+     -
+
+The front end takes seven stages: leading one and normalization, the table lookups, the interpolation multiply split
+at fraction bit 7, the matrix and target products split in two, two partial sums for each row, and the final sums
+with saturation. Synthesized at full size, the ASAP7 netlist met 941 ps by 42.7 ps and the IHP netlist 5.714 ns by
+1.12 ns, both in OpenSTA without wires at the slow corner. The placed figures are in ``runs/``.
+
+Buffers
+~~~~~~~
+
+Every row buffer is built from flops and stays under the specification's 2,000 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Contents
+     - Bits
+   * - decimator row
+     - 16 horizontally filtered Cb and Cr pairs, 14 bits each
+     - 448
+   * - upsampler rows
+     - three decimated rows of 16 Cb and Cr pairs, 10 bits each
+     - 960
+   * - target ring
+     - 64 + k targets of 24 bits, k = 7 on ASAP7 and 6 on IHP
+     - 1,704 and 1,680
+   * - packer luma ring
+     - 32 codes of 10 bits
+     - 320
+
+The packer reads chroma beats from the upsampler's rows instead of keeping a copy, and the input starts a new row pair
+only while fewer than three rows wait to be sent.
+
+Target skew
+~~~~~~~~~~~
+
+The target ring must let the input run far enough ahead for the chroma of the pixel that the dispatcher needs next.
+Pixel ``(2n+1, x)`` needs decimated row ``n+1`` up to column ``x + 2``, which comes from input pixel ``(2n+3, x+2)``, so
+the ring needs 64 + 3 entries before anything else. The chroma path from the input decision through the front end's
+seven stages, the two decimator stages and the upsampler's row write, and back to the ring's free count, takes 12
+cycles. During that loop the engines retire ``ENGINES / 10`` pixels per cycle, so::
+
+    k = 3 + ceil(12 ENGINES / 10)
+
+which is 7 on ASAP7 and 6 on IHP. With a front end of five stages (10 cycles, k = 6 and 5) a sweep of k on the workload
+case kept the engines the bound from k = 5 on ASAP7 and k = 4 on IHP, one entry below the formula, and k = 3 did not
+deadlock but sustained only 4.10 cycles per pixel on ASAP7. The design review's estimate of about 7 and 4 took the
+latency over the cycles per pixel, which leaves out the column reach of odd rows.
 
 Throughput
 ~~~~~~~~~~
@@ -195,3 +354,84 @@ The requirements also quote 354 Mpixel/s for three engines on ASAP7. That rate n
 engines cannot give, so this plan quotes 318.75 Mpixel/s and holds the design to the binding 3.7 cycles per pixel.
 Four engines would give 425 Mpixel/s. At 175 MHz and 5.5 cycles per pixel, 720p30 in 32-pixel stripes with 4-pixel
 overlaps (46 stripes, 1,472 pixels per row) is just met, so the IHP margin is the 10% between 5.0 and 5.5.
+
+Clocks and resets
+-----------------
+
+``clk`` clocks the whole datapath and the stream ports, and ``hclk`` the register file and the fabric side of the
+crossings. The two are asynchronous, and only three kinds of signal cross between them: the request and acknowledge
+levels of the two four-phase handshakes, the set-missing level, and the held data that a handshake guards (the
+committed coefficients towards ``clk`` and the status snapshot towards ``hclk``). Each level enters a two-stage
+synchronizer, and held data is only sampled while the synchronized request says it is stable. On IHP every level is
+also filtered over four equal samples, so that a single upset in a synchronizer stage has no effect.
+
+``rst_n`` is synchronized on both edges in ``css_reset_sync``. Its output first clears the flops behind
+``s_axis_tready`` and ``m_axis_tvalid`` and one cycle later resets the rest of the compute domain, so the handshake
+outputs only change at ``clk`` edges and the neighbours never see a level fall between edges. Registers use their
+domain's reset synchronously, and datapath registers qualified by a valid bit have no reset. This suits ASAP7, whose
+scan flops have no asynchronous reset. ``test_mode`` bypasses the synchronizer through one gate, so the tester controls
+the reset directly.
+
+The engines, the decimator's row buffer, the upsampler's rows and the target ring sit behind the kit's integrated clock
+gate (``ICGx1_ASAP7_75t_R`` or ``sg13g2_slgcp_1``), wrapped as ``css_clock_gate``. An engine's clock runs while a
+context is busy, a pixel arrives, a reset is applied or, on IHP, a triplicated register disagrees. The buffers are
+clocked when they are written. ``test_mode`` opens every gate.
+
+Radiation tolerance
+-------------------
+
+On IHP (``CONFIG_TMR = 1``) every register whose upset outlives the pixels in flight is a ``css_tmr_reg``: three
+copies, a bitwise vote, and every copy reloads the vote each cycle, so a single upset is corrected in the next cycle.
+This covers the staging, committed and shadow coefficient sets, the state of every control unit, the handshake sources,
+the status snapshot, the row and column counters, the target ring's pointers, the compute reset synchronizer, and the
+valid bit and step count of every engine context. Each corrected disagreement counts in ``UPSETS``, which stays zero
+in normal operation. Row buffers and the data fields of engine contexts are single, because an upset there corrupts
+only the pixels that pass through it. This follows the selective protection of the registers with feedback in
+*Partial TMR for Improving the Soft Error Reliability of SRAM-Based FPGA Designs* and the finding of *Validation and
+Optimization of TMR Protections for Circuits in Radiation Environments* (Sections II and III) that the coefficient
+registers are the sensitive ones while a delay line is not.
+
+Synthesis would merge the three copies, so the synthesis script keeps them and ``scripts/count_tmr.py`` counts three
+flops for every protected bit in the synthesized and the placed netlists. On ASAP7 the wrapper is a plain register.
+
+Two rules are not built yet. Every valid, occupancy and ordering bit between the input skid and the output skid must
+be triplicated too, since a lost valid bit after the engines hangs the packer (review case S3), and the three copies
+of a protected bit must be placed apart by more than the charge-sharing distance, with a check on the final placement
+(review case S6).
+
+Floorplan
+---------
+
+The block is a 5:1 strip between the colour pipeline to the north and the encoder's input buffer to the south. The
+core is sized for 58% utilization from the synthesized netlist after the scan flops are swapped in.
+
+::
+
+    north: s_axis_* over the middle region
+    +--------+-----------------------------+----------+----------+----------+
+    | west   | middle                      | engine 0 | engine 1 | engine 2 |
+    | regs   | input skid, front end,      |          |          | (ASAP7)  |
+    | cross- | decimator, upsampler,       |          |          |          |
+    | ings   | target ring, dispatcher,    |          |          |          |
+    |        | packer                      |          |          |          |
+    +--------+-----------------------------+----------+----------+----------+
+    west: clk, rst_n, AHB, irq, test        south: m_axis_* under the middle region
+
+The west region holds the register file, the crossings and the reset synchronizer, the middle region the stream
+units, and each engine takes a full-height column to the east. Each region is sized from the area of its own cells
+after the scan swap, at the same fill as the core, with channels between regions for the clock and repair buffers.
+The coefficient buses leave the west region and reach the front end, the dispatcher and every engine through a
+register stage in each region. The engines' weights pass a chain of stages, one for each engine, so no wire carries a
+coefficient across more than one region in a cycle.
+
+Signals route on M1 to M7 on ASAP7 and on Metal1 to Metal5 on IHP. The ASAP7 grid continues through M7 to a mesh on
+M8 and M9, since a grid that ends on M6 drops several percent, and the IHP grid runs on Metal1 and TopMetal1. The
+clocks enter on the west edge and run east along the strip.
+
+Scan
+----
+
+There are eight chains: chains 0 to 6 hold the compute domain's flops and chain 7 the fabric domain's, so no chain
+crosses clocks and none needs a lockup latch. The flops are swapped for scan flops after the floorplan and stitched
+by location after the first global placement, and no chain ends on a synchronizer's first stage. ``scan_en`` gets its
+own buffer tree.

@@ -38,3 +38,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout flow"
+
+# Scan ports in the functional mode, where scan_en holds them out of every path but the last flop of each
+# chain, at the shift mode's share of their domain's period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
