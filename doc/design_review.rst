@@ -24,27 +24,27 @@ First review
        engines are still two rows behind, so the last 64 pixels are bisected with new weights against old targets.
      - A load waits until no stripe is open and every accepted pixel has left the engines, and the next stripe's first
        beat waits for it. One shadow set then loads everywhere at once.
-     - bench run ``test=commit``
+     - bench run ``test=commits``, covered at both levels
    * - R2
      - high
      - After a compute reset alone nothing restarts the coefficient transfer, and a refetch from the registers would
        take half of a set that software is still writing.
      - Staging registers and a committed copy on the fabric side. A synchronized "set missing" level makes the fabric
        resend the committed copy when it is valid.
-     - bench run ``test=refetch``
+     - bench run ``test=half_written``, covered at both levels
    * - R3
      - high
      - A fabric reset just after a commit clears the coefficients while the compute side still copies them. Status has
        the same fault under a compute reset.
      - Held data is never cleared while the other side can see the request. The committed copy is not reset, only its
        valid flag. The status snapshot follows the same rule.
-     - bench run ``test=reset_handshake``
+     - bench run ``test=reset_sweep``, covered at both levels
    * - R4
      - medium
      - An AHB write in the first cycle after ``hresetn`` rises is dropped by a two-stage released reset but answered
        OKAY.
      - ``hresetn`` is a synchronous reset used directly, since AMBA releases it synchronously.
-     - bench runs ``test=reset_compute`` and ``test=reset_fabric``
+     - bench runs ``test=compute_reset`` and ``test=fabric_reset``, covered at both levels
    * - R5
      - high
      - On IHP an upset clears an engine context's valid bit and the pixel never retires, or flips its step count and
@@ -57,28 +57,29 @@ First review
        still passes.
      - The synthesis script keeps the copies, and a project script counts three flops for each protected bit in the
        synthesized and placed netlists.
-     - ``scripts/count_tmr.py``
+     - ``scripts/count_tmr.py`` on the synthesized and placed IHP netlists, 1,219 protected bits with three flops
+       each (run trial-3). It fails on a netlist with the second and third copies removed.
    * - R7
      - medium
      - The IHP west region cannot hold the triplicated register file if it is a tenth of the strip.
      - Regions are sized for each kit from the synthesized area of each hierarchy.
-     - placement run and ``scripts/check_floorplan``
+     - run trial-3 and ``scripts/check_floorplan.tcl``, every region 59 to 61% full, covered
    * - R8
      - medium
      - With a skew of three target entries, odd rows wait for the chroma path latency and the block sustains only 7.7
        cycles per pixel.
      - The skew covers the filters' reach and the chroma path latency. The plan derives it from the RTL.
-     - bench run ``test=workload``, ``FIGURE cycles_per_pixel``
+     - bench run ``test=workload``, 3.33 and 5.00 cycles per pixel, covered
    * - R9
      - medium
      - A PQ inverse EOTF with one segment per octave is up to 6.7 codes off, and bit-exactness with the model hides it.
      - Eight segments per octave.
-     - ``model/test_model.py`` against the floating-point curve
+     - ``model/test_model.py``, worst 0.215 code over every input, covered
    * - R10
      - low
      - After the last stripe, with the input idle, the last two rows wait for more input.
      - ``s_axis_tlast`` releases the last two rows with the bottom chroma row replicated.
-     - bench run ``test=workload``, which ends with the input idle
+     - bench run ``test=workload``, which ends with the input idle, covered
    * - R11
      - medium
      - On IHP, voting a request before a synchronizer breaks the crossing rule, and an upset in a request
@@ -90,14 +91,14 @@ First review
      - low
      - The requirements quote 354 Mpixel/s for three engines, which needs 3.0 cycles per pixel.
      - The plan quotes 318.75 Mpixel/s and holds the design to 3.7 cycles per pixel.
-     - bench run ``test=workload``
+     - bench run ``test=workload``, covered
    * - R13
      - medium
      - ``s_axis_tready`` from a flop with a synchronous reset completes a beat at the first edge after ``rst_n``
        falls.
      - Superseded by S1. The reset is synchronized on both edges, the handshake flops clear first and the logic
        behind them one cycle later, so no beat is taken by logic in reset.
-     - bench run ``test=reset_compute``
+     - bench run ``test=compute_reset``, covered at both levels
 
 Second review
 -------------
@@ -117,7 +118,8 @@ Second review
        a ``clk`` edge, so the neighbours' flops can disagree or go metastable and their pointers stay corrupt.
      - Both edges of ``rst_n`` are synchronized. The handshake flops clear at a ``clk`` edge and the logic behind them
        resets one cycle later.
-     - bench run ``test=reset_compute``
+     - bench run ``test=compute_reset``, which checks that both handshake outputs change only at ``clk`` edges,
+       covered at both levels
    * - S2
      - high
      - A commit is pending and the upstream block restarts mid-stripe, so the open stripe never gets its
@@ -145,7 +147,8 @@ Second review
        driver commits before starting the camera.
      - A requested set loads whenever no stripe is open and the engines are empty, without waiting for a pixel. After a
        compute reset the input discards beats until ``s_axis_tuser``.
-     - bench runs ``test=reset_compute`` and ``test=registers``
+     - bench runs ``test=compute_reset`` (reset in mid-stripe, resumes at the next ``s_axis_tuser``) and
+       ``test=fabric_reset`` (a commit with the input idle completes), covered at both levels
    * - S6
      - medium
      - The three copies of a protected bit are placed side by side, and one particle strike upsets two of them.

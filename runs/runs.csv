@@ -1,0 +1,7 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
+trial-1,rtl 903ab54,css_asap7,detailed placement,-0.0609,-0.154,-,-,-,-,-,first netlist; stopped at the unconstrained rst_n check
+trial-1,rtl 903ab54,css_ihp,detailed placement,-0.570,-12.5,-,-,-,-,-,first netlist; stopped at the unconstrained rst_n check
+trial-2,rtl 903ab54,css_asap7,detailed placement,0.0155,0,-,-,-,-,58425,test controls timed per domain
+trial-2,rtl 903ab54,css_ihp,detailed placement,-0.420,-8.9,-,-,-,-,-,test controls timed per domain; all misses in the upset counter
+trial-3,63eb8f8,css_asap7,detailed placement,0.0051,0,-,-,-,9653.7,64020,re-pipelined RTL; Vt RVT 78.1% LVT 16.2% SLVT 5.6%
+trial-3,63eb8f8,css_ihp,detailed placement,-0.138,-0.138,-,-,-,1459320,88413,re-pipelined RTL; one endpoint in the upset flags
