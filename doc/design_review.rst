@@ -126,7 +126,8 @@ Second review
        ``s_axis_tlast``. With the input held for the load, the last rows can never drain and the stream hangs.
      - A beat with ``s_axis_tuser`` high closes the open stripe, padding its row pair with zero pixels, and the load
        waits only for the engines to empty.
-     - bench run ``test=framing``
+     - bench run ``test=framing``, four cuts with a commit pending, inside a row pair and at its boundary, with
+       the commit written before the cut and during the padding, covered at both levels
    * - S3
      - high
      - On IHP an upset in a valid bit that is not triplicated, between the engines and the output, loses a pixel that
@@ -148,7 +149,8 @@ Second review
      - A requested set loads whenever no stripe is open and the engines are empty, without waiting for a pixel. After a
        compute reset the input discards beats until ``s_axis_tuser``.
      - bench runs ``test=compute_reset`` (reset in mid-stripe, resumes at the next ``s_axis_tuser``) and
-       ``test=fabric_reset`` (a commit with the input idle completes), covered at both levels
+       ``test=registers`` (a BT.709 commit with the input idle and no stripe sent completes and applies to the first
+       stripe), covered at both levels
    * - S6
      - medium
      - The three copies of a protected bit are placed side by side, and one particle strike upsets two of them.

@@ -308,8 +308,10 @@ samples.
 The resend after a compute reset uses the same handshake, so ``COMMIT_PENDING`` reads 1 while it runs and a commit
 written then gets an ERROR response. Software retries the commit once ``COMMIT_PENDING`` reads 0.
 
-Commits and stripes may meet in any order. A commit that is seen before the first beat of a stripe applies to that
-stripe, and one that is seen later applies from the next stripe on. Software that needs a known stripe boundary waits
+Commits and stripes may meet in any order. A commit that the compute side sees before a stripe starts inside the
+block applies to that stripe, and one that is seen later applies from the next stripe on. A stripe starts inside the
+block when its first beat leaves the input skid, which can be some cycles after the port took it, behind the padding
+of a broken stripe or while earlier pixels drain. Software that needs a known stripe boundary waits
 for ``COMMIT_DONE`` before sending the stripe.
 
 Resets

@@ -219,6 +219,7 @@ module css_tb;
   bit committed_valid;
   bit commit_outstanding;
   int last_matched_set;
+  int matched_sets [$];
   realtime commit_issued_time;
 
   // Time for a commit's request to reach the stream side: two hclk edges and a synchronizer with margin
@@ -333,6 +334,7 @@ module css_tb;
       note($sformatf("stripe %0d used set %0d, committed after its first beat", stripes_done, matched));
     end
     last_matched_set = matched;
+    matched_sets.push_back(matched);
   endfunction
 
   // Beats of a stripe cut by a compute reset: rows whose chroma neighbours had all arrived
@@ -394,6 +396,28 @@ module css_tb;
     check_complete_stripes();
   endfunction
 
+  // While a load that the compute side has seen waits, a stripe's first beat is taken only after the previous
+  // stripe has left the engines. With the output never stalled, the first row of that stripe's last row pair has
+  // then left the output.
+  bit start_hold_check;
+  int start_holds_checked;
+
+  function automatic void check_start_hold();
+    int beats_out;
+    if (!commit_outstanding || $realtime - commit_issued_time <= commit_reach_ns()) return;
+    start_holds_checked++;
+    if (expected_stripes.size() == 0) return;
+    if (expected_stripes.size() > 1 || !expected_stripes[0].closed) begin
+      fail($sformatf("stripe start taken during a load with %0d stripes still in flight", expected_stripes.size()));
+      return;
+    end
+    beats_out = output_current.size();
+    if (beats_out < stripe_length(expected_stripes[0]) - 16) begin
+      fail($sformatf("stripe start taken during a load before the stripe ahead left the engines (%0d of %0d beats out)",
+                     beats_out, stripe_length(expected_stripes[0])));
+    end
+  endfunction
+
   function automatic int lowest_set_now();
     return (definite_set >= 0) ? definite_set : first_set_after_reset;
   endfunction
@@ -404,6 +428,7 @@ module css_tb;
     if (beat[54] && presented_tuser_cycle >= 0 && clk_cycle - presented_tuser_cycle > longest_start_wait) begin
       longest_start_wait = clk_cycle - presented_tuser_cycle;
     end
+    if (beat[54] && start_hold_check) check_start_hold();
     started = parser.push(beat, lowest_set_now(), sets.size() - 1);
 
     // A stripe start waits while a load is wanted, so once the request has crossed the new set applies
@@ -1088,6 +1113,8 @@ module css_tb;
     committed_valid = 1'b0;
     commit_outstanding = 1'b0;
     last_matched_set = 0;
+    start_hold_check = 1'b0;
+    start_holds_checked = 0;
     input_presented = 1'b0;
     input_valid_percent = 100;
     output_ready_percent = 100;

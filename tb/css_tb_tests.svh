@@ -162,6 +162,12 @@
     end else begin
       $display("workload: %0d output pixels over %0d clk cycles after the first", pixels, cycles);
       $display("FIGURE cycles_per_pixel %0.2f", real'(cycles) / real'(pixels));
+
+      // Each engine retires 0.1 pixel per cycle, so a slower run has lost an engine or a loop slot
+      if (real'(cycles) / real'(pixels) > 1.01 * 10.0 / real'(ENGINES)) begin
+        fail($sformatf("%0.2f cycles per pixel, %0d engines give %0.2f", real'(cycles) / real'(pixels), ENGINES,
+                       10.0 / real'(ENGINES)));
+      end
     end
     expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "after the workload");
     finish_checks();
@@ -372,6 +378,7 @@
     int starts [$];
     int phases [9] = '{0, 1, 31, 32, 100, 128, 192, 254, 255};
     int drain_waits [4] = '{0, 10, 40, 120};
+    int hold_phases [2] = '{40, 191};
     longint base;
     watchdog_cycles = 250000;
     load_case("commit_a", data_a);
@@ -406,21 +413,27 @@
       issue_commit();
       wait_commit_done();
     end
-    // A stripe's first and last beats in each clk cycle around a commit, with the pipeline empty
-    for (int cycle = 0; cycle < 28; cycle++) begin
-      write_set(cycle % 2 == 0 ? data_b.coef : data_a.coef);
-      input_hold = 1'b1;
-      queue_stripe(data_a, 64 * cycle, 2);
-      hclk_align();
-      fork
-        issue_commit();
-        begin
-          repeat (cycle) @(posedge clk);
-          input_hold = 1'b0;
-        end
-      join
-      wait_commit_done();
-      wait_output_drained();
+    // A stripe's first beat in each clk cycle after each hclk edge of a commit, with the pipeline empty. The
+    // request leaves on an hclk edge and arrives a fixed number of clk cycles later, so counting from that edge
+    // meets the arrival in every cycle whatever the phase of the clocks. The stripes start in the random colours,
+    // whose first pixels show a target made with the other set's weights.
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      for (int cycle = 0; cycle < 12; cycle++) begin
+        write_set(cycle % 2 == 0 ? data_b.coef : data_a.coef);
+        input_hold = 1'b1;
+        queue_stripe(data_a, 32 * (cycle % 8), 2);
+        hclk_align();
+        fork
+          issue_commit();
+          begin
+            repeat (edge_count) @(posedge hclk);
+            repeat (cycle) @(posedge clk);
+            input_hold = 1'b0;
+          end
+        join
+        wait_commit_done();
+        wait_output_drained();
+      end
     end
     for (int cycle = 0; cycle < 28; cycle++) begin
       logic [55:0] last_beat;
@@ -438,6 +451,31 @@
       join
       wait_commit_done();
       wait_output_drained();
+    end
+
+    // A seen load holds the next stripe's first beat at the port. The last beat of the stripe before comes on its
+    // own, with room in the input, so that a beat right behind it would be taken at once.
+    foreach (hold_phases[i]) begin
+      logic [55:0] last_beat;
+      longint accepted_before;
+      write_set(i % 2 == 0 ? data_b.coef : data_a.coef);
+      accepted_before = accepted_beats;
+      queue_stripe(data_a, 0, 6);
+      last_beat = input_queue.pop_back();
+      wait_accepted(accepted_before + hold_phases[i]);
+      issue_commit();
+      wait_input_sent();
+      hclk_wait(20);
+      start_hold_check = 1'b1;
+      input_queue.push_back(last_beat);
+      queue_stripe(data_a, 256, 2);
+      wait_accepted(accepted_before + 193);
+      start_hold_check = 1'b0;
+      wait_commit_done();
+      wait_output_drained();
+    end
+    if (start_holds_checked != $size(hold_phases)) begin
+      fail($sformatf("%0d stripe starts checked behind a load", start_holds_checked));
     end
 
     queue_stripe(data_a, 0, 2);
@@ -636,11 +674,63 @@
     for (int i = 0; i < 128; i++) input_queue.push_back(pixel_beat(data, 80 + i, i == 0, i == 127));
   endfunction
 
-  // Run 9: framing errors and their interrupt
+  // Upstream restart in mid-stripe with a commit pending at the cut, or written while the cut row pair is padded.
+  // The cut stripe keeps the set it started with and the next stripe takes the new one.
+  task automatic restart_with_commit(case_data_t data, coef_set_t set, int cut, bit commit_in_padding);
+    int old_set;
+    int matched_before;
+    int errors_before;
+    longint accepted_before;
+    realtime cut_time;
+    int padding;
+    old_set = sets.size() - 1;
+    matched_before = matched_sets.size();
+    errors_before = parser.errors;
+    accepted_before = accepted_beats;
+    padding = (2 * STRIPE_WIDTH - cut % (2 * STRIPE_WIDTH)) % (2 * STRIPE_WIDTH);
+    write_set(set);
+    for (int p = 0; p < cut; p++) input_queue.push_back(pixel_beat(data, p, p == 0, 1'b0));
+    if (!commit_in_padding) begin
+      wait_input_sent();
+      issue_commit();
+      hclk_wait(20);
+      expect_status(3'b101, "pending at the cut", 1);
+    end
+    queue_stripe(data, 64 + cut, 2);
+    if (commit_in_padding) begin
+      wait_accepted(accepted_before + cut + 1);
+      cut_time = $realtime;
+      issue_commit();
+      // The padding takes a cycle per zero pixel at least, and the commit must be seen within it
+      if (commit_issued_time + commit_reach_ns() + hclk_period_ns - cut_time >= padding * clk_period_ns) begin
+        fail($sformatf("commit written too late for a padding of %0d pixels", padding));
+      end
+    end
+    wait_commit_done();
+    expect_register(ADDR_IRQ_STATUS, 32'h1, 32'h1, "COMMIT_DONE after the cut");
+    wait_output_drained();
+    if (parser.errors != errors_before + 1) begin
+      fail($sformatf("cut after %0d pixels: %0d framing errors in the bench", cut, parser.errors - errors_before));
+    end
+    expect_status_counts(stripes_done, parser.errors);
+    if (matched_sets.size() != matched_before + 2) begin
+      fail($sformatf("cut after %0d pixels: %0d stripes out, expected 2", cut, matched_sets.size() - matched_before));
+    end else if (matched_sets[matched_before] != old_set || matched_sets[matched_before + 1] != sets.size() - 1) begin
+      fail($sformatf("cut after %0d pixels: stripes used sets %0d and %0d, expected %0d and %0d", cut,
+                     matched_sets[matched_before], matched_sets[matched_before + 1], old_set, sets.size() - 1));
+    end
+    clear_interrupts();
+  endtask
+
+  // Run 9: framing errors, their interrupt, and restarts in mid-stripe over a commit
   task automatic test_framing();
     case_data_t framing;
+    case_data_t colours;
+    case_data_t data_b;
     watchdog_cycles = 150000;
     load_case("framing", framing);
+    load_case("commit_a", colours);
+    load_case("commit_b", data_b);
     power_on();
     write_register(ADDR_IRQ_ENABLE, 32'h2);
     commit_set(framing.coef);
@@ -686,6 +776,12 @@
     wait_output_drained();
     stall_pattern_running = 1'b0;
     expect_status_counts(stripes_done, parser.errors);
+
+    // Restart in a row pair and at its boundary, the commit before the cut or during the padding
+    restart_with_commit(colours, data_b.coef, 168, 1'b0);
+    restart_with_commit(colours, colours.coef, 192, 1'b0);
+    restart_with_commit(colours, data_b.coef, 129, 1'b1);
+    restart_with_commit(colours, colours.coef, 1, 1'b1);
     finish_checks();
   endtask
 
@@ -822,8 +918,9 @@
     staging[2] = 16'h5555;
     expect_set_in_staging(pattern, "after an address phase held by hready");
 
-    // A commit held pending by an open stripe
-    commit_set(data_a.coef);
+    // A commit with the input idle and no stripe ever sent completes. Its set differs from the reset values, and the
+    // first stripe must use it.
+    commit_set(bt709_coef);
     expect_status(3'b100, "after the first commit");
     expect_register(ADDR_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "COMMIT_DONE");
     expect_irq(1'b0, "COMMIT_DONE not enabled");
@@ -837,16 +934,17 @@
 
     begin
       logic [55:0] last_beat;
+      // A commit held pending by an open stripe
       queue_stripe(data_a, 64, 2);
       last_beat = input_queue.pop_back();
       wait_input_sent();
-      write_set(bt709_coef);
+      write_set(data_a.coef);
       issue_commit();
       expect_register(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL while pending");
       expect_status(3'b101, "while pending");
       write_register(ADDR_COEF + 12'h010, 32'h0000_7777, 1'b1);
       write_register(ADDR_CTRL, 32'h1, 1'b1);
-      expect_set_in_staging(bt709_coef, "after refused writes while pending");
+      expect_set_in_staging(data_a.coef, "after refused writes while pending");
       hclk_wait(100);
       expect_status(3'b101, "pending while a stripe is open");
       input_queue.push_back(last_beat);
@@ -859,7 +957,10 @@
     expect_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after the commit");
     queue_stripe(data_a, 128, 2);
     wait_output_drained();
-    if (last_matched_set != sets.size() - 1) fail("the pending set was not applied");
+    if (matched_sets.size() != 2) fail($sformatf("%0d stripes out of 2", matched_sets.size()));
+    else if (matched_sets[0] != 0 || matched_sets[1] != 1) begin
+      fail($sformatf("stripes used sets %0d and %0d, expected 0 and 1", matched_sets[0], matched_sets[1]));
+    end
     finish_checks();
   endtask
 
