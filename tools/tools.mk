@@ -118,6 +118,10 @@ endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call eqcheck_level,$(level))))
 eqcheck: $(addprefix eqcheck-,$(SYNTH_LEVELS))
 
+# The four-state simulator's command line for the project's own simulations, up to the files
+SIMULATE ?= poppy sim --threads 1 --build-threads 4 --timescale 1ns/1ps
+export SIMULATE
+
 # Tool-neutral names for the Makefile, and a check that every tool is installed
 define equivalence_alias
 .PHONY: equivalence-$(1)
