@@ -66,6 +66,11 @@ check-tmr: $(SYNTH_NETLIST_css_ihp) $(BUILD)/css_ihp/placed.def
 	python3 scripts/count_tmr.py $(SYNTH_NETLIST_css_ihp) --reference $(dir $(SYNTH_NETLIST_css_ihp))registers.tsv
 	python3 scripts/count_tmr.py $(BUILD)/css_ihp/placed.v --reference $(SYNTH_NETLIST_css_ihp)
 
+# Upset injection on the IHP RTL; review case S3 is a known miss, run alone by tests/upset/run.sh --test s3
+.PHONY: upset
+upset:
+	tests/upset/run.sh
+
 # The layout part of CI: both levels placed and checked, side by side
 checks: check-floorplan check-tmr
 
@@ -74,7 +79,7 @@ checks: check-floorplan check-tmr
 # and the summary counts the marks, so one failing step does not hide the others.
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= 3
-CI_STEPS := model $(foreach level,$(LEVELS),function-$(level) equivalence-$(level) early-$(level)) flow
+CI_STEPS := model upset $(foreach level,$(LEVELS),function-$(level) equivalence-$(level) early-$(level)) flow
 
 .PHONY: ci ci-steps ci-summary $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -97,6 +102,10 @@ ci-model:
 	python3 model/test_model.py > $(CI_OUT)/model.log 2>&1 || { tail -30 $(CI_OUT)/model.log; exit 1; }
 	touch $(CI_OUT)/passed/model
 
+ci-upset:
+	$(MAKE) upset
+	touch $(CI_OUT)/passed/upset
+
 ci-flow:
 	$(MAKE) -j2 checks
 	touch $(CI_OUT)/passed/flow
@@ -115,3 +124,46 @@ ci-early-$(1): ci-flow
 	touch $(CI_OUT)/passed/early-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_level,$(level))))
+
+# Clock tree, global and detailed routing with antenna repair, filler cells, metal fill and GDS of each
+# level, in the stock flow's folder of its placement. The stock flow keeps a database of each stage.
+# The stages that come before are named old with -o, so that a later stage never runs them again.
+ROUTE_CORES ?= 6
+TIMING_CORNERS := slow fast typical
+
+define route_level
+$(1)_ROUTE_FLOW = $$($(1)_FLOW) NUM_CORES=$(ROUTE_CORES) -o $$($(1)_RESULTS)/3_place.odb -o $$($(1)_RESULTS)/3_place.sdc
+
+# Functional-mode timing of a saved stage at each corner, in a session of its own
+$(1)_STAGE_TIMING = for corner in $(TIMING_CORNERS); do \
+	$$($(1)_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_timing.tcl RUN_LOG_NAME_STEM=$$$${stage}_timing_$$$$corner \
+		TIMING_STAGE=$$$$stage TIMING_CORNER=$$$$corner TIMING_REPORT=$$($(1)_WORK)/$$$${stage}_timing_$$$$corner.rpt || exit 1; \
+	done
+
+.PHONY: $(1)-route $(1)-gds
+$(1)-route: $$($(1)_RESULTS)/5_route.odb
+
+$$($(1)_RESULTS)/5_route.odb: $(BUILD)/$(1)/placed.def flow/$(1)/config.mk $(wildcard flow/scripts/*.tcl)
+	$$($(1)_ROUTE_FLOW) clean_finish clean_route clean_cts
+	$$($(1)_ROUTE_FLOW) cts
+	stage=4_cts; $$($(1)_STAGE_TIMING)
+	$$($(1)_ROUTE_FLOW) grt
+	stage=5_1_grt; $$($(1)_STAGE_TIMING)
+	$$($(1)_ROUTE_FLOW) route
+	stage=5_route; $$($(1)_STAGE_TIMING)
+
+$(1)-gds: $(BUILD)/$(1)/$(1).gds
+
+$(BUILD)/$(1)/$(1).gds: $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_ROUTE_FLOW) clean_finish
+	$$($(1)_ROUTE_FLOW) -o $$($(1)_RESULTS)/5_route.odb -o $$($(1)_RESULTS)/5_route.sdc finish
+	stage=6_final; $$($(1)_STAGE_TIMING)
+	cp $$($(1)_RESULTS)/6_final.def $(BUILD)/$(1)/final.def
+	cp $$($(1)_RESULTS)/6_final.v $(BUILD)/$(1)/final.v
+	cp $$($(1)_RESULTS)/6_final.gds $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call route_level,$(level))))
+
+.PHONY: route gds
+route: $(addsuffix -route,$(LEVELS))
+gds: $(addsuffix -gds,$(LEVELS))

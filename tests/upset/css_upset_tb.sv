@@ -1,0 +1,1038 @@
+// Upset injection simulation of the triplicated level, reaching into the design by hierarchy
+
+`define FLIP_TMR(PATH) \
+  begin \
+    flip_width = $bits(PATH.copy_0); \
+    flip_bit = flip_draw % flip_width; \
+    if (flip_copies[0]) begin \
+      flip_value_0 = 256'(PATH.copy_0) ^ (256'd1 << flip_bit); \
+      force PATH.copy_0 = flip_value_0; \
+    end \
+    if (flip_copies[1]) begin \
+      flip_value_1 = 256'(PATH.copy_1) ^ (256'd1 << flip_bit); \
+      force PATH.copy_1 = flip_value_1; \
+    end \
+    if (flip_copies[2]) begin \
+      flip_value_2 = 256'(PATH.copy_2) ^ (256'd1 << flip_bit); \
+      force PATH.copy_2 = flip_value_2; \
+    end \
+    #(FLIP_HOLD); \
+    if (flip_copies[0]) release PATH.copy_0; \
+    if (flip_copies[1]) release PATH.copy_1; \
+    if (flip_copies[2]) release PATH.copy_2; \
+  end
+
+`define FLIP_PLAIN(PATH) \
+  begin \
+    flip_width = $bits(PATH); \
+    flip_bit = flip_draw % flip_width; \
+    flip_value = 256'(PATH) ^ (256'd1 << flip_bit); \
+    force PATH = flip_value; \
+    #(FLIP_HOLD); \
+    release PATH; \
+  end
+
+// Clears a plain valid flop that is set, until the next edge reloads it
+`define CLEAR_VALID(PATH) \
+  begin \
+    @(negedge clk); \
+    while (PATH !== 1'b1) @(negedge clk); \
+    #(DRIVE_DELAY); \
+    force PATH = 1'b0; \
+    #(FLIP_HOLD); \
+    release PATH; \
+  end
+
+`define AGREE(PATH) ((PATH.copy_0 === PATH.copy_1) && (PATH.copy_0 === PATH.copy_2))
+
+module css_upset_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import css_product_pkg::*;
+
+  localparam real CLK_PERIOD_NS = 5.7143;
+  localparam real HCLK_PERIOD_NS = 13.3333;
+  localparam realtime DRIVE_DELAY = 0.001;
+  localparam realtime FLIP_HOLD = 0.001;
+
+  localparam logic [11:0] ADDR_CTRL = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h010;
+  localparam logic [11:0] ADDR_STRIPES = 12'h018;
+  localparam logic [11:0] ADDR_FRAMING = 12'h01C;
+  localparam logic [11:0] ADDR_UPSETS = 12'h020;
+  localparam logic [11:0] ADDR_COEF = 12'h040;
+
+  localparam int MAX_IN = 4096;
+  localparam int MAX_OUT = 2048;
+
+  // Site numbers: units first, then the staging registers, then two per engine context
+  localparam int UNIT_SITES = 31;
+  localparam int STAGING_BASE = UNIT_SITES;
+  localparam int CONTEXT_BASE = STAGING_BASE + 16;
+  localparam int SITES = CONTEXT_BASE + 2 * ENGINES * STEP_CYCLES;
+  localparam int SITE_COMMITTED = 5;
+  localparam int SITE_SNAPSHOT = 8;
+  localparam int SITE_SHADOW = 18;
+  localparam int SITE_HELD = 22;
+  localparam int SITE_INPUT = 25;
+  localparam int SITE_UPSAMPLER = 27;
+  localparam int SITE_TARGET = 28;
+  localparam int SITE_DISPATCH = 29;
+  localparam int SITE_PACKER = 30;
+
+  // Whether a flip must count, judged when it is made
+  typedef enum int {
+    COUNT_ALWAYS,
+    COUNT_NEVER,
+    COUNT_WHILE_VALID,
+    COUNT_WHILE_LOADED,
+    COUNT_WHILE_OFFERED
+  } count_rule_t;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic [53:0] s_axis_tdata;
+  logic s_axis_tuser;
+  logic s_axis_tlast;
+  logic m_axis_tvalid;
+  logic m_axis_tready;
+  logic [39:0] m_axis_tdata;
+  logic [1:0] m_axis_tuser;
+  logic m_axis_tlast;
+  logic hclk;
+  logic hresetn;
+  logic hsel;
+  logic [11:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  logic hreadyout;
+  logic [31:0] hrdata;
+  logic hresp;
+  logic irq;
+  logic [7:0] scan_out;
+
+  css_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hburst        (3'd0),
+    .hprot         (4'b0011),
+    .hwdata        (hwdata),
+    .hready        (hreadyout),
+    .hreadyout     (hreadyout),
+    .hrdata        (hrdata),
+    .hresp         (hresp),
+    .irq           (irq),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out)
+  );
+
+  // Run settings and bookkeeping
+  string test_name;
+  string cases_dir;
+  int seed;
+  int input_gap_percent;
+  int output_stall_percent;
+  bit double_flip;
+  string s3_site;
+  bit trace;
+  int error_count;
+  longint unsigned random_state;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 30) $display("ERROR %0.3f ns [%s] %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1) return 0;
+    return int'(next_random() % limit);
+  endfunction
+
+  // Clocks
+  longint clk_cycle;
+
+  initial begin
+    clk = 1'b0;
+    clk_cycle = 0;
+    forever begin
+      #(CLK_PERIOD_NS / 2.0);
+      clk = ~clk;
+      if (clk) clk_cycle++;
+    end
+  end
+
+  // The fabric clock starts out of phase with the compute clock
+  initial begin
+    hclk = 1'b0;
+    #(1.7);
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // Case files
+  logic [55:0] in_beats [MAX_IN];
+  logic [42:0] out_beats [MAX_OUT];
+  logic [42:0] out_other [MAX_OUT];
+  logic [15:0] coef_main [16];
+  logic [15:0] coef_other [16];
+  logic [31:0] case_length [2];
+  logic [31:0] case_errors [1];
+  int in_count;
+  int out_count;
+  int case_stripes;
+  int beat_stripe [MAX_OUT];
+
+  task automatic load_case(string name);
+    int fd;
+    fd = $fopen({cases_dir, "/", name, ".len"}, "r");
+    if (fd == 0) begin
+      $display("ERROR case %s not found in %s", name, cases_dir);
+      $display("TEST %s FAIL", test_name);
+      $finish;
+    end
+    $fclose(fd);
+    $readmemh({cases_dir, "/", name, ".len"}, case_length);
+    $readmemh({cases_dir, "/", name, ".errors"}, case_errors);
+    $readmemh({cases_dir, "/", name, ".coef"}, coef_main);
+    in_count = case_length[0];
+    out_count = case_length[1];
+    if (in_count > MAX_IN || out_count > MAX_OUT) begin
+      $display("ERROR case %s is longer than the bench holds", name);
+      $display("TEST %s FAIL", test_name);
+      $finish;
+    end
+    $readmemh({cases_dir, "/", name, ".in"}, in_beats, 0, in_count - 1);
+    $readmemh({cases_dir, "/", name, ".out"}, out_beats, 0, out_count - 1);
+    case_stripes = 0;
+    for (int i = 0; i < out_count; i++) begin
+      beat_stripe[i] = case_stripes;
+      if (out_beats[i][42]) case_stripes++;
+    end
+  endtask
+
+  // Stream driver and checker
+  // Handshakes are sampled at the falling edge, where both flops' outputs hold until the next rising edge.
+  int in_index;
+  int out_index;
+  int stripe_ends;
+  bit stream_on;
+  bit sample_in_fire;
+  bit sample_out_fire;
+  logic [42:0] sample_out_beat;
+  longint last_output_cycle;
+  int first_bad_beat;
+  int wrong_beats;
+  int stripe_wrong [MAX_OUT];
+  int out_limit_other;
+
+  function automatic logic [42:0] expected_beat(int index);
+    if (index >= out_limit_other) return out_other[index];
+    return out_beats[index];
+  endfunction
+
+  always @(negedge clk) begin
+    sample_in_fire = s_axis_tvalid && s_axis_tready;
+    sample_out_fire = m_axis_tvalid && m_axis_tready;
+    sample_out_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+  end
+
+  bit presented;
+
+  always @(posedge clk) begin
+    #(DRIVE_DELAY);
+    if (sample_in_fire) begin
+      in_index++;
+      presented = 1'b0;
+    end
+    if (sample_out_fire) begin
+      last_output_cycle = clk_cycle;
+      if (out_index >= out_count) begin
+        fail($sformatf("output beat %0d beyond the case: %011h", out_index, sample_out_beat));
+      end else if (sample_out_beat !== expected_beat(out_index)) begin
+        if (first_bad_beat < 0) first_bad_beat = out_index;
+        wrong_beats++;
+        stripe_wrong[beat_stripe[out_index]]++;
+        if (wrong_beats <= 5) begin
+          fail($sformatf("output beat %0d: expected %011h seen %011h", out_index, expected_beat(out_index),
+                         sample_out_beat));
+        end
+      end
+      if (sample_out_beat[42]) stripe_ends++;
+      out_index++;
+    end
+    // A presented beat stays until taken, as the stream protocol asks
+    if (!presented && stream_on && in_index < in_count && random_below(100) >= input_gap_percent) presented = 1'b1;
+    if (presented) begin
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = in_beats[in_index][53:0];
+      s_axis_tuser = in_beats[in_index][54];
+      s_axis_tlast = in_beats[in_index][55];
+    end else begin
+      s_axis_tvalid = 1'b0;
+      s_axis_tdata = 54'(next_random());
+      s_axis_tuser = 1'b0;
+      s_axis_tlast = 1'b0;
+    end
+    m_axis_tready = random_below(100) >= output_stall_percent;
+  end
+
+  // Waits until every expected beat has left, or no beat has left for a long time
+  task automatic wait_stream_end(output bit finished);
+    forever begin
+      @(posedge clk);
+      if (out_index >= out_count) begin
+        finished = 1'b1;
+        return;
+      end
+      if (clk_cycle - last_output_cycle > 20000) begin
+        finished = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  // AHB master, one transfer at a time
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error);
+    int cycles;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = 3'd2;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = write ? data : 32'(next_random());
+    cycles = 0;
+    forever begin
+      @(negedge hclk);
+      cycles++;
+      if (hreadyout === 1'b1) break;
+      if (cycles > 8) begin
+        fail($sformatf("AHB data phase at 0x%03h does not end", address));
+        break;
+      end
+    end
+    error = hresp;
+    read_data = hrdata;
+    @(posedge hclk);
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    ahb_transfer(1'b1, address, data, unused, error);
+    if (error) fail($sformatf("write 0x%08h to 0x%03h answered ERROR", data, address));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    ahb_transfer(1'b0, address, 32'd0, data, error);
+    if (error) fail($sformatf("read of 0x%03h answered ERROR", address));
+  endtask
+
+  task automatic write_set(logic [15:0] set [16]);
+    for (int i = 0; i < 16; i++) write_register(ADDR_COEF + 12'(4 * i), {16'd0, set[i]});
+  endtask
+
+  // Commit and wait for COMMIT_DONE, which is then cleared
+  task automatic commit_and_wait(int attempts);
+    logic [31:0] value;
+    write_register(ADDR_CTRL, 32'd1);
+    for (int i = 0; i < attempts; i++) begin
+      read_register(ADDR_IRQ_STATUS, value);
+      if (value[0]) begin
+        write_register(ADDR_IRQ_STATUS, 32'd1);
+        return;
+      end
+    end
+    fail("COMMIT_DONE never set");
+  endtask
+
+  task automatic reset_both();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = 12'd0;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hwdata = 32'd0;
+    stream_on = 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tuser = 1'b0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b1;
+    repeat (8) @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b1;
+    #(3.1);
+    rst_n = 1'b1;
+    repeat (40) @(posedge clk);
+  endtask
+
+  // Flip sites
+  // A site is one css_tmr_reg (a single copy flips) or one plain stage of the compute reset synchronizer.
+  string site_name [SITES];
+  bit site_fabric [SITES];
+  count_rule_t site_rule [SITES];
+  int site_flips [SITES];
+  int site_counted [SITES];
+  int site_width [SITES];
+
+  int flip_index;
+  int unsigned flip_draw;
+  logic [2:0] flip_copies;
+  int flip_width;
+  int flip_bit;
+  logic [255:0] flip_value;
+  logic [255:0] flip_value_0;
+  logic [255:0] flip_value_1;
+  logic [255:0] flip_value_2;
+  int sites_disagreeing;
+  event flip_go;
+  event agree_go;
+
+  // Every css_tmr_reg reports its path at the start, and each must be a flip site
+  bind css_tmr_reg css_upset_census u_census ();
+
+  string census [$];
+
+  function automatic void census_add(string path);
+    census.push_back(path);
+  endfunction
+
+  task automatic check_census();
+    string prefix;
+    string suffix;
+    int known;
+    prefix = "css_upset_tb.dut.";
+    suffix = ".u_census";
+    known = 0;
+    foreach (census[i]) begin
+      string path;
+      bit found;
+      path = census[i];
+      if (path.len() > prefix.len() + suffix.len() && path.substr(0, prefix.len() - 1) == prefix
+          && path.substr(path.len() - suffix.len(), path.len() - 1) == suffix) begin
+        path = path.substr(prefix.len(), path.len() - suffix.len() - 1);
+      end
+      found = 1'b0;
+      for (int site = 0; site < SITES; site++) begin
+        if (site_name[site] == path) found = 1'b1;
+      end
+      if (found) known++;
+      else fail($sformatf("css_tmr_reg instance %s has no flip site", path));
+    end
+    $display("%0d css_tmr_reg instances in the design, %0d of them flip sites", census.size(), known);
+    if (census.size() == 0) fail("no css_tmr_reg instance reported itself");
+  endtask
+
+  function automatic void describe(int index, string name, bit fabric, count_rule_t rule);
+    site_name[index] = name;
+    site_fabric[index] = fabric;
+    site_rule[index] = rule;
+  endfunction
+
+  initial begin
+    describe(0, "u_regs.u_bus_state", 1, COUNT_ALWAYS);
+    describe(1, "u_regs.u_fabric_upsets", 1, COUNT_ALWAYS);
+    describe(2, "u_regs.u_irq", 1, COUNT_ALWAYS);
+    describe(3, "u_config_sync.u_fabric_sync.filter.u_state", 1, COUNT_ALWAYS);
+    describe(4, "u_config_sync.u_fabric_state", 1, COUNT_ALWAYS);
+    describe(5, "u_config_sync.u_committed", 1, COUNT_WHILE_VALID);
+    describe(6, "u_status_sync.u_fabric_sync.filter.u_state", 1, COUNT_ALWAYS);
+    describe(7, "u_status_sync.u_fabric_state", 1, COUNT_ALWAYS);
+    describe(8, "u_status_sync.u_fabric_snapshot", 1, COUNT_ALWAYS);
+    describe(9, "u_reset_sync.u_state", 0, COUNT_ALWAYS);
+    describe(10, "u_reset_sync.triple.chain[0].u_sync.first_stage", 0, COUNT_NEVER);
+    describe(11, "u_reset_sync.triple.chain[0].u_sync.second_stage", 0, COUNT_NEVER);
+    describe(12, "u_reset_sync.triple.chain[1].u_sync.first_stage", 0, COUNT_NEVER);
+    describe(13, "u_reset_sync.triple.chain[1].u_sync.second_stage", 0, COUNT_NEVER);
+    describe(14, "u_reset_sync.triple.chain[2].u_sync.first_stage", 0, COUNT_NEVER);
+    describe(15, "u_reset_sync.triple.chain[2].u_sync.second_stage", 0, COUNT_NEVER);
+    describe(16, "u_config_sync.u_compute_sync.filter.u_state", 0, COUNT_ALWAYS);
+    describe(17, "u_config_sync.u_compute_state", 0, COUNT_ALWAYS);
+    describe(18, "u_config_sync.u_shadow", 0, COUNT_WHILE_LOADED);
+    describe(19, "u_status_sync.u_compute_sync.filter.u_state", 0, COUNT_ALWAYS);
+    describe(20, "u_status_sync.u_guard", 0, COUNT_ALWAYS);
+    describe(21, "u_status_sync.u_request", 0, COUNT_ALWAYS);
+    describe(22, "u_status_sync.u_held", 0, COUNT_WHILE_OFFERED);
+    describe(23, "u_front_flush", 0, COUNT_ALWAYS);
+    describe(24, "u_upset_count", 0, COUNT_ALWAYS);
+    describe(25, "u_axis_in.u_control", 0, COUNT_ALWAYS);
+    describe(26, "u_decimator.u_position", 0, COUNT_ALWAYS);
+    describe(27, "u_upsampler.u_control", 0, COUNT_ALWAYS);
+    describe(28, "u_target_buffer.u_pointers", 0, COUNT_ALWAYS);
+    describe(29, "u_dispatch.u_control", 0, COUNT_ALWAYS);
+    describe(30, "u_packer.u_control", 0, COUNT_ALWAYS);
+    for (int i = 0; i < 16; i++) begin
+      describe(STAGING_BASE + i, $sformatf("u_regs.coefficient[%0d].u_staging", i), 1, COUNT_ALWAYS);
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int s = 0; s < STEP_CYCLES; s++) begin
+        describe(CONTEXT_BASE + 2 * (e * STEP_CYCLES + s),
+                 $sformatf("gen_engine[%0d].u_engine.g_ring[%0d].u_valid", e, s), 0, COUNT_ALWAYS);
+        describe(CONTEXT_BASE + 2 * (e * STEP_CYCLES + s) + 1,
+                 $sformatf("gen_engine[%0d].u_engine.g_ring[%0d].u_step", e, s), 0, COUNT_ALWAYS);
+      end
+    end
+  end
+
+  // Unit sites
+  always @(flip_go) begin
+    case (flip_index)
+      0: `FLIP_TMR(dut.u_regs.u_bus_state.triple)
+      1: `FLIP_TMR(dut.u_regs.u_fabric_upsets.triple)
+      2: `FLIP_TMR(dut.u_regs.u_irq.triple)
+      3: `FLIP_TMR(dut.u_config_sync.u_fabric_sync.filter.u_state.triple)
+      4: `FLIP_TMR(dut.u_config_sync.u_fabric_state.triple)
+      5: `FLIP_TMR(dut.u_config_sync.u_committed.triple)
+      6: `FLIP_TMR(dut.u_status_sync.u_fabric_sync.filter.u_state.triple)
+      7: `FLIP_TMR(dut.u_status_sync.u_fabric_state.triple)
+      8: `FLIP_TMR(dut.u_status_sync.u_fabric_snapshot.triple)
+      9: `FLIP_TMR(dut.u_reset_sync.u_state.triple)
+      10: `FLIP_PLAIN(dut.u_reset_sync.triple.chain[0].u_sync.first_stage)
+      11: `FLIP_PLAIN(dut.u_reset_sync.triple.chain[0].u_sync.second_stage)
+      12: `FLIP_PLAIN(dut.u_reset_sync.triple.chain[1].u_sync.first_stage)
+      13: `FLIP_PLAIN(dut.u_reset_sync.triple.chain[1].u_sync.second_stage)
+      14: `FLIP_PLAIN(dut.u_reset_sync.triple.chain[2].u_sync.first_stage)
+      15: `FLIP_PLAIN(dut.u_reset_sync.triple.chain[2].u_sync.second_stage)
+      16: `FLIP_TMR(dut.u_config_sync.u_compute_sync.filter.u_state.triple)
+      17: `FLIP_TMR(dut.u_config_sync.u_compute_state.triple)
+      18: `FLIP_TMR(dut.u_config_sync.u_shadow.triple)
+      19: `FLIP_TMR(dut.u_status_sync.u_compute_sync.filter.u_state.triple)
+      20: `FLIP_TMR(dut.u_status_sync.u_guard.triple)
+      21: `FLIP_TMR(dut.u_status_sync.u_request.triple)
+      22: `FLIP_TMR(dut.u_status_sync.u_held.triple)
+      23: `FLIP_TMR(dut.u_front_flush.triple)
+      24: `FLIP_TMR(dut.u_upset_count.triple)
+      25: `FLIP_TMR(dut.u_axis_in.u_control.triple)
+      26: `FLIP_TMR(dut.u_decimator.u_position.triple)
+      27: `FLIP_TMR(dut.u_upsampler.u_control.triple)
+      28: `FLIP_TMR(dut.u_target_buffer.u_pointers.triple)
+      29: `FLIP_TMR(dut.u_dispatch.u_control.triple)
+      30: `FLIP_TMR(dut.u_packer.u_control.triple)
+      default: ;
+    endcase
+  end
+
+  always @(agree_go) begin
+    if (!`AGREE(dut.u_regs.u_bus_state.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_regs.u_fabric_upsets.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_regs.u_irq.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_config_sync.u_fabric_sync.filter.u_state.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_config_sync.u_fabric_state.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_config_sync.u_committed.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_status_sync.u_fabric_sync.filter.u_state.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_status_sync.u_fabric_state.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_status_sync.u_fabric_snapshot.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_reset_sync.u_state.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_config_sync.u_compute_sync.filter.u_state.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_config_sync.u_compute_state.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_config_sync.u_shadow.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_status_sync.u_compute_sync.filter.u_state.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_status_sync.u_guard.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_status_sync.u_request.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_status_sync.u_held.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_front_flush.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_upset_count.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_axis_in.u_control.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_decimator.u_position.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_upsampler.u_control.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_target_buffer.u_pointers.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_dispatch.u_control.triple)) sites_disagreeing++;
+    if (!`AGREE(dut.u_packer.u_control.triple)) sites_disagreeing++;
+  end
+
+  // Staging sites
+  for (genvar i = 0; i < 16; i++) begin : g_staging_site
+    always @(flip_go) begin
+      if (flip_index == STAGING_BASE + i) `FLIP_TMR(dut.u_regs.coefficient[i].u_staging.triple)
+    end
+
+    always @(agree_go) begin
+      if (!`AGREE(dut.u_regs.coefficient[i].u_staging.triple)) sites_disagreeing++;
+    end
+  end
+
+  // Engine context sites
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine_site
+    for (genvar s = 0; s < STEP_CYCLES; s++) begin : g_context_site
+      localparam int VALID_SITE = CONTEXT_BASE + 2 * (e * STEP_CYCLES + s);
+
+      always @(flip_go) begin
+        if (flip_index == VALID_SITE) `FLIP_TMR(dut.gen_engine[e].u_engine.g_ring[s].u_valid.triple)
+        if (flip_index == VALID_SITE + 1) `FLIP_TMR(dut.gen_engine[e].u_engine.g_ring[s].u_step.triple)
+      end
+
+      always @(agree_go) begin
+        if (!`AGREE(dut.gen_engine[e].u_engine.g_ring[s].u_valid.triple)) sites_disagreeing++;
+        if (!`AGREE(dut.gen_engine[e].u_engine.g_ring[s].u_step.triple)) sites_disagreeing++;
+      end
+    end
+  end
+
+  // Whether the flip now being made must count, from the rule of its site
+  function automatic bit flip_counts(int index);
+    case (site_rule[index])
+      COUNT_ALWAYS: return 1'b1;
+      COUNT_WHILE_VALID: return dut.u_config_sync.valid === 1'b1;
+      COUNT_WHILE_LOADED: return dut.u_config_sync.missing === 1'b0;
+      COUNT_WHILE_OFFERED: return dut.u_status_sync.request === 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // One flip, half a cycle ahead of the edge that corrects it
+  int expected_compute;
+  int expected_fabric;
+  int flips_made;
+
+  task automatic flip_site(int index, logic [2:0] copies);
+    bit counts;
+    if (site_fabric[index]) @(negedge hclk);
+    else @(negedge clk);
+
+    // The held snapshot flips in turn while it is offered and while it is not
+    if (site_rule[index] == COUNT_WHILE_OFFERED) begin
+      for (int i = 0; i < 400 && dut.u_status_sync.request !== 1'(site_flips[index] % 2 == 0); i++) @(negedge clk);
+    end
+    #(DRIVE_DELAY);
+    flip_index = index;
+    flip_draw = next_random();
+    flip_copies = copies;
+    flip_width = 0;
+    counts = flip_counts(index);
+    ->flip_go;
+    #(2 * FLIP_HOLD);
+    if (flip_width == 0) begin
+      fail($sformatf("site %0d (%s) made no flip", index, site_name[index]));
+      return;
+    end
+    flips_made++;
+    site_flips[index]++;
+    site_width[index] = flip_width;
+    if (counts) begin
+      site_counted[index]++;
+      if (site_fabric[index]) expected_fabric++;
+      else expected_compute++;
+    end
+    if (trace) begin
+      $display("flip %0d at %0.3f ns: %s copies %03b bit %0d of %0d, %s", flips_made, $realtime, site_name[index],
+               copies, flip_bit, flip_width, counts ? "counts" : "not counted");
+    end
+  endtask
+
+  function automatic string padded(string text, int width);
+    string result;
+    result = text;
+    while (result.len() < width) result = {result, " "};
+    return result;
+  endfunction
+
+  function automatic logic [2:0] one_copy();
+    return 3'b001 << random_below(3);
+  endfunction
+
+  function automatic logic [2:0] two_copies();
+    return ~(3'b001 << random_below(3));
+  endfunction
+
+  // Flip plan: every site once, the coefficient sets and the larger control words again, in a drawn order
+  int plan [$];
+
+  task automatic build_plan();
+    int extra [$];
+    plan.delete();
+    for (int i = 0; i < SITES; i++) begin
+      if (site_name[i] != "") plan.push_back(i);
+    end
+    extra = '{SITE_COMMITTED, SITE_COMMITTED, SITE_COMMITTED, SITE_COMMITTED, SITE_SHADOW, SITE_SHADOW, SITE_SHADOW,
+              SITE_SHADOW, SITE_SHADOW, SITE_HELD, SITE_HELD, SITE_SNAPSHOT, SITE_SNAPSHOT, SITE_INPUT, SITE_INPUT,
+              SITE_UPSAMPLER, SITE_UPSAMPLER, SITE_TARGET, SITE_TARGET, SITE_DISPATCH, SITE_DISPATCH, SITE_PACKER,
+              SITE_PACKER};
+    foreach (extra[i]) plan.push_back(extra[i]);
+    for (int i = 0; i < 16; i++) plan.push_back(STAGING_BASE + random_below(16));
+    for (int i = 0; i < 2 * ENGINES * STEP_CYCLES; i++) begin
+      plan.push_back(CONTEXT_BASE + random_below(2 * ENGINES * STEP_CYCLES));
+    end
+    for (int i = plan.size() - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j = random_below(i + 1);
+      swap = plan[i];
+      plan[i] = plan[j];
+      plan[j] = swap;
+    end
+  endtask
+
+  // Counters at the end of a run: wait for the status snapshot to settle, then read UPSETS
+  task automatic read_upsets(output logic [31:0] upsets);
+    logic [31:0] again;
+    repeat (200) @(posedge hclk);
+    read_register(ADDR_UPSETS, upsets);
+    repeat (100) @(posedge hclk);
+    read_register(ADDR_UPSETS, again);
+    if (again !== upsets) fail($sformatf("UPSETS still moving at the end: 0x%08h then 0x%08h", upsets, again));
+    upsets = again;
+  endtask
+
+  task automatic check_counters(int stripes, int framing);
+    logic [31:0] value;
+    repeat (200) @(posedge hclk);
+    read_register(ADDR_STRIPES, value);
+    if (value !== 32'(stripes)) fail($sformatf("STRIPES reads %0d, expected %0d", value, stripes));
+    read_register(ADDR_FRAMING, value);
+    if (value !== 32'(framing)) fail($sformatf("FRAMING_ERRORS reads %0d, expected %0d", value, framing));
+  endtask
+
+  // Test inject: a commit, then the case streams while single copies flip
+  task automatic test_inject(string case_name);
+    logic [31:0] value;
+    bit finished;
+    int compute_flips;
+    int fabric_flips;
+
+    load_case(case_name);
+    out_limit_other = MAX_OUT;
+    write_set(coef_main);
+    commit_and_wait(400);
+    read_register(ADDR_UPSETS, value);
+    if (value !== 32'd0) fail($sformatf("UPSETS reads 0x%08h before any flip", value));
+    read_register(ADDR_IRQ_STATUS, value);
+    if (value[2] !== 1'b0) fail("IRQ_STATUS.UPSET set before any flip");
+
+    build_plan();
+    stream_on = 1'b1;
+    repeat (200) @(posedge clk);
+    foreach (plan[i]) begin
+      repeat (40 + random_below(100)) @(posedge clk);
+      flip_site(plan[i], double_flip && plan[i] == SITE_SHADOW ? two_copies() : one_copy());
+    end
+    $display("flips made: %0d, last at clk cycle %0d, %0d of %0d input beats taken", flips_made, clk_cycle, in_index,
+             in_count);
+    if (in_index >= in_count) fail("the stream ended before the last flip, so some flips missed the traffic");
+
+    wait_stream_end(finished);
+    if (!finished) fail($sformatf("stream stopped after %0d of %0d output beats", out_index, out_count));
+
+    sites_disagreeing = 0;
+    ->agree_go;
+    #(DRIVE_DELAY);
+    if (sites_disagreeing != 0) fail($sformatf("%0d registers still hold disagreeing copies", sites_disagreeing));
+
+    for (int i = 0; i < 16; i++) begin
+      read_register(ADDR_COEF + 12'(4 * i), value);
+      if (value[15:0] !== coef_main[i]) fail($sformatf("COEF[%0d] reads %04h, expected %04h", i, value[15:0],
+                                                       coef_main[i]));
+      if (dut.u_config_sync.committed[16*i +: 16] !== coef_main[i]) fail($sformatf("committed COEF[%0d] changed", i));
+      if (dut.u_config_sync.shadow[16*i +: 16] !== coef_main[i]) fail($sformatf("shadow COEF[%0d] changed", i));
+    end
+    check_counters(case_stripes, case_errors[0]);
+
+    read_upsets(value);
+    compute_flips = 0;
+    fabric_flips = 0;
+    for (int i = 0; i < SITES; i++) begin
+      if (site_fabric[i]) fabric_flips += site_flips[i];
+      else compute_flips += site_flips[i];
+    end
+    $display("UPSETS compute %0d (flips %0d, expected %0d), fabric %0d (flips %0d, expected %0d)", value[15:0],
+             compute_flips, expected_compute, value[31:16], fabric_flips, expected_fabric);
+    if (value[15:0] != 16'(expected_compute)) fail("compute UPSETS differs from the flips that must count");
+    if (value[31:16] != 16'(expected_fabric)) fail("fabric UPSETS differs from the flips that must count");
+    read_register(ADDR_IRQ_STATUS, value);
+    if (value[2] !== 1'b1) fail("IRQ_STATUS.UPSET did not set");
+
+    $display("%s %s %5s %5s %7s", padded("site", 50), padded("domain", 7), "width", "flips", "counted");
+    for (int i = 0; i < SITES; i++) begin
+      if (site_name[i] == "") continue;
+      $display("%s %s %5d %5d %7d", padded(site_name[i], 50), padded(site_fabric[i] ? "fabric" : "compute", 7),
+               site_width[i], site_flips[i], site_counted[i]);
+    end
+  endtask
+
+  // Test s4: one-cycle flips of the request and acknowledge synchronizer stages while a commit waits for its load
+  int loads_seen;
+  int done_seen;
+  int done_before_load;
+
+  // Sampled at the falling edge, ahead of the rising edge that acts on them
+  always @(negedge clk) begin
+    if (dut.u_config_sync.load === 1'b1) loads_seen++;
+  end
+
+  always @(negedge hclk) begin
+    if (dut.u_config_sync.done === 1'b1) begin
+      done_seen++;
+      if (done_seen > loads_seen) done_before_load++;
+    end
+  end
+
+  // A pending commit that the compute side has not loaded: request up, acknowledge down on both sides
+  function automatic bit load_waiting();
+    return dut.u_config_sync.request === 1'b1 && dut.u_config_sync.acknowledge === 1'b0
+           && dut.u_config_sync.acknowledge_seen === 1'b0 && dut.u_config_sync.request_seen === 1'b1;
+  endfunction
+
+  task automatic flip_stage_one_cycle(string which);
+    case (which)
+      "request first": begin
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        flip_value[0] = ~dut.u_config_sync.u_compute_sync.first_stage;
+        force dut.u_config_sync.u_compute_sync.first_stage = flip_value[0];
+        #(FLIP_HOLD);
+        release dut.u_config_sync.u_compute_sync.first_stage;
+      end
+      "request second": begin
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        flip_value[0] = ~dut.u_config_sync.u_compute_sync.second_stage;
+        force dut.u_config_sync.u_compute_sync.second_stage = flip_value[0];
+        #(FLIP_HOLD);
+        release dut.u_config_sync.u_compute_sync.second_stage;
+      end
+      "request launch": begin
+        @(posedge hclk);
+        #(DRIVE_DELAY);
+        flip_value[0] = ~dut.u_config_sync.launch.request_launch;
+        force dut.u_config_sync.launch.request_launch = flip_value[0];
+        #(FLIP_HOLD);
+        release dut.u_config_sync.launch.request_launch;
+      end
+      "acknowledge launch": begin
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        flip_value[0] = ~dut.u_config_sync.launch.acknowledge_launch;
+        force dut.u_config_sync.launch.acknowledge_launch = flip_value[0];
+        #(FLIP_HOLD);
+        release dut.u_config_sync.launch.acknowledge_launch;
+      end
+      "acknowledge first": begin
+        @(posedge hclk);
+        #(DRIVE_DELAY);
+        flip_value[1:0] = dut.u_config_sync.u_fabric_sync.first_stage ^ 2'b01;
+        force dut.u_config_sync.u_fabric_sync.first_stage = flip_value[1:0];
+        #(FLIP_HOLD);
+        release dut.u_config_sync.u_fabric_sync.first_stage;
+      end
+      "acknowledge second": begin
+        @(posedge hclk);
+        #(DRIVE_DELAY);
+        flip_value[1:0] = dut.u_config_sync.u_fabric_sync.second_stage ^ 2'b01;
+        force dut.u_config_sync.u_fabric_sync.second_stage = flip_value[1:0];
+        #(FLIP_HOLD);
+        release dut.u_config_sync.u_fabric_sync.second_stage;
+      end
+      default: fail({"unknown stage ", which});
+    endcase
+    $display("s4 flip of the %s stage at %0.3f ns, load waiting %0b", which, $realtime, load_waiting());
+  endtask
+
+  task automatic test_s4();
+    logic [31:0] value;
+    bit finished;
+    string stages [6];
+    int s4_flips;
+
+    load_case("commit_b");
+    coef_other = coef_main;
+    out_other = out_beats;
+    load_case("commit_a");
+    out_limit_other = 0;
+    while (beat_stripe[out_limit_other] == 0) out_limit_other++;
+    write_set(coef_main);
+    commit_and_wait(400);
+    if (loads_seen != 1) fail($sformatf("%0d loads for the first commit", loads_seen));
+
+    // Second set committed early in stripe 0, so the load waits for stripe 0 to leave the engines
+    stream_on = 1'b1;
+    while (in_index < 64) @(posedge clk);
+    write_set(coef_other);
+    write_register(ADDR_CTRL, 32'd1);
+    read_register(ADDR_STATUS, value);
+    if (value[0] !== 1'b1) fail("COMMIT_PENDING not set after the commit");
+
+    stages = '{"acknowledge launch", "request launch", "acknowledge first", "request first", "acknowledge second",
+               "request second"};
+    s4_flips = 0;
+    while (!load_waiting()) @(negedge hclk);
+    foreach (stages[i]) begin
+      repeat (20) @(posedge hclk);
+      if (!load_waiting()) begin
+        fail($sformatf("the load was no longer waiting at the %s flip", stages[i]));
+        continue;
+      end
+      flip_stage_one_cycle(stages[i]);
+      s4_flips++;
+    end
+    repeat (20) @(posedge hclk);
+    if (!load_waiting()) fail("a synchronizer flip ended the wait for the load");
+    if (loads_seen != 1) fail("the set loaded before stripe 0 left the engines");
+
+    for (int i = 0; i < 2000; i++) begin
+      read_register(ADDR_IRQ_STATUS, value);
+      if (value[0]) break;
+    end
+    if (value[0] !== 1'b1) fail("COMMIT_DONE never set for the second commit");
+    if (loads_seen != 2) fail($sformatf("%0d loads seen, expected 2", loads_seen));
+    if (done_before_load != 0) fail("a commit finished before its set was loaded");
+    for (int i = 0; i < 16; i++) begin
+      if (dut.u_config_sync.shadow[16*i +: 16] !== coef_other[i]) begin
+        fail($sformatf("shadow COEF[%0d] is not the new set", i));
+      end
+    end
+    read_register(ADDR_STATUS, value);
+    if (value[0] !== 1'b0) fail("COMMIT_PENDING still set after COMMIT_DONE");
+
+    wait_stream_end(finished);
+    if (!finished) fail($sformatf("stream stopped after %0d of %0d output beats", out_index, out_count));
+    check_counters(case_stripes, case_errors[0]);
+    read_upsets(value);
+    if (value !== 32'd0) fail($sformatf("UPSETS reads 0x%08h after synchronizer flips alone", value));
+    $display("s4: %0d stage flips, %0d loads, COMMIT_DONE %0d times, stripe 0 checked against commit_a from beat 0",
+             s4_flips, loads_seen, done_seen);
+    $display("s4: later stripes checked against commit_b from beat %0d", out_limit_other);
+  endtask
+
+  // Test s3: a lost result valid between the engines and the output skid
+  task automatic test_s3();
+    bit finished;
+    int flip_stripe;
+
+    load_case("commit_a");
+    out_limit_other = MAX_OUT;
+    write_set(coef_main);
+    commit_and_wait(400);
+    stream_on = 1'b1;
+
+    // Lost in the middle of stripe 1
+    while (in_index < 256 + 128) @(posedge clk);
+    case (s3_site)
+      "packer": `CLEAR_VALID(dut.u_packer.code_valid)
+      "dispatch": `CLEAR_VALID(dut.u_dispatch.product_valid)
+      "upsampler": `CLEAR_VALID(dut.u_upsampler.out_valid)
+      default: begin
+        fail({"unknown s3 site ", s3_site});
+        return;
+      end
+    endcase
+    flip_stripe = beat_stripe[out_index];
+    $display("s3: %s valid cleared at %0.3f ns, next output beat %0d, stripe %0d", s3_site, $realtime, out_index,
+             flip_stripe);
+
+    wait_stream_end(finished);
+    for (int i = 0; i < case_stripes; i++) begin
+      $display("s3: stripe %0d, %0d wrong beats", i, stripe_wrong[i]);
+    end
+    $display("s3: %0d of %0d output beats, %0d stripe ends", out_index, out_count, stripe_ends);
+    if (!finished) fail($sformatf("the block hangs after the lost valid: %0d of %0d output beats", out_index,
+                                  out_count));
+    for (int i = flip_stripe + 1; i < case_stripes; i++) begin
+      if (stripe_wrong[i] != 0) fail($sformatf("no recovery by the next stripe: stripe %0d has %0d wrong beats", i,
+                                               stripe_wrong[i]));
+    end
+  endtask
+
+  // Run
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "inject";
+    if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("input_gap=%d", input_gap_percent)) input_gap_percent = 10;
+    if (!$value$plusargs("output_stall=%d", output_stall_percent)) output_stall_percent = 10;
+    double_flip = $test$plusargs("double");
+    if (!$value$plusargs("s3_site=%s", s3_site)) s3_site = "packer";
+    trace = $test$plusargs("trace");
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
+    error_count = 0;
+    in_index = 0;
+    out_index = 0;
+    stripe_ends = 0;
+    presented = 1'b0;
+    first_bad_beat = -1;
+    wrong_beats = 0;
+    last_output_cycle = 0;
+    flips_made = 0;
+    expected_compute = 0;
+    expected_fabric = 0;
+    loads_seen = 0;
+    done_seen = 0;
+    done_before_load = 0;
+    out_limit_other = MAX_OUT;
+    if (!CONFIG_TMR) begin
+      $display("ERROR the bench needs the triplicated level");
+      $display("TEST %s FAIL", test_name);
+      $finish;
+    end
+
+    reset_both();
+    check_census();
+    case (test_name)
+      "inject": test_inject("workload");
+      "s4": test_s4();
+      "s3": test_s3();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    if (wrong_beats > 0) begin
+      $display("%0d wrong output beats, the first at beat %0d", wrong_beats, first_bad_beat);
+    end
+    $display("%0d errors, %0d clk cycles", error_count, clk_cycle);
+    if (error_count == 0) $display("TEST %s PASS", test_name);
+    else $display("TEST %s FAIL", test_name);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(2ms);
+    $display("ERROR watchdog: the run did not end");
+    $display("TEST %s FAIL", test_name);
+    $finish;
+  end
+
+endmodule

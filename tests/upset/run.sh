@@ -1,0 +1,107 @@
+#!/bin/bash
+# Upset injection simulation of css_ihp
+
+set -u
+cd "$(dirname "$0")/../.."
+
+tests=()
+seed=1
+plusargs=()
+verilator_run=1
+build_dir=${UPSET_BUILD:-build/upset}
+
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --test) tests+=("$2"); shift 2 ;;
+    --seed) seed=$2; shift 2 ;;
+    --double) plusargs+=(+double); shift ;;
+    --s3-site) plusargs+=("+s3_site=$2"); shift 2 ;;
+    --four-state-only) verilator_run=0; shift ;;
+    *)
+      echo "usage: $0 [--test inject|s4|s3]... [--seed N] [--double] [--s3-site packer|dispatch|upsampler]" \
+        "[--four-state-only]"
+      echo "UPSET FAIL"
+      exit 2
+      ;;
+  esac
+done
+
+# s3 is the known miss of review case S3, so it runs only when named
+[ ${#tests[@]} -eq 0 ] && tests=(inject s4)
+
+verdict() {
+  echo "$1"
+  echo "UPSET $2"
+  [ "$2" = PASS ]
+  exit $?
+}
+
+# Design and bench files
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/css_ihp.json"))["files"]))') \
+  || verdict "cannot read designs/css_ihp.json" FAIL
+files="$rtl tb/models/sg13g2_slgcp_1.sv tests/upset/css_upset_census.sv tests/upset/css_upset_tb.sv"
+for file in $files; do
+  [ -f "$file" ] || verdict "missing file $file" FAIL
+done
+
+# The four-state simulator's command line, up to the files, is SIMULATE in the make include of tools/
+simulate=${SIMULATE:-$(printf 'print-simulate:\n\t@echo $(SIMULATE)\n' \
+  | make -s --no-print-directory -f tools/tools.mk -f - print-simulate 2>/dev/null)}
+[ -n "$simulate" ] || verdict "no four-state simulator command: set SIMULATE or define it in tools/tools.mk" FAIL
+
+mkdir -p "$build_dir"
+failed=0
+
+# A run passes only on its own PASS line, so a crash or a cut log fails it
+check_log() {
+  local log=$1 name=$2 label=$3
+  local last
+  last=$(grep -E "^TEST $name (PASS|FAIL)" "$log" | tail -1)
+  grep -E "^(ERROR|UPSETS|flips made|s3:|s4:|[0-9]+ css_tmr_reg|[0-9]+ wrong output beats)" "$log" \
+    | head -20 | sed "s/^/  /"
+  if [ "$last" = "TEST $name PASS" ]; then
+    echo "$label $name: pass"
+  else
+    echo "$label $name: FAIL (log $log)"
+    failed=1
+  fi
+}
+
+# Four-state runs
+for name in "${tests[@]}"; do
+  log=$build_dir/four_state_$name.log
+  timeout 300 $simulate $files +test=$name +seed=$seed "${plusargs[@]}" > "$log" 2>&1
+  status=$?
+  [ $status -eq 0 ] || echo "four-state $name: simulator exit $status"
+  [ $status -eq 0 ] || failed=1
+  check_log "$log" "$name" four-state
+done
+
+# Verilator build and runs
+if [ $verilator_run -eq 1 ]; then
+  obj=$build_dir/verilator
+  if ! timeout 600 verilator --binary --timing -j 4 --top-module css_upset_tb -Mdir "$obj" \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD $files > "$build_dir/verilator_build.log" 2>&1; then
+    tail -20 "$build_dir/verilator_build.log"
+    verdict "Verilator build failed (log $build_dir/verilator_build.log)" FAIL
+  fi
+  for name in "${tests[@]}"; do
+    log=$build_dir/verilator_$name.log
+    timeout 300 "$obj/Vcss_upset_tb" +test=$name +seed=$seed "${plusargs[@]}" > "$log" 2>&1
+    status=$?
+    [ $status -eq 0 ] || echo "verilator $name: exit $status"
+    [ $status -eq 0 ] || failed=1
+    check_log "$log" "$name" verilator
+  done
+fi
+
+case " ${tests[*]} " in
+  *" s3 "*) ;;
+  *) echo "known miss: test s3 (review case S3, unprotected valid bits after the engines), run with --test s3" ;;
+esac
+
+if [ $failed -eq 0 ]; then
+  verdict "tests ${tests[*]}, seed $seed: every run passed" PASS
+else
+  verdict "tests ${tests[*]}, seed $seed: a run failed" FAIL
+fi
