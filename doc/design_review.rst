@@ -49,8 +49,9 @@ First review
      - high
      - On IHP an upset clears an engine context's valid bit and the pixel never retires, or flips its step count and
        shifts every later pixel.
-     - Valid bit and step count of every context are triplicated on IHP.
-     - upset injection simulation, not built yet
+     - Valid bit and step count of every context are triplicated on IHP. The packer's sequencer state is triplicated
+       in place of a resynchronization at each stripe start.
+     - ``tests/upset/run.sh``, 36 flips in the engine contexts among 134, output bit-exact, covered
    * - R6
      - high
      - Synthesis merges the three copies of a triplicated register and the voter becomes a wire, while every check
@@ -86,7 +87,8 @@ First review
        synchronizer could copy a half-written set.
      - Single synchronizers fed from voted sources, a committed copy that only changes with the handshake idle, and
        a triplicated compute reset synchronizer.
-     - crossings check of the sign-off run, upset injection simulation, not built yet
+     - crossings check on the placed netlists (``signoff run --only crossings``, 6 of 6 at both levels) and
+       ``tests/upset/run.sh`` with flips in every reset synchronizer copy, covered
    * - R12
      - low
      - The requirements quote 354 Mpixel/s for three engines, which needs 3.0 cycles per pixel.
@@ -134,14 +136,16 @@ Second review
        the packer waits for, and the block hangs.
      - Not built yet. Every valid, occupancy, pointer and ordering bit from the input skid to the output skid must be
        triplicated on IHP and included in the injection simulation.
-     - open
+     - open. ``tests/upset/run.sh --test s3`` clears the packer's ``code_valid`` once and the block hangs at 279 of
+       288 beats. The dispatcher's and the upsampler's valid flops fail the same way.
    * - S4
      - high
      - An upset in the fabric side's acknowledge synchronizer during a pending commit ends the commit early, and the
        set is never loaded while software is told it was.
      - On IHP a changed request or acknowledge is acted on only after four equal samples, with the filter state
        triplicated.
-     - upset injection simulation, not built yet
+     - ``tests/upset/run.sh``, test ``s4``: six one-cycle flips on the request and acknowledge paths of a pending
+       commit change nothing, and the same test fails with the filter removed, covered
    * - S5
      - high
      - Loading a set only at a stripe's first pixel hangs after a compute reset in mid-stripe, or at start-up when the

@@ -385,7 +385,9 @@ copies, a bitwise vote, and every copy reloads the vote each cycle, so a single 
 This covers the staging, committed and shadow coefficient sets, the state of every control unit, the handshake sources,
 the status snapshot, the row and column counters, the target ring's pointers, the compute reset synchronizer, and the
 valid bit and step count of every engine context. Each corrected disagreement counts in ``UPSETS``, which stays zero
-in normal operation. Row buffers and the data fields of engine contexts are single, because an upset there corrupts
+in normal operation. Four kinds of register are voted but count only while their contents are live: the committed
+copy while its valid flag is set, the shadow set while a set is loaded, the held status snapshot while it is offered,
+and the reset synchronizer's stages, which never count. Row buffers and the data fields of engine contexts are single, because an upset there corrupts
 only the pixels that pass through it. This follows the selective protection of the registers with feedback in
 *Partial TMR for Improving the Soft Error Reliability of SRAM-Based FPGA Designs* and the finding of *Validation and
 Optimization of TMR Protections for Circuits in Radiation Environments* (Sections II and III) that the coefficient
