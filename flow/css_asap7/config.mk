@@ -62,3 +62,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_enable_tree.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export MAX_WIRE_LENGTH = 200
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/region_members.tcl
+
+# Clock tree. The tree is built alone, and POST_CTS_TCL reads the constraints
+# again, so that the port budgets count from the tree's mean arrival, before
+# setup and hold repair. Clock wires are timed on M5, which the tree uses.
+export CLOCK_TREE_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_wires.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export CLOCK_WIRE_LAYER = M5
+export HOLD_SLACK_MARGIN = 10
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -48,3 +48,26 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_enable_tree.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export MAX_WIRE_LENGTH = 400
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/region_members.tcl
+
+# Clock tree. The tree is built alone, and POST_CTS_TCL reads the constraints
+# again, so that the port budgets count from the tree's mean arrival, before
+# setup and hold repair. The library's fanout limit of 8 binds clock nets too.
+export CLOCK_TREE_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# Repeaters every 800 um along the 3.6 mm strip keep the insertion delay near
+# 2 ns; at 160 um it was 2.6 ns and the setup misses grew.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 800
+export HOLD_SLACK_MARGIN = 0.03
+export TYPICAL_LIB_FILES = $(TYP_LIB_FILES)
+
+# Global routing. Metal2 and Metal3 keep most of their tracks for pin access.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
+export GLOBAL_ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+export ANTENNA_RATIO_MARGIN = 30
+
+# Filler cells without decaps, which break rule M1.b, and metal fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export USE_FILL = 1

@@ -1,0 +1,17 @@
+# Port budgets against the built tree, then setup and hold repair on the placement.
+# The port delays refer to the register nearest each clock's mean arrival, which
+# only exists once the tree is built, so the constraints are read again here.
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+
+# Sizing may change a cell's footprint here, as it does at global routing,
+# since detailed placement follows. IHP's footprint rule then held a chain of
+# the smallest repeaters on a coefficient bus and cost 0.13 ns after routing.
+estimate_parasitics -placement
+repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Buffers that repair placed inside a region join it before legalization
+source $::env(FLOW_SCRIPTS)/region_members.tcl
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
