@@ -1,6 +1,7 @@
 # Powell-CSS: synthesis, layout and checks of both levels
 
 include tools/tools.mk
+include scripts/checks.mk
 
 BUILD ?= build
 LEVELS := css_asap7 css_ihp

@@ -1,0 +1,114 @@
+# The project's own checks of each level: scan shift, four-state reset run and the targets that sign-off does not
+# measure. Included by the Makefile. None of them builds its inputs: a missing netlist or database fails the check,
+# and make place or the clock tree stage makes it.
+
+include tools/owncheck.mk
+
+OWNCHECK := $(BUILD)/owncheck
+OWNCHECK_LEVELS := css_asap7 css_ihp
+PDK_ROOT ?= /opt/pdk
+
+owncheck_results = $(BUILD)/$(1)/results/$(PLATFORM_$(1))/$(1)/base
+owncheck_reports = $(BUILD)/$(1)/reports/$(PLATFORM_$(1))/$(1)/base
+flow_setting = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
+
+# Cell models for the netlist runs. The platform models only the RVT cells of ASAP7,
+# so the LVT and SLVT cells get copies with their names changed.
+ASAP7_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+ASAP7_MODEL_COPIES := $(OWNCHECK)/models/asap7
+IHP_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+cell_models_css_asap7 = $(ASAP7_CELL_MODELS)/empty.v $(ASAP7_MODEL_COPIES)/*.v
+cell_models_css_ihp = $(IHP_CELL_MODELS)/sg13g2_udp.v $(IHP_CELL_MODELS)/sg13g2_stdcell.v
+model_stamp_css_asap7 := $(ASAP7_MODEL_COPIES)/stamp
+model_stamp_css_ihp :=
+
+$(ASAP7_MODEL_COPIES)/stamp:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for file in $(ASAP7_CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v; do \
+		cp $$file $(@D)/ || exit 1; \
+		for vt in L SL; do \
+			sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(@D)/$$(basename $$file | sed "s/_RVT_/_$${vt}VT_/") || exit 1; \
+		done; \
+	done
+	test $$(ls $(@D)/*.v | wc -l) -eq 15
+	touch $@
+
+# One layout session of targets.tcl on a stage's database, with its figures in PART.txt
+targets_run = $($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/targets.tcl LOG_DIR=$(abspath $(OWNCHECK)/$(1)/targets) \
+	RUN_LOG_NAME_STEM=$(2) TARGETS_FIGURES=$(abspath $(OWNCHECK)/$(1)/targets)/$(2).txt $(3) > /dev/null \
+	|| { tail -20 $(OWNCHECK)/$(1)/targets/$(2).log; exit 1; }
+
+.PHONY: own-checks scan-flush xcheck xcheck-rtl xcheck-netlist targets
+
+define owncheck_level
+# Scan shift through every chain of the placed netlist. SCAN_NETLIST_$(1) names another netlist,
+# and SCAN_EXPECT_$(1) the chains.txt of a good one to hold it to.
+SCAN_NETLIST_$(1) ?= $(BUILD)/$(1)/placed.v
+SCAN_EXPECT_$(1) ?=
+
+.PHONY: scan-flush-$(1) xcheck-$(1) xcheck-netlist-$(1) targets-$(1)
+scan-flush-$(1): $$(model_stamp_$(1))
+	@test -f $$(SCAN_NETLIST_$(1)) || { echo "FAIL: $$(SCAN_NETLIST_$(1)) is missing, run make place"; exit 1; }
+	rm -rf $(OWNCHECK)/$(1)/scan
+	python3 scripts/scan_flush.py prepare --netlist $$(SCAN_NETLIST_$(1)) --liberty $$($(1)_LIBS) \
+		--report $$(call owncheck_reports,$(1))/scan_chains.rpt --limits signoff/$(1).limits.toml \
+		--models $$(cell_models_$(1)) --bench scripts/scan_flush.sv \
+		--data-pin $$(call flow_setting,$(1),SCAN_DATA_PIN) --enable-pin $$(call flow_setting,$(1),SCAN_ENABLE_PIN) \
+		$$(if $$(SCAN_EXPECT_$(1)),--expect $$(SCAN_EXPECT_$(1))) --out $(OWNCHECK)/$(1)/scan; \
+	traced=$$$$?; \
+	$$(call simulate_netlist,scan_flush_tb,$(OWNCHECK)/$(1)/scan/sources.f,$(OWNCHECK)/$(1)/scan/simulation.log); \
+	simulated=$$$$?; \
+	python3 scripts/scan_flush.py judge $(OWNCHECK)/$(1)/scan/simulation.log && [ $$$$traced -eq 0 ] && [ $$$$simulated -eq 0 ]
+
+# Four-state run from unknown values through both resets at their minimum lengths. XCHECK_REPLACE_$(1)
+# runs a copy in place of an RTL file (FILE=COPY).
+XCHECK_REPLACE_$(1) ?=
+
+xcheck-$(1):
+	rm -rf $(OWNCHECK)/$(1)/xcheck
+	python3 scripts/xcheck.py prepare --design designs/$(1).json --bench scripts/xcheck.sv \
+		$$(addprefix --replace ,$$(XCHECK_REPLACE_$(1))) --out $(OWNCHECK)/$(1)/xcheck
+	$$(call simulate_rtl,xcheck_tb,$(OWNCHECK)/$(1)/xcheck/sources.f,$(OWNCHECK)/$(1)/xcheck/simulation.log); \
+	simulated=$$$$?; \
+	python3 scripts/xcheck.py judge $(OWNCHECK)/$(1)/xcheck/simulation.log && [ $$$$simulated -eq 0 ]
+
+xcheck-netlist-$(1): $$(model_stamp_$(1))
+	@test -f $(BUILD)/$(1)/placed.v || { echo "FAIL: $(BUILD)/$(1)/placed.v is missing, run make place"; exit 1; }
+	rm -rf $(OWNCHECK)/$(1)/xcheck_netlist
+	python3 scripts/xcheck.py prepare --design designs/$(1).json --bench scripts/xcheck.sv \
+		--netlist $(BUILD)/$(1)/placed.v --models $$(cell_models_$(1)) --out $(OWNCHECK)/$(1)/xcheck_netlist
+	$$(call simulate_netlist,xcheck_tb,$(OWNCHECK)/$(1)/xcheck_netlist/sources.f,$(OWNCHECK)/$(1)/xcheck_netlist/simulation.log); \
+	simulated=$$$$?; \
+	python3 scripts/xcheck.py judge $(OWNCHECK)/$(1)/xcheck_netlist/simulation.log && [ $$$$simulated -eq 0 ]
+
+# Targets from the floorplan, the placement and, where it exists, the clock tree. TARGETS_STAGE=placed
+# marks the clock items as not applicable. TARGETS_RESULTS_$(1) names another stage folder and
+# TARGETS_DESIGN_$(1) another design file.
+TARGETS_STAGE ?= cts
+TARGETS_RESULTS_$(1) ?= $$(call owncheck_results,$(1))
+TARGETS_DESIGN_$(1) ?= designs/$(1).json
+
+targets-$(1):
+	@for stage in 2_floorplan 3_place; do \
+		test -f $$(TARGETS_RESULTS_$(1))/$$$$stage.odb || { echo "FAIL: $$(TARGETS_RESULTS_$(1))/$$$$stage.odb is missing, run make place"; exit 1; }; \
+	done
+	rm -rf $(OWNCHECK)/$(1)/targets
+	mkdir -p $(OWNCHECK)/$(1)/targets
+	$$(call targets_run,$(1),floorplan,TARGETS_PART=cells TARGETS_ODB=$$(abspath $$(TARGETS_RESULTS_$(1)))/2_floorplan.odb)
+	$$(call targets_run,$(1),placed,TARGETS_PART=cells TARGETS_ODB=$$(abspath $$(TARGETS_RESULTS_$(1)))/3_place.odb)
+	if [ -f $$(TARGETS_RESULTS_$(1))/4_cts.odb ]; then \
+		$$(call targets_run,$(1),cts,TARGETS_PART=clocks TARGETS_ODB=$$(abspath $$(TARGETS_RESULTS_$(1)))/4_cts.odb \
+			TARGETS_SDC=$$(abspath $$(TARGETS_RESULTS_$(1)))/4_cts.sdc); \
+	fi
+	python3 scripts/targets.py --limits signoff/$(1).limits.toml --design $$(TARGETS_DESIGN_$(1)) \
+		--figures $(OWNCHECK)/$(1)/targets --stage $$(TARGETS_STAGE)
+endef
+$(foreach level,$(OWNCHECK_LEVELS),$(eval $(call owncheck_level,$(level))))
+
+scan-flush: $(addprefix scan-flush-,$(OWNCHECK_LEVELS))
+xcheck-rtl: $(addprefix xcheck-,$(OWNCHECK_LEVELS))
+xcheck-netlist: $(addprefix xcheck-netlist-,$(OWNCHECK_LEVELS))
+xcheck: xcheck-rtl xcheck-netlist
+targets: $(addprefix targets-,$(OWNCHECK_LEVELS))
+own-checks: scan-flush xcheck targets
