@@ -36,5 +36,9 @@ source [file join $css_constraints css_crossings.sdc]
 # crossings' bound. The zero delay gives the port an arrival for the bound to start from.
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
 set_max_delay $css_crossing_bound -ignore_clock_latency -from [get_ports rst_n]
-# The compute reset is asynchronous to both clocks, so it has no hold check.
-set_false_path -hold -from [get_ports rst_n]
+# A layout flow that leaves the test controls free keeps the reset's hold check, so that the shift mode, where
+# the tester times the reset like a data input, gets its hold repaired.
+if {![info exists ::env(CSS_TEST_FREE)] || !$::env(CSS_TEST_FREE)} {
+    # The compute reset is asynchronous to both clocks, so it has no hold check.
+    set_false_path -hold -from [get_ports rst_n]
+}
