@@ -70,6 +70,10 @@ export CLOCK_TREE_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_wires.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# Buffer behind each input port, restored after the tree's repair
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+export PORT_BUFFER_PATTERN = BUF*
 export CLOCK_WIRE_LAYER = M5
 export HOLD_SLACK_MARGIN = 10
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -55,6 +55,10 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/region_members.tcl
 export CLOCK_TREE_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# Buffer behind each input port, restored after the tree's repair
+export PORT_BUFFER_CELL = sg13g2_buf_2
+export PORT_BUFFER_PATTERN = sg13g2_buf_*
 # Repeaters every 800 um along the 3.6 mm strip keep the insertion delay near
 # 2 ns; at 160 um it was 2.6 ns and the setup misses grew.
 export CTS_CLUSTER_SIZE = 8

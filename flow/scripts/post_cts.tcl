@@ -10,6 +10,8 @@ read_sdc $::env(CLOCK_TREE_SDC)
 estimate_parasitics -placement
 repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
+
 # Buffers that repair placed inside a region join it before legalization
 source $::env(FLOW_SCRIPTS)/region_members.tcl
 detailed_placement
