@@ -52,3 +52,9 @@ output_pct = [0.0, 40.0]
 what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "hburst and hprot are accepted and ignored, htrans[0] only tells SEQ from NONSEQ, and no register has bits above 15"
+
+# Layout of the level, made by make gds
+[files]
+synth = "build/css_asap7/synth/css_top.v"
+def = "build/css_asap7/final.def"
+gds = "build/css_asap7/css_asap7.gds"
