@@ -67,3 +67,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 3.7
+
+# outline at RTL freeze: 5:1 at 58% starting utilization, die 291.924 x 58.59 um
+[[goal]]
+figure = "die_area_um2"
+max = 17190.0

@@ -68,3 +68,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 5.5
+
+# outline at RTL freeze: 5:1 at 58% starting utilization, die 3649.44 x 729.54 um
+[[goal]]
+figure = "die_area_um2"
+max = 2676000.0
