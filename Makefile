@@ -95,8 +95,25 @@ check-power-sources-fault: $(BUILD)/css_asap7/placed.def
 		{print} END {exit !cut}' $(POWER_DEF_css_asap7) > $(BUILD)/power_sources/strap_removed.def
 	! python3 scripts/power_sources.py --level css_asap7 --def $(BUILD)/power_sources/strap_removed.def --check
 
+# Size table of the plan, written from both synthesized netlists by scripts/unit_sizes.py --write, with the
+# areas of the IHP Liberty that synthesis reads
+UNIT_SIZES = python3 scripts/unit_sizes.py --asap7 $(dir $(SYNTH_NETLIST_css_asap7)) \
+	--ihp $(dir $(SYNTH_NETLIST_css_ihp)) --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: check-unit-sizes check-unit-sizes-fault
+check-unit-sizes: $(SYNTH_NETLIST_css_asap7) $(SYNTH_NETLIST_css_ihp) check-unit-sizes-fault
+	$(UNIT_SIZES) --check
+
+# The check seen to fail, on a copy of the plan with the table's first figure changed
+check-unit-sizes-fault: $(SYNTH_NETLIST_css_asap7) $(SYNTH_NETLIST_css_ihp)
+	mkdir -p $(BUILD)/unit_sizes
+	awk 'table && !changed && /^     - [0-9]/ {print "     - 1"; changed = 1; next} \
+		/^\.\. Table written by scripts\/unit_sizes\.py/ {table = 1} {print} END {exit !changed}' \
+		doc/plan.rst > $(BUILD)/unit_sizes/plan.rst
+	! $(UNIT_SIZES) --check --plan $(BUILD)/unit_sizes/plan.rst
+
 # The layout part of CI: both levels placed and checked, side by side
-checks: check-floorplan check-tmr check-power-sources
+checks: check-floorplan check-tmr check-power-sources check-unit-sizes
 
 # Continuous integration: model, bench, coverage and mutants, placement and its checks, equivalence of the
 # placed netlist and the early sign-off of each level. Each step leaves a mark in build/ci/passed,

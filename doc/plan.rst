@@ -253,6 +253,153 @@ One segment per octave in the PQ inverse table would be up to 6.7 codes off, aga
 Sizes and margins
 -----------------
 
+Size
+~~~~
+
+The specification planned about 46,000 cells on ASAP7 and 29,000 on IHP SG13G2, with three and two engines. These
+are the smallest engine counts that meet the throughput limits, since one engine fewer would give 5.0 cycles per
+pixel on ASAP7 against 3.7 and 10 on IHP against 5.5 (see `Throughput`_), so they stay. Synthesis of the frozen RTL
+(commit 14279a1), whose netlists the whole sign-off runs signoff-2 and signoff-3 judged, gives 57,133 and 80,992
+cells, and these are now the planned sizes. No unit was padded or cut to reach them. Sign-off's size check allows 1.5
+times the locked figure of 92,000 and 58,000 cells, which is 138,000 on ASAP7 and 87,000 on IHP, so the levels stand
+at 41% and 93% of their ceilings.
+
+The table gives each unit's cells and area from those two netlists. On ASAP7 it also counts the full adders and
+majority gates (``FAx1``, ``MAJx2``), and on IHP the cells of the triplicated registers, which are the three copies,
+the voter, the reload and the disagreement flag of every ``css_tmr_reg``. The shares are of the unit's own cells or
+area. ``scripts/unit_sizes.py --write`` writes the table from the synthesis folders, and ``--check`` fails when it
+differs from them.
+
+.. Table written by scripts/unit_sizes.py from the synthesized netlists; do not edit by hand
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ASAP7 cells
+     - ASAP7 um2
+     - ASAP7 full adders and majority gates
+     - IHP cells
+     - IHP um2
+     - IHP triplicated registers and voters, cells
+     - IHP triplicated registers and voters, um2
+   * - input skid
+     - 747
+     - 114
+     - 2 (0%)
+     - 1,300
+     - 25,657
+     - 402 (31%)
+     - 10,886 (42%)
+   * - front end
+     - 9,616
+     - 1,342
+     - 1,550 (16%)
+     - 16,990
+     - 213,692
+     - 112 (1%)
+     - 4,369 (2%)
+   * - decimator
+     - 1,982
+     - 318
+     - 62 (3%)
+     - 2,957
+     - 52,379
+     - 95 (3%)
+     - 3,522 (7%)
+   * - upsampler
+     - 4,448
+     - 666
+     - 60 (1%)
+     - 6,186
+     - 104,822
+     - 230 (4%)
+     - 6,689 (6%)
+   * - target buffer
+     - 6,357
+     - 971
+     - 0
+     - 8,703
+     - 160,036
+     - 480 (6%)
+     - 16,322 (10%)
+   * - dispatcher
+     - 3,569
+     - 514
+     - 405 (11%)
+     - 5,604
+     - 79,398
+     - 137 (2%)
+     - 3,186 (4%)
+   * - engines, 3 and 2
+     - 24,191
+     - 3,478
+     - 3,125 (13%)
+     - 23,231
+     - 304,995
+     - 283 (1%)
+     - 9,689 (3%)
+   * - packer
+     - 2,102
+     - 317
+     - 1 (0%)
+     - 3,251
+     - 54,414
+     - 383 (12%)
+     - 10,993 (20%)
+   * - registers
+     - 1,240
+     - 188
+     - 0
+     - 3,871
+     - 74,446
+     - 1,180 (30%)
+     - 44,661 (60%)
+   * - crossings
+     - 1,510
+     - 254
+     - 0
+     - 5,314
+     - 129,626
+     - 3,421 (64%)
+     - 112,567 (87%)
+   * - top level: region stages, upset count
+     - 1,371
+     - 166
+     - 1 (0%)
+     - 3,585
+     - 44,408
+     - 122 (3%)
+     - 3,545 (8%)
+   * - all
+     - 57,133
+     - 8,328
+     - 5,206 (9%)
+     - 80,992
+     - 1,243,872
+     - 6,845 (8%)
+     - 226,430 (18%)
+
+.. End of the table written by scripts/unit_sizes.py
+
+The engines are the largest part at both levels, about 8,060 cells each on ASAP7 and 11,600 on IHP, and the front
+end comes next. On IHP two causes add to the cells that the same RTL takes on ASAP7.
+
+The triplicated registers hold 6,845 cells, three flops for each of the 1,374 protected bits and 2,723 gates of
+voters, reloads and disagreement flags. That is 8% of the cells but 18% of the area, because a flop is seven times
+the area of a two-input gate. The crossings and the register file are mostly triplicated, since they hold the three
+coefficient sets.
+
+SG13G2 has no full adder, half adder or majority cell, so every adder bit that ASAP7 maps to one ``FAx1`` becomes a
+few XOR and and-or gates. The front end shows the effect best, because its RTL is the same at both levels apart from
+28 protected bits. Outside its triplicated registers and buffers it takes 9,556 cells on ASAP7 and 16,431 on IHP,
+1.72 times as many, while the target buffer, which holds no adder, takes 1.19 times as many (6,127 and 7,280). At
+1.19 for the rest, each of the front end's 1,550 adder cells on ASAP7 stands for about 4.4 cells on IHP. If the two
+IHP engines hold as many adders as the ASAP7 engines, which we have not counted, the missing adder cells account for
+about 13,500 of the IHP cells, a sixth of the level. Synthesis also leaves 3,851 buffers in the IHP netlist, against
+79 on ASAP7, and the size check counts them too. ``scripts/unit_sizes.py --summary`` prints the figures of this
+comparison.
+
 Step loop
 ~~~~~~~~~
 
