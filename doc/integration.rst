@@ -1,0 +1,476 @@
+Powell-CSS integration notes
+============================
+
+Powell-CSS is a flat hard block with no macros, delivered as ``css_asap7`` for the broadcast encoder SoC and as
+``css_ihp`` for the spacecraft camera SoC. The encoder SoC holds three instances of ``css_asap7`` and the camera SoC one
+instance of ``css_ihp``. Each instance sits in its own strip between the colour pipeline, which drives its input
+stream from the north, and the encoder's input buffer, which takes its output stream to the south. Configuration,
+clocks, resets and test enter on the west edge. What the ports and registers do is specified in *Powell-CSS
+interface*, and these notes cover what the SoC has to provide around the block.
+
+The figures come from the signed-off layouts. For ``css_asap7`` that is the route-3 layout (commit 34326a1) and its
+whole sign-off run signoff-2, and for ``css_ihp`` the route-3 layout after the ECO (commit c2ce275) and its whole
+sign-off run signoff-3, both with the RTL frozen at commit 14279a1.
+
+Instances
+---------
+
+The three ``css_asap7`` instances share nothing inside the SoC. Each is an AHB-Lite slave with its own 4 KB window
+(``haddr[11:0]``), its own ``irq`` line, its own pair of streams, its own eight scan chains and its own part of the
+bump array, and each has to keep the bump placement given under `Power feed and IR drop`_. The ``css_ihp`` instance
+has the same ports. On IHP the triplicated registers need no SoC support, since every vote happens inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - ``clk``
+     - ``hclk``
+     - Supply
+     - Power on the workload, typical corner
+   * - ``css_asap7``
+     - 3
+     - 1.0625 GHz
+     - 400 MHz
+     - 0.7 V
+     - 28.5 mW each (signoff-2)
+   * - ``css_ihp``
+     - 1
+     - 175 MHz
+     - 75 MHz
+     - 1.2 V
+     - 109.4 mW (signoff-3)
+
+Outline and pins
+----------------
+
+The outline is a 5:1 strip. Every signal pin lies on the die's edge, in the layer given below, and is placed in the
+layout's own orientation (R0). The figures are from the final DEF of each level, with positions along the edge from
+the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``css_asap7``
+     - ``css_ihp``
+   * - Die
+     - 291.924 by 58.59 um
+     - 3649.44 by 729.54 um
+   * - Core
+     - 281.124 by 56.43 um
+     - 3612.0 by 721.98 um
+   * - Signal layers used inside
+     - M1 to M7
+     - Metal1 to Metal5
+   * - Power grid
+     - M8 and M9, VDD and VSS pins on the M9 straps
+     - TopMetal1, VDD and VSS pins on the TopMetal1 straps
+   * - Free for the SoC above the block
+     - none, the bumps land on M9
+     - TopMetal2, see `Fill and density`_
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - ``css_asap7`` layer and span
+     - ``css_ihp`` layer and span
+   * - ``s_axis_*`` (58 pins)
+     - north
+     - M5, x = 57.4 to 80.8 um
+     - Metal2, x = 1186.1 to 1835.0 um
+   * - ``m_axis_*`` (45 pins)
+     - south
+     - M5, x = 82.2 to 107.6 um
+     - Metal2, x = 1217.8 to 1719.8 um
+   * - AHB-Lite and ``irq`` (96 pins)
+     - west
+     - M4, y = 0.8 to 57.8 um
+     - Metal3, y = 2.1 to 546.4 um
+   * - ``clk``, ``rst_n``
+     - west
+     - M4, y = 29.8 and 30.8 um
+     - Metal3, y = 329.7 and 31.5 um
+   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - west
+     - M4, y = 5.1 to 52.5 um
+     - Metal3, y = 18.1 to 658.1 um
+
+``hclk`` stands at y = 27.6 um on ASAP7 and 377.6 um on IHP, ``hresetn`` at 43.1 um and 183.5 um. The pin shapes are
+0.084 by 0.024 um on M4 and 0.024 by 0.084 um on M5 on ASAP7, and 0.72 by 0.2 um on Metal3 and 0.2 by 0.72 um on
+Metal2 on IHP. The stream pins stand over the middle region of the strip, where the input skid and the packer sit, so
+the neighbours' wires should reach them straight from the north and the south.
+
+Clocks
+------
+
+``clk`` and ``hclk`` are asynchronous to each other, and the block's own crossings handle every path between them, so
+the SoC never has to relate the two. Each clock enters on the west edge and runs east along the strip through the
+block's own tree, behind the block's own clock gates. The block needs no clock gating from outside.
+
+Each clock reaches the registers behind the ports some time after it reaches the pin. The SoC's clock tree must take
+that latency as the insertion delay of the block's clock pin, so that the block's port registers and the neighbours'
+registers see the same edge. Those neighbours are the colour pipeline and the encoder's input buffer on ``clk``, and
+the AHB-Lite interconnect on ``hclk``. The balance has to hold at the slow and the fast corner, since the
+block's latency falls to about half from the one to the other, and to less than half on IHP.
+
+The table gives the mean arrival at the port registers, which is what the port budgets count from, as the whole
+sign-off runs read it with the specification's port driver on the clock pin. The arrival at every register, from the
+earliest to the latest, is the targets script's over all registers of the same layouts (``make targets
+TARGETS_CLOCKS=6_final``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - ``css_asap7`` mean at port registers
+     - ``css_asap7`` all registers
+     - ``css_ihp`` mean at port registers
+     - ``css_ihp`` all registers
+   * - ``clk``
+     - slow
+     - 303 ps
+     - 266 to 347 ps
+     - 2.151 ns
+     - 1.879 to 2.281 ns
+   * - ``clk``
+     - typical
+     - 215 ps
+     -
+     - 1.348 ns
+     -
+   * - ``clk``
+     - fast
+     - 166 ps
+     - 142 to 193 ps
+     - 0.891 ns
+     - 0.808 to 0.982 ns
+   * - ``hclk``
+     - slow
+     - 102 ps
+     - 90 to 122 ps
+     - 0.793 ns
+     - 0.672 to 0.816 ns
+   * - ``hclk``
+     - typical
+     - 73 ps
+     -
+     - 0.504 ns
+     -
+   * - ``hclk``
+     - fast
+     - 57 ps
+     - 48 to 65 ps
+     - 0.340 ns
+     - 0.290 to 0.352 ns
+
+Every port register lies within 7.3 ps of the mean on ASAP7 and within 40 ps on IHP (56 ps in the shift mode), at
+the slow corner. Sign-off holds them to 5% of the period or 30 ps on ASAP7 and to 2% or 300 ps on IHP, whichever is
+more, so the mean stands for every port.
+
+Port budgets
+------------
+
+Each budget is a share of the period that the block leaves outside, counted from the mean arrival of the port's
+clock at the block's port registers. An input budget of 375 ps means that data launched by the neighbour on an edge
+must reach the block's pin within 375 ps of the mean arrival of that edge at the block. An output budget of 375 ps
+means that the block's output is stable at its pin at least 375 ps before the mean arrival of the next edge, which
+leaves the neighbour that time for its wire and its setup. The minimum of every budget is zero, so an input must not
+change before the mean arrival, and the block's outputs do not change before it either.
+
+A neighbour clocked away from the block's mean arrival moves its budgets one for one. A colour pipeline whose output
+registers are clocked 20 ps after the block's mean arrival has 355 ps left for its clock-to-output and wire, and an
+encoder buffer clocked 20 ps late has 395 ps for its wire and setup. The specification's clock uncertainty (28 ps
+for setup and 8 ps for hold on ASAP7, 170 ps and 50 ps on IHP) is taken out of the block's own part of each port
+path, not out of the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - ``css_asap7``
+     - ``css_ihp``
+   * - ``s_axis_*``, ``m_axis_*``
+     - functional
+     - 375 ps in and out, on ``clk``
+     - 2.3 ns in and out, on ``clk``
+   * - AHB-Lite inputs and outputs, ``irq``
+     - functional
+     - 1.375 ns in and out, on ``hclk``
+     - 7.3 ns in and out, on ``hclk``
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - functional
+     - 40% of ``clk``, 376 ps
+     - 40% of ``clk``, 2.29 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - functional
+     - 40% of ``hclk``, 1.0 ns
+     - 40% of ``hclk``, 5.33 ns
+   * - every port, ``rst_n`` included
+     - shift
+     - 40% of the shift period, 4 ns
+     - 40% of the shift period, 16 ns
+   * - ``rst_n``
+     - functional
+     - none, asynchronous
+     - none, asynchronous
+
+The budgets hold with the specification's driver on every input (``BUFx4_ASAP7_75t_R`` and ``sg13g2_buf_4``) and its
+load on every output (4 fF and 10 fF). A weaker driver or a heavier load comes out of the budget. Every port that
+switches has a buffer of its own just inside the edge. ``test_mode`` and ``scan_en`` are held at 0 in the functional
+mode and at 1 in the shift mode, so they have no budget of their own in either.
+
+Resets
+------
+
+``rst_n`` resets the compute domain. It may be asserted at any time, since it has no timing to either clock, and the
+block synchronizes both of its edges. ``hresetn`` resets the fabric domain and follows AMBA, so it is released
+synchronously to ``hclk`` and meets the AHB-Lite input budget. Both clocks must run during either reset. Each
+minimum length counts cycles of both clocks, since the other domain's synchronizers must see the handshake drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - ``css_asap7``
+     - ``css_ihp``
+   * - ``rst_n`` alone
+     - 4 ``clk`` and 3 ``hclk`` cycles
+     - 7.5 ns
+     - 40 ns
+   * - ``hresetn`` alone
+     - 2 ``hclk`` and 3 ``clk`` cycles
+     - 5.0 ns
+     - 26.7 ns
+   * - both
+     - the longer of the two
+     - 7.5 ns
+     - 40 ns
+
+The two resets may be asserted and released in any order, alone or together. After a release of both the block
+holds no coefficient set, ``STATUS.SET_MISSING`` reads 1 and the input holds ``s_axis_tready`` low at the first beat
+of a stripe until software commits a set. After ``rst_n`` alone the block takes the committed set back from the
+fabric side without any software action, if a commit has completed since the last fabric reset, and otherwise waits
+for one with ``STATUS.SET_MISSING`` at 1. After ``hresetn`` alone the stream runs on with the set it has, and the
+registers return to their reset values. While ``rst_n`` is asserted ``s_axis_tready`` and ``m_axis_tvalid`` are low,
+and while ``hresetn`` is asserted the slave answers OKAY with ``hreadyout`` high.
+
+Programming the coefficients
+----------------------------
+
+Every coefficient set goes through the staging registers and a commit, also at start-up, where the staging registers
+already hold BT.2020 but no set has reached the compute side.
+
+1. Write the sixteen coefficients to ``COEF[0]`` to ``COEF[15]`` (offsets 0x040 to 0x07C). At start-up with BT.2020
+   this step can be left out.
+2. Write 1 to ``CTRL.COMMIT`` (offset 0x008).
+3. Wait for ``IRQ_STATUS.COMMIT_DONE``, by interrupt with ``IRQ_ENABLE`` bit 0 set, or by polling until
+   ``CTRL.COMMIT`` reads 0. Then write 1 to ``IRQ_STATUS`` bit 0 to clear it.
+
+A commit waits until no stripe is open inside the block and every accepted pixel has left the engines, and the set
+then loads everywhere at once. With the input idle a commit completes in about 10 ``hclk`` cycles on ASAP7 and 25 on
+IHP. During traffic the first beat of the next stripe waits for the load, which the bench measured at up to 337
+``clk`` cycles on ASAP7 and 455 on IHP. A stripe that the colour pipeline leaves open, with no ``s_axis_tlast`` and
+no new ``s_axis_tuser``, holds the commit until it ends. A commit that the compute side sees before a stripe starts
+applies to that stripe, so software that needs a set to apply from a known stripe waits for ``COMMIT_DONE`` before the
+stripe is sent.
+
+While a commit is pending, a write to any ``COEF`` register or to ``CTRL.COMMIT`` gets the two-cycle ERROR response
+and changes nothing. The block's own resend after a compute reset counts as a pending commit, so software retries
+once ``STATUS.COMMIT_PENDING`` reads 0.
+
+Interrupts and status
+---------------------
+
+``irq`` is a level on ``hclk``, high from a flop while any bit of ``IRQ_STATUS`` is set together with its bit in
+``IRQ_ENABLE``. Software clears a bit by writing 1 to it, and an event in the same cycle wins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``IRQ_STATUS`` bit
+     - Sets when
+     - What software does
+   * - 0, ``COMMIT_DONE``
+     - a commit has loaded and its handshake has ended
+     - clears it, and may send the stripes that need the new set
+   * - 1, ``FRAMING``
+     - ``FRAMING_ERRORS`` rose
+     - clears it and reads ``FRAMING_ERRORS``. The block has already repaired the stripe, so the fault to look for
+       is upstream.
+   * - 2, ``UPSET``
+     - either count in ``UPSETS`` rose, IHP only
+     - see `Upsets on IHP`_
+
+``STATUS`` tells whether a commit is pending, whether the compute side holds no set, and whether the committed copy
+is valid. ``STRIPES``, ``FRAMING_ERRORS`` and the lower half of ``UPSETS`` come from the compute side in one
+snapshot, so they always belong together. ``STRIPES`` wraps at 32 bits, and ``FRAMING_ERRORS`` and both halves of
+``UPSETS`` saturate at 16 bits. The compute reset clears the counts of the compute side and the fabric reset that of
+the fabric side.
+
+Upsets on IHP
+-------------
+
+On IHP every register whose upset would outlive the pixels in flight is triplicated, and each copy reloads the vote
+in every cycle, so a single upset is corrected at the next edge. ``UPSETS[15:0]`` counts the ``clk`` cycles in which
+the copies of some protected register disagreed, and ``UPSETS[31:16]`` the ``hclk`` cycles with a disagreement in the
+fabric domain. Several upsets in one cycle count once. An upset in the first sixteen ``clk`` cycles after the compute
+reset, or in the fabric side's acknowledge filter in the first eight ``hclk`` cycles after ``hresetn`` rises, is
+corrected but not counted. On ASAP7 both counts read 0 and ``UPSET`` never sets.
+
+A corrected upset needs no repair. The coefficient sets, the control state and the counters are whole again one edge
+later, and the stream goes on. On ``UPSET`` software clears the bit, reads ``UPSETS`` and logs the increase with its
+time, which gives the mission its upset rate. Upsets in the row buffers, the pixel data and the data fields of the
+engine contexts are not counted, because they spoil only the pixels that pass through them.
+
+A count that rises at a steady rate, far above what the environment explains, points to a copy that no longer follows
+its voter. The block still works, but that bit has lost its protection. The count then rises in every cycle in which
+the stuck copy differs from the vote, saturates within 65,535 cycles (0.37 ms of ``clk`` or 0.87 ms of ``hclk``)
+and stops setting ``UPSET``. We suggest that software then reports the fault, and clears ``IRQ_ENABLE`` bit 2 while
+it polls, so that the interrupt does not fire at every count before the saturation. Only the domain's reset clears a
+saturated count.
+
+Test
+----
+
+The block has eight scan chains, stitched in the layout by location. Chains 0 to 6 hold the compute domain's flops
+and shift on ``clk``, and chain 7 holds the fabric domain's and shifts on ``hclk``. No chain crosses clocks, so in
+the shift mode the two clocks need no relation to each other. The lengths and inversions are those that the scan shift
+simulation traced through the final netlists (``make scan-flush``). ASAP7's scan flop has only an inverted output, so
+a chain with an odd number of flops inverts the data between ``scan_in`` and ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - ``css_asap7`` flops
+     - ``css_ihp`` flops
+   * - 0
+     - ``clk``
+     - 1,610
+     - 1,483
+   * - 1
+     - ``clk``
+     - 1,611, inverting
+     - 1,484
+   * - 2
+     - ``clk``
+     - 1,610
+     - 1,484
+   * - 3
+     - ``clk``
+     - 1,611, inverting
+     - 1,484
+   * - 4
+     - ``clk``
+     - 1,610
+     - 1,484
+   * - 5
+     - ``clk``
+     - 1,611, inverting
+     - 1,484
+   * - 6
+     - ``clk``
+     - 1,611, inverting
+     - 1,484
+   * - 7
+     - ``hclk``
+     - 606
+     - 1,933
+
+In the shift mode ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at the shift rate, 100 MHz on ASAP7
+and 25 MHz on IHP. ``test_mode`` at 1 opens every clock gate and takes ``rst_n`` past its synchronizer, so the tester
+drives the compute reset directly and times it like a data input. In functional operation the SoC ties both
+``scan_en`` and ``test_mode`` to 0. The longest chain sets the shift time of one load, 1,611 cycles or 16.1 us on
+ASAP7 and 1,933 cycles or 77.3 us on IHP, where chain 7 holds the three copies of the fabric side's coefficient
+sets.
+
+Power feed and IR drop
+----------------------
+
+The specification limits the static drop to 2% of the supply on ASAP7 and 3% on IHP, for the SoC and the block
+together. The block's share was judged with the supply fed where the SoC's grid is assumed to feed it, so the SoC has
+to feed it that way, and its own grid may drop only the rest.
+
+On ASAP7 the block's grid ends in upright M9 straps, a VDD and VSS pair every 10.8 um, 1.6 um wide. The SoC feeds it
+from flip-chip bumps in an array at a 40 um pitch with 25 um pads, VDD and VSS alternating along rows and columns, so
+that each rail has a bump every 40 um along the strip. The array must be placed across the strip with two bump rows
+20 um below and above the strip's centre line, at y = 9.3 um and 49.3 um from the block's lower edge. Every instance
+has to keep that placement, so each of the three instances sits with its centre line midway between two rows of the
+array. Along the strip the offset is free, since sign-off took the worst one. A coarser array raises the drop quickly
+(an estimated 3.4% at a 50 um pitch, in *Powell-CSS design plan*, section Power grid and feed points).
+
+On IHP the block's grid ends in upright TopMetal1 straps 2.2 um wide, a VDD and VSS pair every 50.4 um. The SoC's
+grid crosses them on TopMetal2 with straps along the strip, 10 um wide, VDD and VSS alternating every 50 um, so each
+rail has a strap every 100 um. Each crossing of a TopMetal2 strap with a TopMetal1 strap of the same net needs a via,
+and those crossings are the feed points. The placement across the strip is free, and sign-off took the worst one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Limit
+     - Block's own drop
+     - Left to the SoC's grid
+   * - ``css_asap7``
+     - VDD
+     - 2%, 14 mV
+     - 0.94%, 6.6 mV
+     - 1.06%, 7.4 mV
+   * - ``css_asap7``
+     - VSS
+     - 2%, 14 mV
+     - 0.78%, 5.4 mV
+     - 1.22%, 8.6 mV
+   * - ``css_ihp``
+     - VDD
+     - 3%, 36 mV
+     - 0.070%, 0.84 mV
+     - 2.93%, 35.2 mV
+   * - ``css_ihp``
+     - VSS
+     - 3%, 36 mV
+     - 0.080%, 0.96 mV
+     - 2.92%, 35.0 mV
+
+The block's drops are static, at the typical corner (0.7 V and 1.2 V) in the functional mode, at the power of the
+bench's workload, from signoff-2 on ASAP7 and signoff-3 on IHP. Each ASAP7 instance draws about 41 mA (28.5 mW at
+0.7 V), and the IHP instance about 91 mA.
+
+Fill and density
+----------------
+
+The ``css_asap7`` layout has filler and decap cells in every row and no metal fill. The ``css_ihp`` layout has filler
+cells without decaps and the layout flow's stock metal fill on Metal2 to Metal5, TopMetal1 and TopMetal2, with
+nothing on Metal1, Activ or GatPoly. This fill is not meant to meet the kit's density rules. The rules are judged
+over the whole die and over 800 um windows that reach past the block's edges, so the SoC's own fill has to bring
+every layer to its density, and the block's metal leaves room for it. Sign-off did not check density at either
+level.
+
+The TopMetal2 fill covers the whole core of ``css_ihp``, where the SoC's TopMetal2 straps must run. The SoC must
+remove it (layer 134, datatype 22) before it draws its straps and its own fill there. The block carries nothing else
+on TopMetal2.
+
+What was not checked
+--------------------
+
+- DRC on ASAP7 ran the flow's deck on 36 of the die's 180 windows of 10 um, as the sign-off command samples a die of
+  this size, and a second draw passed on another 36. The other windows were not checked, and ASAP7 has no antenna
+  rules. Its LVS traces the metal and vias to the cells' pins and extracts no device.
+- Density was not checked at either level (see `Fill and density`_).
+- Only static IR drop was judged, at the typical corner. Dynamic drop and current density were not.
+- The block was timed alone, with the specification's drivers and loads at its ports. No timing of the SoC with
+  the block in place has been made, and the Liberty views of the block are not yet part of these figures.
+- Only the functional and the shift modes are timed. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a
+  timed mode, and no test patterns or fault coverage exist yet.
+- The bench does not cover the ``UPSET`` interrupt, the saturation of ``FRAMING_ERRORS``, the wrap of ``STRIPES``
+  or ``test_mode``. The upset injection run (``make upset``) checks the counts of ``UPSETS`` after single-copy flips
+  on the IHP RTL.
