@@ -172,6 +172,9 @@ $(foreach level,$(LEVELS),$(eval $(call ci_level,$(level))))
 ROUTE_CORES ?= 4
 TIMING_CORNERS := slow fast typical
 
+# Fill layers left to the SoC
+FILL_DROP_css_ihp := TopMetal2
+
 define route_level
 $(1)_ROUTE_FLOW = $$($(1)_FLOW) NUM_CORES=$(ROUTE_CORES) -o $$($(1)_RESULTS)/3_place.odb -o $$($(1)_RESULTS)/3_place.sdc
 
@@ -195,7 +198,9 @@ $$($(1)_RESULTS)/5_route.odb: $(BUILD)/$(1)/placed.def flow/$(1)/config.mk $(wil
 
 $(1)-gds: $(BUILD)/$(1)/$(1).gds
 
-$(BUILD)/$(1)/$(1).gds: $$($(1)_RESULTS)/5_route.odb
+$(BUILD)/$(1)/$(1).gds: $$($(1)_RESULTS)/5_route.odb flow/scripts/fill_rules.py
+	$$(if $$(FILL_DROP_$(1)),python3 flow/scripts/fill_rules.py $(FLOW_HOME)/platforms/$(PLATFORM_$(1))/fill.json \
+		$$($(1)_WORK)/fill_rules.json --drop $$(FILL_DROP_$(1)))
 	$$($(1)_ROUTE_FLOW) clean_finish
 	$$($(1)_ROUTE_FLOW) -o $$($(1)_RESULTS)/5_route.odb -o $$($(1)_RESULTS)/5_route.sdc finish
 	stage=6_final; $$($(1)_STAGE_TIMING)

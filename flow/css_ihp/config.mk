@@ -80,3 +80,7 @@ export ANTENNA_RATIO_MARGIN = 30
 # Filler cells without decaps, which break rule M1.b, and metal fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL = 1
+
+# No fill on TopMetal2, which carries the SoC's supply straps over the block.
+# The Makefile writes these rules from the platform's before the final stage.
+override export FILL_CONFIG = $(WORK_HOME)/fill_rules.json
