@@ -282,3 +282,74 @@ signoff-summary:
 	passed=$$(ls $(SIGNOFF_OUT)/passed | wc -l); failed=$$(( $(words $(SIGNOFF_STEPS)) - passed )); \
 	for step in $(SIGNOFF_STEPS); do [ -e $(SIGNOFF_OUT)/passed/$$step ] || echo "failed part: $$step"; done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Clock insertion and skew by region, and the clock latency of the worst setup and hold paths, of a routed
+# layout with its extracted wires, in a session a corner. CLOCK_REPORT_DB_<level> names the layout, a database
+# of the flow or a DEF, and CLOCK_REPORT_SPEF_<level>_<corner> the wires of each corner, by default those of the
+# level's last whole sign-off run. An empty one has the session extract the layout itself.
+CLOCK_REPORT_CORNERS ?= slow fast
+CLOCK_REPORT_DB_css_asap7 ?= $(css_asap7_RESULTS)/6_final.odb
+CLOCK_REPORT_DB_css_ihp ?= $(css_ihp_ECO_RESULTS)/6_final.odb
+SIGNOFF_CORNER_css_asap7_slow := SS
+SIGNOFF_CORNER_css_asap7_fast := FF
+SIGNOFF_CORNER_css_ihp_slow := slow_1p08V_125C
+SIGNOFF_CORNER_css_ihp_fast := fast_1p32V_m40C
+
+define clock_report_level
+CLOCK_REPORT_SPEF_$(1)_slow ?= $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(1)_slow).spef
+CLOCK_REPORT_SPEF_$(1)_fast ?= $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(1)_fast).spef
+CLOCK_REPORT_OUT_$(1) ?= $(BUILD)/$(1)
+
+.PHONY: clock-report-$(1)
+clock-report-$(1):
+	rm -rf $$(CLOCK_REPORT_OUT_$(1))/clock_report $$(CLOCK_REPORT_OUT_$(1))/clock_report_*.txt
+	mkdir -p $$(CLOCK_REPORT_OUT_$(1))/clock_report
+	for corner in $(CLOCK_REPORT_CORNERS); do \
+		$$($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+			LOG_DIR=$$(abspath $$(CLOCK_REPORT_OUT_$(1)))/clock_report RUN_LOG_NAME_STEM=clock_report_$$$$corner \
+			CLOCK_REPORT_CORNER=$$$$corner CLOCK_REPORT_DB=$$(abspath $$(CLOCK_REPORT_DB_$(1))) \
+			CLOCK_REPORT_SDC=$(CURDIR)/$$(SYNTH_SDC_$(1)) \
+			CLOCK_REPORT_SPEF_SLOW=$$(abspath $$(CLOCK_REPORT_SPEF_$(1)_slow)) \
+			CLOCK_REPORT_SPEF_FAST=$$(abspath $$(CLOCK_REPORT_SPEF_$(1)_fast)) \
+			CLOCK_REPORT_FILE=$$(abspath $$(CLOCK_REPORT_OUT_$(1)))/clock_report_$$$$corner.txt > /dev/null \
+			|| { tail -5 $$(CLOCK_REPORT_OUT_$(1))/clock_report/clock_report_$$$$corner.log; exit 1; }; \
+	done
+	python3 scripts/clock_report.py --level $(1) \
+		$$(foreach corner,$(CLOCK_REPORT_CORNERS),$$(CLOCK_REPORT_OUT_$(1))/clock_report_$$(corner).txt) \
+		> $$(CLOCK_REPORT_OUT_$(1))/clock_report.rst
+	cat $$(CLOCK_REPORT_OUT_$(1))/clock_report.rst
+endef
+$(foreach level,$(LEVELS),$(eval $(call clock_report_level,$(level))))
+
+# The report seen to fail, each time for its own reason: on IHP's slow-corner wires cut off in mid-file, on the
+# same wires without the second half of their nets, on a file that is missing, on the final DEF with the region
+# engine_1 emptied of its cells, and in the summary on a report that lost its last line
+CLOCK_REPORT_FAULT := $(BUILD)/clock_report_fault
+CLOCK_REPORT_FAULT_DEF ?= $(BUILD)/css_ihp/final.def
+clock_report_fault = ! $(MAKE) clock-report-css_ihp CLOCK_REPORT_CORNERS=slow CLOCK_REPORT_OUT_css_ihp=$(CLOCK_REPORT_FAULT)/$(1) \
+		$(2) > $(CLOCK_REPORT_FAULT)/$(1).log 2>&1 \
+	&& grep -h '$(3)' $(CLOCK_REPORT_FAULT)/$(1)/clock_report/clock_report_slow.log \
+	|| { echo "clock report on $(1) did not stop with $(3)"; exit 1; }
+
+.PHONY: clock-report clock-report-fault
+clock-report: $(addprefix clock-report-,$(LEVELS))
+
+clock-report-fault:
+	rm -rf $(CLOCK_REPORT_FAULT)
+	mkdir -p $(CLOCK_REPORT_FAULT)
+	lines=$$(wc -l < $(CLOCK_REPORT_SPEF_css_ihp_slow)); \
+		head -n $$((lines / 2)) $(CLOCK_REPORT_SPEF_css_ihp_slow) > $(CLOCK_REPORT_FAULT)/cut.spef
+	lines=$$(wc -l < $(CLOCK_REPORT_SPEF_css_ihp_slow)); \
+		awk -v half=$$((lines / 2)) '{print} /^\*END/ && NR > half {exit}' $(CLOCK_REPORT_SPEF_css_ihp_slow) \
+		> $(CLOCK_REPORT_FAULT)/half.spef
+	awk '/^GROUPS / {groups = 1} groups && /^    - engine_1 / {print "    - engine_1"; skip = 1} \
+		skip && / \+ REGION engine_1 ;/ {print "      + REGION engine_1 ;"; skip = 0; found = 1; next} \
+		!skip {print} END {exit !found}' $(CLOCK_REPORT_FAULT_DEF) > $(CLOCK_REPORT_FAULT)/empty_region.def
+	$(call clock_report_fault,cut,CLOCK_REPORT_SPEF_css_ihp_slow=$(CLOCK_REPORT_FAULT)/cut.spef,FLW-0993)
+	$(call clock_report_fault,half,CLOCK_REPORT_SPEF_css_ihp_slow=$(CLOCK_REPORT_FAULT)/half.spef,FLW-0995)
+	$(call clock_report_fault,missing,CLOCK_REPORT_SPEF_css_ihp_slow=$(CLOCK_REPORT_FAULT)/missing.spef,FLW-0991)
+	$(call clock_report_fault,empty_region,CLOCK_REPORT_DB_css_ihp=$(CLOCK_REPORT_FAULT)/empty_region.def,FLW-0996)
+	$(MAKE) clock-report-css_ihp CLOCK_REPORT_CORNERS=slow CLOCK_REPORT_OUT_css_ihp=$(CLOCK_REPORT_FAULT)/good \
+		> $(CLOCK_REPORT_FAULT)/good.log 2>&1 || { tail -5 $(CLOCK_REPORT_FAULT)/good.log; exit 1; }
+	head -n -1 $(CLOCK_REPORT_FAULT)/good/clock_report_slow.txt > $(CLOCK_REPORT_FAULT)/short_report.txt
+	! python3 scripts/clock_report.py --level css_ihp $(CLOCK_REPORT_FAULT)/short_report.txt
