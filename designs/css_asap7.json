@@ -49,6 +49,7 @@
   "bench": {
     "top": "css_tb",
     "files": [
+      "tb/models/css_clock_probe_pkg.sv",
       "tb/models/ICGx1_ASAP7_75t_R.sv",
       "tb/css_reference_pkg.sv",
       "tb/css_tb.sv"
@@ -75,7 +76,8 @@
       "+test=reset_sweep",
       "+test=framing +seed=3",
       "+test=registers",
-      "+test=cases"
+      "+test=cases",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

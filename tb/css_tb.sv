@@ -110,6 +110,7 @@ module css_tb;
   int stripes_checked;
   longint beats_checked;
   int ahb_transfer_count;
+  int gate_windows;
 
   function automatic void fail(string message);
     error_count++;
@@ -122,8 +123,8 @@ module css_tb;
   endfunction
 
   task automatic finish_run();
-    $display("summary: %0d stripes and %0d beats checked, %0d AHB transfers, %0d clk cycles", stripes_checked,
-             beats_checked, ahb_transfer_count, clk_cycle);
+    $display("summary: %0d stripes and %0d beats checked, %0d AHB transfers, %0d clk cycles, %0d idle clock gate windows",
+             stripes_checked, beats_checked, ahb_transfer_count, clk_cycle, gate_windows);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1041,6 +1042,41 @@ module css_tb;
     edge_checks_armed = 1'b1;
   endtask
 
+  // Clock gates, seen through the bench's models of the kit's gate cell, which count the edges they let through.
+  // Netlists take their cells from the library, so there no gate reports and these checks are left out.
+  localparam int CLOCK_GATES = ENGINES + 3;
+
+  // Gated clock edges over a window of idle cycles: none with test_mode low, one in every cycle with it high. An
+  // engine's gate must close once its last context has retired, and a row buffer's once it is no longer written.
+  task automatic check_idle_clock_gates(string what, int cycles = 48);
+    longint start_edges [css_clock_probe_pkg::MAX_GATES];
+    int gates;
+    gates = css_clock_probe_pkg::gates;
+    if (gates == 0) begin
+      $display("clock gates: no gate model in this build, gated clocks not checked (%s)", what);
+      return;
+    end
+    if (gates != CLOCK_GATES) begin
+      fail($sformatf("%0d clock gates count edges, expected %0d", gates, CLOCK_GATES));
+      return;
+    end
+    @(negedge clk);
+    for (int g = 0; g < gates; g++) start_edges[g] = css_clock_probe_pkg::gated_edges[g];
+    repeat (cycles) @(negedge clk);
+    for (int g = 0; g < gates; g++) begin
+      longint edges;
+      edges = css_clock_probe_pkg::gated_edges[g] - start_edges[g];
+      if (test_mode && edges != cycles) begin
+        fail($sformatf("%s: %s let %0d of %0d clk edges through with test_mode high", what,
+                       css_clock_probe_pkg::gate_names[g], edges, cycles));
+      end else if (!test_mode && edges != 0) begin
+        fail($sformatf("%s: %s let %0d clk edges through in %0d idle cycles", what, css_clock_probe_pkg::gate_names[g],
+                       edges, cycles));
+      end
+    end
+    gate_windows++;
+  endtask
+
   // Final checks common to every run
   task automatic finish_checks(bit expect_counts = 1'b1);
     logic [31:0] upsets;
@@ -1048,6 +1084,7 @@ module css_tb;
     if (reference_enabled && reference_index != reference_out.size()) begin
       fail($sformatf("%0d of %0d case output beats seen", reference_index, reference_out.size()));
     end
+    check_idle_clock_gates("idle at the end of the run");
     if (expect_counts) expect_status_counts(stripes_done, parser.errors);
     read_register(ADDR_UPSETS, upsets);
     if (upsets != 0) fail($sformatf("UPSETS reads 0x%08h", upsets));
@@ -1069,6 +1106,7 @@ module css_tb;
   initial begin
     error_count = 0;
     note_count = 0;
+    gate_windows = 0;
     tests_may_start = 1'b0;
     stripes_checked = 0;
     beats_checked = 0;
