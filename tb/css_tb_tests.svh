@@ -379,7 +379,8 @@
     int phases [9] = '{0, 1, 31, 32, 100, 128, 192, 254, 255};
     int drain_waits [4] = '{0, 10, 40, 120};
     int hold_phases [2] = '{40, 191};
-    int full_heights [5] = '{4, 6, 8, 10, 12};
+    int full_heights [5] = '{6, 8, 10, 12, 14};
+    int full_seen [2];
     longint base;
     watchdog_cycles = 250000;
     load_case("commit_a", data_a);
@@ -476,31 +477,100 @@
       wait_output_drained();
     end
 
-    // The same with the input buffers full at the last beat. The input runs ahead of the engines, which take pixels
-    // in small groups, so a last beat that enters just after a group waits there behind the beat before it. Stripes
-    // of 4 to 12 rows end at different points of those groups. Each height runs twice, the second time behind a
-    // discarded beat, which counts a framing error and swaps the input buffer entries that the two beats take.
-    foreach (full_heights[h]) begin
-      for (int pass = 0; pass < 2; pass++) begin
-        longint accepted_before;
-        if (pass == 1) begin
-          input_queue.push_back(pixel_beat(data_a, 7, 1'b0, 1'b0));
-          wait_input_sent();
+    // The same with the last beat waiting in the full input buffer behind the beat before it. With the output
+    // stalled the engines stop taking pixels, and with no load wanted s_axis_tready is low only while both input
+    // buffer entries hold a beat, so the ports show when the last beat has entered behind a waiting beat. The output
+    // is let go one beat at a time until the last beat is in, and the state counts if s_axis_tready then stays low.
+    // The commit follows while the state holds, and the next stripe's first beat must wait for the load.
+    // Each luma beat that leaves lets four more pixels in, so the last beat enters behind a waiting beat only where
+    // the stripe's length and the count taken before the first stop agree modulo four. The bench ends the stripe
+    // up to three beats early to meet that, which is a framing error that the block pads. The last beat takes the
+    // entry given by the count of beats accepted since the reset, so a discarded beat ahead of every other stripe
+    // moves it to the other entry, and each entry must be seen holding it.
+    full_seen = '{0, 0};
+    for (int attempt = 0; attempt < 2 * $size(full_heights) && (full_seen[0] < 2 || full_seen[1] < 2); attempt++) begin
+      longint accepted_before;
+      int height;
+      int length;
+      int entry;
+      int pulses;
+      bit held;
+      height = full_heights[(attempt / 2) % $size(full_heights)];
+      if (attempt % 2 == 1) begin
+        input_queue.push_back(pixel_beat(data_a, 7, 1'b0, 1'b0));
+        wait_input_sent();
+      end
+      write_set(attempt % 2 == 0 ? data_b.coef : data_a.coef);
+      output_ready_percent = 0;
+      accepted_before = accepted_beats;
+      queue_stripe(data_a, 0, height);
+      length = STRIPE_WIDTH * height;
+      pulses = 0;
+      forever begin
+        longint accepted_seen;
+        do begin
+          accepted_seen = accepted_beats;
+          repeat (40) @(posedge clk);
+        end while (accepted_beats != accepted_seen);
+        if (input_queue.size() == 0 && !input_presented) break;
+
+        // At the first stop, the length that ends on a whole step of four
+        if (pulses == 0) begin
+          int taken;
+          int last;
+          taken = int'(accepted_beats - accepted_before);
+          length -= (length - taken) % 4;
+          last = length - 1 - (taken + 1);
+          if (last >= 0 && last < input_queue.size()) begin
+            input_queue[last][55] = 1'b1;
+            while (input_queue.size() > last + 1) void'(input_queue.pop_back());
+          end else begin
+            length = STRIPE_WIDTH * height;
+          end
         end
-        write_set(pass == 0 ? data_b.coef : data_a.coef);
-        accepted_before = accepted_beats;
-        queue_stripe(data_a, 0, full_heights[h]);
-        queue_stripe(data_a, 256, 2);
-        wait_accepted(accepted_before + 32);
+        if (pulses >= 1000) begin
+          fail($sformatf("stripe of %0d rows not taken with the output let go a beat at a time", height));
+          break;
+        end
+        @(posedge clk);
+        output_ready_percent = 100;
+        @(posedge clk);
+        output_ready_percent = 0;
+        pulses++;
+      end
+      entry = int'((accepted_beats - 1) % 2);
+      held = 1'b1;
+      repeat (100) begin
+        @(negedge clk);
+        if (s_axis_tready) held = 1'b0;
+      end
+      if (debug_trace) begin
+        $display("trace full buffer: %0d rows, %0d beats, entry %0d, %0d output beats let go, %s", height, length, entry,
+                 pulses, held ? "held" : "missed");
+      end
+      if (held) begin
+        full_seen[entry]++;
         issue_commit();
+        #(3.0 * commit_reach_ns());
+        if (s_axis_tready) fail("the full input buffer emptied while the output was stalled");
         start_hold_check = 1'b1;
-        wait_accepted(accepted_before + STRIPE_WIDTH * full_heights[h] + 1);
+        queue_stripe(data_a, 256, 2);
+        output_ready_percent = 100;
+        wait_accepted(accepted_before + length + 1);
         start_hold_check = 1'b0;
         wait_commit_done();
-        wait_output_drained();
+      end else begin
+        output_ready_percent = 100;
       end
+      wait_output_drained();
     end
-    if (start_holds_checked != $size(hold_phases) + 2 * $size(full_heights)) begin
+    output_ready_percent = 100;
+    $display("commits: the last beat of a stripe waited in the full input buffer %0d times in entry 0 and %0d in entry 1",
+             full_seen[0], full_seen[1]);
+    if (full_seen[0] == 0 || full_seen[1] == 0) begin
+      fail("the full input buffer with the last beat in each entry was not reached");
+    end
+    if (start_holds_checked != $size(hold_phases) + full_seen[0] + full_seen[1]) begin
       fail($sformatf("%0d stripe starts checked behind a load", start_holds_checked));
     end
 
@@ -1047,11 +1117,129 @@
     if (stripes_done != 20) fail($sformatf("%0d stripes out of 20", stripes_done));
   endtask
 
+  // Run 12: test_mode bypasses the compute reset synchronizer and opens every clock gate
+  task automatic test_test_mode();
+    case_data_t data_a;
+    int starts [$];
+    watchdog_cycles = 120000;
+    load_case("commit_a", data_a);
+    split_stripes(data_a, starts);
+    power_on();
+    commit_set(data_a.coef);
+    clear_interrupts();
+    check_idle_clock_gates("idle before test_mode");
+
+    // Every gate open while idle, and the stream unchanged through open gates
+    @(negedge clk);
+    test_mode = 1'b1;
+    check_idle_clock_gates("idle with test_mode high");
+    use_reference(data_a);
+    queue_beats(data_a, 0, data_a.inputs.size());
+    wait_output_drained();
+    end_reference();
+    if (stripes_done != starts.size()) fail($sformatf("%0d stripes out of %0d with test_mode high", stripes_done, starts.size()));
+
+    // Compute reset in mid-stripe, after which the stream goes on
+    queue_beats(data_a, 0, data_a.inputs.size());
+    wait_accepted(accepted_beats + starts[1] + 100);
+    compute_reset_with_beat_taken();
+    wait_compute_flush();
+    wait_output_drained();
+    if (stripes_done != 1) fail($sformatf("%0d stripes after the reset, expected 1", stripes_done));
+    expect_status(3'b100, "after the refetch with test_mode high");
+
+    // Compute reset with the input idle, where s_axis_tready stays high until the reset acts. Without the
+    // synchronizer it falls at the first clk edge.
+    hclk_wait(10);
+    if (!s_axis_tready) fail("s_axis_tready low with the input idle");
+    latest_ready_edge = -1;
+    reset_flush_done = 1'b0;
+    compute_reset_pulse(compute_reset_minimum_ns(), 0.37);
+    wait_compute_flush();
+    $display("test_mode: s_axis_tready last high after clk edge %0d of rst_n low", latest_ready_edge);
+    if (latest_ready_edge != 0) begin
+      fail($sformatf("s_axis_tready still high after clk edge %0d of rst_n low with test_mode high", latest_ready_edge));
+    end
+    expect_status(3'b100, "after the second refetch with test_mode high");
+    queue_stripe(data_a, 64, 2);
+    wait_output_drained();
+    check_idle_clock_gates("idle after a reset with test_mode high");
+
+    // Back to functional operation, where the gates close again
+    @(negedge clk);
+    test_mode = 1'b0;
+    queue_stripe(data_a, 0, 4);
+    wait_output_drained();
+    finish_checks();
+  endtask
+
+  // Saturation of FRAMING_ERRORS, outside the design file's runs: it takes about 2.1 million pixels, some 7 million
+  // clk cycles with three engines. Each row pair follows a discarded beat and is opened and closed by one beat with
+  // both markers, which the block pads, so it counts two errors.
+  function automatic void queue_error_pairs(case_data_t data, int pairs);
+    for (int i = 0; i < pairs; i++) begin
+      input_queue.push_back(pixel_beat(data, 2 * i, 1'b0, 1'b0));
+      input_queue.push_back(pixel_beat(data, 2 * i + 1, 1'b1, 1'b1));
+    end
+  endfunction
+
+  task automatic send_error_pairs(case_data_t data, int pairs);
+    while (pairs > 0) begin
+      int chunk;
+      chunk = pairs < 256 ? pairs : 256;
+      queue_error_pairs(data, chunk);
+      pairs -= chunk;
+      while (input_queue.size() > 128) hclk_step();
+    end
+    wait_output_drained(2000000);
+  endtask
+
+  task automatic test_framing_saturation();
+    case_data_t framing;
+    logic [31:0] value;
+    watchdog_cycles = 40000000;
+    load_case("framing", framing);
+    power_on();
+    write_register(ADDR_IRQ_ENABLE, 32'h2);
+    commit_set(framing.coef);
+    clear_interrupts();
+
+    // Up to one below the top, where the count is still exact
+    send_error_pairs(framing, 32767);
+    $display("framing saturation: %0d stripes, %0d framing errors in the bench", stripes_done, parser.errors);
+    if (parser.errors != 65533) fail($sformatf("bench counts %0d framing errors, expected 65533", parser.errors));
+    expect_status_counts(stripes_done, 65533);
+    expect_register(ADDR_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF, "after 65533 framing errors");
+    clear_interrupts();
+
+    // The count stops at 0xFFFF, and FRAMING sets only while it still rises
+    send_error_pairs(framing, 1);
+    expect_status_counts(stripes_done, 65535);
+    expect_register(ADDR_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF, "at 0xFFFF framing errors");
+    expect_irq(1'b1, "FRAMING raised at the top");
+    clear_interrupts();
+    expect_irq(1'b0, "FRAMING cleared at the top");
+    send_error_pairs(framing, 3);
+    expect_status_counts(stripes_done, 65535);
+    read_register(ADDR_FRAMING, value);
+    if (value !== 32'h0000_FFFF) fail($sformatf("FRAMING_ERRORS reads 0x%08h after saturation", value));
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "no rise past 0xFFFF");
+    expect_irq(1'b0, "no FRAMING interrupt past 0xFFFF");
+
+    // A compute reset clears it
+    compute_reset_now();
+    expect_status(3'b100, "after the reset at saturation", 400);
+    expect_status_counts(0, 0);
+    queue_stripe(framing, 0, 2);
+    finish_checks();
+  endtask
+
   // Each test runs in its own process
   bit tests_may_start;
 
   function automatic bit known_test(string name);
-    return name inside {"workload", "stalls", "compute_reset", "fabric_reset", "both_resets", "commits", "half_written", "reset_sweep", "framing", "registers", "cases"};
+    return name inside {"workload", "stalls", "compute_reset", "fabric_reset", "both_resets", "commits", "half_written", "reset_sweep", "framing", "registers", "cases", "test_mode",
+                        "framing_saturation"};
   endfunction
 
   initial begin
@@ -1138,6 +1326,22 @@
     wait (tests_may_start);
     if (test_name == "cases") begin
       test_cases();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_may_start);
+    if (test_name == "test_mode") begin
+      test_test_mode();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_may_start);
+    if (test_name == "framing_saturation") begin
+      test_framing_saturation();
       finish_run();
     end
   end
