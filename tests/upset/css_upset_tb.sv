@@ -50,6 +50,7 @@ module css_upset_tb;
   localparam logic [11:0] ADDR_CTRL = 12'h008;
   localparam logic [11:0] ADDR_STATUS = 12'h00C;
   localparam logic [11:0] ADDR_IRQ_STATUS = 12'h010;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h014;
   localparam logic [11:0] ADDR_STRIPES = 12'h018;
   localparam logic [11:0] ADDR_FRAMING = 12'h01C;
   localparam logic [11:0] ADDR_UPSETS = 12'h020;
@@ -756,6 +757,7 @@ module css_upset_tb;
   int expected_compute;
   int expected_fabric;
   int flips_made;
+  realtime first_counted_time;
 
   task automatic flip_site(int index, logic [2:0] copies, int bit_index = -1);
     bit counts;
@@ -782,6 +784,7 @@ module css_upset_tb;
     site_flips[index]++;
     site_width[index] = flip_width;
     if (counts) begin
+      if (first_counted_time < 0) first_counted_time = $realtime;
       site_counted[index]++;
       if (site_fabric[index]) expected_fabric++;
       else expected_compute++;
@@ -855,6 +858,45 @@ module css_upset_tb;
     if (value !== 32'(framing)) fail($sformatf("FRAMING_ERRORS reads %0d, expected %0d", value, framing));
   endtask
 
+  // The interrupt output, from a flop in the fabric clock
+  realtime irq_rise_time;
+
+  always @(negedge hclk) begin
+    if (irq === 1'b1 && irq_rise_time < 0) irq_rise_time = $realtime;
+  end
+
+  task automatic expect_irq(bit expected, string what);
+    repeat (2) @(posedge hclk);
+    @(negedge hclk);
+    if (irq !== expected) fail($sformatf("irq is %b, expected %0b (%s)", irq, expected, what));
+  endtask
+
+  // IRQ_STATUS.UPSET with its enable: irq follows the enable and clears with the bit
+  task automatic check_upset_interrupt();
+    logic [31:0] value;
+    if (irq_rise_time < 0) begin
+      fail("irq never rose with IRQ_ENABLE.UPSET set");
+    end else if (first_counted_time < 0 || irq_rise_time < first_counted_time) begin
+      fail($sformatf("irq rose at %0.3f ns, before the first flip that counts", irq_rise_time));
+    end else begin
+      $display("irq rose %0d hclk cycles after the first flip that counts", int'((irq_rise_time - first_counted_time) / HCLK_PERIOD_NS));
+      if (irq_rise_time - first_counted_time > 100 * HCLK_PERIOD_NS) fail("irq rose more than 100 hclk cycles after the first counted flip");
+    end
+    expect_irq(1'b1, "UPSET set and enabled");
+    write_register(ADDR_IRQ_ENABLE, 32'd0);
+    expect_irq(1'b0, "UPSET disabled");
+    read_register(ADDR_IRQ_STATUS, value);
+    if (value[2] !== 1'b1) fail("IRQ_STATUS.UPSET cleared by the enable");
+    write_register(ADDR_IRQ_ENABLE, 32'd4);
+    expect_irq(1'b1, "UPSET enabled again");
+    write_register(ADDR_IRQ_STATUS, 32'd3);
+    expect_irq(1'b1, "W1C of the other bits");
+    write_register(ADDR_IRQ_STATUS, 32'd4);
+    expect_irq(1'b0, "UPSET cleared");
+    read_register(ADDR_IRQ_STATUS, value);
+    if (value[2] !== 1'b0) fail("IRQ_STATUS.UPSET still set after W1C");
+  endtask
+
   // Test inject: a commit, then the case streams while single copies flip
   task automatic test_inject(string case_name);
     logic [31:0] value;
@@ -870,6 +912,9 @@ module css_upset_tb;
     if (value !== 32'd0) fail($sformatf("UPSETS reads 0x%08h before any flip", value));
     read_register(ADDR_IRQ_STATUS, value);
     if (value[2] !== 1'b0) fail("IRQ_STATUS.UPSET set before any flip");
+    write_register(ADDR_IRQ_ENABLE, 32'd4);
+    expect_irq(1'b0, "UPSET enabled before any flip");
+    irq_rise_time = -1.0;
 
     build_plan();
     stream_on = 1'b1;
@@ -912,6 +957,7 @@ module css_upset_tb;
     if (value[31:16] != 16'(expected_fabric)) fail("fabric UPSETS differs from the flips that must count");
     read_register(ADDR_IRQ_STATUS, value);
     if (value[2] !== 1'b1) fail("IRQ_STATUS.UPSET did not set");
+    check_upset_interrupt();
 
     $display("%s %s %5s %5s %7s", padded("site", 50), padded("domain", 7), "width", "flips", "counted");
     for (int i = 0; i < SITES; i++) begin
@@ -1014,6 +1060,8 @@ module css_upset_tb;
     write_set(coef_main);
     commit_and_wait(400);
     if (loads_seen != 1) fail($sformatf("%0d loads for the first commit", loads_seen));
+    write_register(ADDR_IRQ_ENABLE, 32'd4);
+    irq_rise_time = -1.0;
 
     // Second set committed early in stripe 0, so the load waits for stripe 0 to leave the engines
     stream_on = 1'b1;
@@ -1060,6 +1108,7 @@ module css_upset_tb;
     check_counters(case_stripes, case_errors[0]);
     read_upsets(value);
     if (value !== 32'd0) fail($sformatf("UPSETS reads 0x%08h after synchronizer flips alone", value));
+    if (irq_rise_time >= 0) fail($sformatf("irq rose at %0.3f ns with no upset counted", irq_rise_time));
     $display("s4: %0d stage flips, %0d loads, COMMIT_DONE %0d times, stripe 0 checked against commit_a from beat 0",
              s4_flips, loads_seen, done_seen);
     $display("s4: later stripes checked against commit_b from beat %0d", out_limit_other);
@@ -1242,6 +1291,8 @@ module css_upset_tb;
     stripe_ends = 0;
     presented = 1'b0;
     first_bad_beat = -1;
+    first_counted_time = -1.0;
+    irq_rise_time = -1.0;
     wrong_beats = 0;
     last_output_cycle = 0;
     flips_made = 0;

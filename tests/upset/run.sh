@@ -41,7 +41,7 @@ verdict() {
 # Design and bench files
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/css_ihp.json"))["files"]))') \
   || verdict "cannot read designs/css_ihp.json" FAIL
-files="$rtl tb/models/sg13g2_slgcp_1.sv tests/upset/css_upset_census.sv tests/upset/css_upset_tb.sv"
+files="$rtl tb/models/css_clock_probe_pkg.sv tb/models/sg13g2_slgcp_1.sv tests/upset/css_upset_census.sv tests/upset/css_upset_tb.sv"
 for file in $files; do
   [ -f "$file" ] || verdict "missing file $file" FAIL
 done
