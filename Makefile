@@ -103,7 +103,7 @@ checks: check-floorplan check-tmr check-power-sources
 # and the summary counts the marks, so one failing step does not hide the others.
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= 3
-CI_STEPS := model upset $(foreach level,$(LEVELS),function-$(level) equivalence-$(level) early-$(level)) flow
+CI_STEPS := model upset bench $(foreach level,$(LEVELS),function-$(level) equivalence-$(level) early-$(level)) flow
 
 .PHONY: ci ci-steps ci-summary $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -129,6 +129,10 @@ ci-model:
 ci-upset:
 	$(MAKE) upset
 	touch $(CI_OUT)/passed/upset
+
+ci-bench:
+	$(MAKE) bench bench-long bench-fault
+	touch $(CI_OUT)/passed/bench
 
 ci-flow:
 	$(MAKE) -j2 checks

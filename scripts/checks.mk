@@ -39,7 +39,7 @@ targets_run = $($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/targets.tcl LOG_DIR=
 	RUN_LOG_NAME_STEM=$(2) TARGETS_FIGURES=$(abspath $(OWNCHECK)/$(1)/targets)/$(2).txt $(3) > /dev/null \
 	|| { tail -20 $(OWNCHECK)/$(1)/targets/$(2).log; exit 1; }
 
-.PHONY: own-checks scan-flush xcheck xcheck-rtl xcheck-netlist targets
+.PHONY: own-checks scan-flush xcheck xcheck-rtl xcheck-netlist targets bench bench-long bench-fault
 
 define owncheck_level
 # Scan shift through every chain of the placed netlist. SCAN_NETLIST_$(1) names another netlist,
@@ -122,3 +122,43 @@ xcheck-netlist: $(addprefix xcheck-netlist-,$(OWNCHECK_LEVELS))
 xcheck: xcheck-rtl xcheck-netlist
 targets: $(addprefix targets-,$(OWNCHECK_LEVELS))
 own-checks: scan-flush xcheck targets
+
+# The bench in the four-state simulator: every run of the design file, and the runs too long for it, which saturate
+# FRAMING_ERRORS (some 7 million clk cycles on ASAP7 and 10 million on IHP). A run passes only on its last line.
+BENCH_LONG_RUNS := +test=framing_saturation
+
+bench_runs = failed=0; \
+	while read -r run; do \
+		name=$$(echo "$$run" | sed 's/ +period_ns=.*//; s/+//g; s/ /,/g'); \
+		$(call simulate_rtl,css_tb,$(1)/sources.f $$run,$(1)/$$name.log); status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(1)/$$name.log)" = "BENCH PASS" ]; then echo "$(2) $$name: pass"; \
+		else echo "$(2) $$name: FAIL (log $(1)/$$name.log)"; failed=1; fi; \
+	done < $(1)/runs.txt; \
+	[ $$failed -eq 0 ]
+
+$(addprefix bench-,$(OWNCHECK_LEVELS)): bench-%:
+	rm -rf $(OWNCHECK)/$*/bench
+	python3 scripts/bench_sources.py --design designs/$*.json --out $(OWNCHECK)/$*/bench
+	@$(call bench_runs,$(OWNCHECK)/$*/bench,$*)
+
+$(addprefix bench-long-,$(OWNCHECK_LEVELS)): bench-long-%:
+	rm -rf $(OWNCHECK)/$*/bench_long
+	python3 scripts/bench_sources.py --design designs/$*.json $(addprefix --run ,$(BENCH_LONG_RUNS)) \
+		--out $(OWNCHECK)/$*/bench_long
+	@$(call bench_runs,$(OWNCHECK)/$*/bench_long,$*)
+
+bench: $(addprefix bench-,$(OWNCHECK_LEVELS))
+bench-long: $(addprefix bench-long-,$(OWNCHECK_LEVELS))
+
+# The bench seen to fail, on a copy of the engine whose loop clock enable is held at 1, which only the idle clock
+# gate check can see
+bench-fault:
+	rm -rf $(OWNCHECK)/bench_fault
+	mkdir -p $(OWNCHECK)/bench_fault
+	sed "s/^  assign loop_enable = .*;/  assign loop_enable = 1'b1;/" rtl/css_engine.sv > $(OWNCHECK)/bench_fault/css_engine.sv
+	grep -q "^  assign loop_enable = 1'b1;" $(OWNCHECK)/bench_fault/css_engine.sv
+	python3 scripts/bench_sources.py --design designs/css_asap7.json --run +test=workload \
+		--replace rtl/css_engine.sv=$(OWNCHECK)/bench_fault/css_engine.sv --out $(OWNCHECK)/bench_fault
+	@! { $(call bench_runs,$(OWNCHECK)/bench_fault,css_asap7 with the gate held open); }
+	grep -q "let [0-9]* clk edges through in [0-9]* idle cycles" $(OWNCHECK)/bench_fault/test=workload.log
+	@echo "bench-fault: the held-open clock gate failed the bench, as it must"
