@@ -123,9 +123,10 @@ xcheck: xcheck-rtl xcheck-netlist
 targets: $(addprefix targets-,$(OWNCHECK_LEVELS))
 own-checks: scan-flush xcheck targets
 
-# The bench in the four-state simulator: every run of the design file, and the runs too long for it, which saturate
-# FRAMING_ERRORS (some 7 million clk cycles on ASAP7 and 10 million on IHP). A run passes only on its last line.
-BENCH_LONG_RUNS := +test=framing_saturation
+# The bench in the four-state simulator: every run of the design file, and the run too long for it, which saturates
+# FRAMING_ERRORS and carries STRIPES into its upper half (some 14 million clk cycles on ASAP7 and 21 million on
+# IHP). A run passes only on its last line.
+BENCH_LONG_RUNS := +test=counters
 
 bench_runs = failed=0; \
 	while read -r run; do \

@@ -1173,9 +1173,9 @@
     finish_checks();
   endtask
 
-  // Saturation of FRAMING_ERRORS, outside the design file's runs: it takes about 2.1 million pixels, some 7 million
-  // clk cycles with three engines. Each row pair follows a discarded beat and is opened and closed by one beat with
-  // both markers, which the block pads, so it counts two errors.
+  // Saturation of FRAMING_ERRORS and the carry of STRIPES into its upper half, outside the design file's runs: they
+  // take 65,537 row pairs, some 14 million clk cycles with three engines. Each row pair follows a discarded beat and
+  // is opened and closed by one beat with both markers, which the block pads, so it counts two errors.
   function automatic void queue_error_pairs(case_data_t data, int pairs);
     for (int i = 0; i < pairs; i++) begin
       input_queue.push_back(pixel_beat(data, 2 * i, 1'b0, 1'b0));
@@ -1194,7 +1194,7 @@
     wait_output_drained(2000000);
   endtask
 
-  task automatic test_framing_saturation();
+  task automatic test_counters();
     case_data_t framing;
     logic [31:0] value;
     watchdog_cycles = 40000000;
@@ -1206,7 +1206,7 @@
 
     // Up to one below the top, where the count is still exact
     send_error_pairs(framing, 32767);
-    $display("framing saturation: %0d stripes, %0d framing errors in the bench", stripes_done, parser.errors);
+    $display("counters: %0d stripes, %0d framing errors in the bench", stripes_done, parser.errors);
     if (parser.errors != 65533) fail($sformatf("bench counts %0d framing errors, expected 65533", parser.errors));
     expect_status_counts(stripes_done, 65533);
     expect_register(ADDR_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF, "after 65533 framing errors");
@@ -1226,6 +1226,13 @@
     expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "no rise past 0xFFFF");
     expect_irq(1'b0, "no FRAMING interrupt past 0xFFFF");
 
+    // STRIPES up to the top of its lower half and across it
+    send_error_pairs(framing, 65535 - stripes_done);
+    expect_status_counts(65535, 65535);
+    send_error_pairs(framing, 2);
+    expect_status_counts(65537, 65535);
+    $display("counters: STRIPES at %0d, FRAMING_ERRORS held at 0xFFFF", stripes_done);
+
     // A compute reset clears it
     compute_reset_now();
     expect_status(3'b100, "after the reset at saturation", 400);
@@ -1239,7 +1246,7 @@
 
   function automatic bit known_test(string name);
     return name inside {"workload", "stalls", "compute_reset", "fabric_reset", "both_resets", "commits", "half_written", "reset_sweep", "framing", "registers", "cases", "test_mode",
-                        "framing_saturation"};
+                        "counters"};
   endfunction
 
   initial begin
@@ -1340,8 +1347,8 @@
 
   initial begin
     wait (tests_may_start);
-    if (test_name == "framing_saturation") begin
-      test_framing_saturation();
+    if (test_name == "counters") begin
+      test_counters();
       finish_run();
     end
   end
