@@ -59,7 +59,7 @@ check_log() {
   local log=$1 name=$2 label=$3
   local last
   last=$(grep -E "^TEST $name (PASS|FAIL)" "$log" | tail -1)
-  grep -E "^(ERROR|UPSETS|flips made|s3:|s4:|[0-9]+ css_tmr_reg|[0-9]+ wrong output beats)" "$log" \
+  grep -E "^(ERROR|UPSETS|flips made|s3:|s4:|irq rose|[0-9]+ css_tmr_reg|[0-9]+ wrong output beats)" "$log" \
     | head -20 | sed "s/^/  /"
   if [ "$last" = "TEST $name PASS" ]; then
     echo "$label $name: pass"
