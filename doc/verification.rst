@@ -4,7 +4,8 @@ Verification
 The top-level testbench (``tb/css_tb.sv``) was written from the interface page, not from the RTL. It drives both
 streams and the AHB-Lite slave, keeps its own reference of the arithmetic (``tb/css_reference_pkg.sv``), checks that
 reference against the model's vectors in ``tests/cases/`` at the start of every run, and compares every output beat
-bit-exactly. Every run reads ``UPSETS`` at the end and requires zero, and every run has a watchdog.
+bit-exactly. Every run reads ``UPSETS`` at the end and requires zero, ends with the clock gate check below, and has a
+watchdog.
 
 Runs
 ----
@@ -30,8 +31,8 @@ Runs
    * - ``test=both_resets``
      - both resets at their minimum lengths from random states and in every ``hclk`` cycle of a commit
    * - ``test=commits``
-     - commits in every phase of a stripe and of the drain, each stripe on one whole set, the start hold, also with
-       the input buffers full at the last beat of stripes of 4 to 12 rows
+     - commits in every phase of a stripe and of the drain, each stripe on one whole set, the start hold, also with a
+       stripe's last beat waiting in the full input buffer, seen at the ports in each of its two entries
    * - ``test=half_written``
      - a compute reset with a staging set half written
    * - ``test=reset_sweep``
@@ -45,29 +46,105 @@ Runs
        input idle
    * - ``test=cases``
      - the extremes and BT.709 cases and five further coefficient sets
+   * - ``test=test_mode``
+     - every clock gate open while idle with ``test_mode`` high, the commit_a case bit-exact through open gates, a
+       compute reset in mid-stripe, and ``s_axis_tready`` falling at the first ``clk`` edge of a compute reset, since
+       the synchronizer is bypassed, then the gates closed again with ``test_mode`` low
 
-The eleven runs took 1.1 s of simulation on ASAP7 and 1.5 s on IHP together, by the wall times that Verilator reported
-in the bench check of the mutant runs below.
-The bench does not cover the ``UPSET`` interrupt, saturation of ``FRAMING_ERRORS``, the wrap of ``STRIPES`` or
-``test_mode``.
+The twelve runs took 1.0 s of simulation on ASAP7 and 1.5 s on IHP together, by the wall times that
+Verilator reported in the bench check of the function runs below.
+
+Clock gates
+~~~~~~~~~~~
+
+No output shows whether a clock gate is open, so the bench's models of the kit's gate cells
+(``tb/models/ICGx1_ASAP7_75t_R.sv`` and ``tb/models/sg13g2_slgcp_1.sv``) count the edges that each instance lets
+through, in ``tb/models/css_clock_probe_pkg.sv``. The bench reads only those counts, never the design. At the end of
+every run, with the output drained and the input idle, it waits 48 ``clk`` cycles and requires that none of the
+ENGINES + 3 gates (one for each engine, the decimator's row buffer, the upsampler's rows and the target ring) let an
+edge through. With ``test_mode`` high each gate must let every edge through. The netlists of the gate-level runs take
+their cells from the library, so there no gate reports, the bench prints that the gates were not checked, and these
+checks are left out. A count of gates other than zero or ENGINES + 3 fails.
+
+The full input buffer
+~~~~~~~~~~~~~~~~~~~~~
+
+The full-buffer part of ``test=commits`` answers a survivor of earlier runs on both levels, in which the input's
+ready logic reads the ``s_axis_tlast`` marker of one fixed entry of the two-entry input buffer instead of its tail
+entry. When a stripe's last beat waits in the full buffer behind the beat before it while a load is wanted, the
+mutant lets ``s_axis_tready`` rise as soon as that beat moves on, and the next stripe's first beat is taken while the
+load waits, which the start hold check fails.
+
+The run reaches that state on purpose and sees it at the ports. It stalls the output, so that the engines stop
+taking pixels and the input stops with both buffer entries full. With no load wanted ``s_axis_tready`` is low only
+while both entries hold a beat, so the bench lets the output go one beat at a time until the stripe's last beat has
+been taken, and counts the state if ``s_axis_tready`` then stays low for 100 cycles. Only then does it commit, wait
+three times the time a request needs to cross, send the next stripe and release the output. Each luma beat that
+leaves lets four more pixels in, so the last beat lands behind a waiting beat only when the stripe's length and the
+count taken at the first stop agree modulo four. On ASAP7 the first stop comes after 117 beats, so the bench ends the
+stripe three beats early (189 of a six-row stripe's 192, a framing error that the block pads). On IHP whole stripes
+fit. The entry that the last beat
+takes follows from the count of beats accepted since the reset, and a discarded beat ahead of every other attempt
+moves it to the other entry. The run fails unless each entry was seen holding the last beat, and prints the count
+(twice in each entry on both levels).
+
+Copies of the RTL with either entry fixed fail the run at the start hold check on both levels, and a copy of the
+bench that does not stall the output fails the cover (``the full input buffer with the last beat in each entry was
+not reached``).
+
+Longer runs
+~~~~~~~~~~~
+
+``make bench`` runs every run of both design files in the project's four-state simulator, and ``make bench-long``
+adds ``test=counters``, which is not in the design files because it takes 13,982,836 ``clk`` cycles on ASAP7 and
+20,973,620 on IHP (about 47 s for both levels in the four-state simulator, and more than the bench check's whole
+budget in Verilator). It sends row pairs, each behind a discarded beat and opened and closed by one beat with both
+markers, so that each counts two framing errors, the first discarded run after the reset aside. ``FRAMING_ERRORS``
+must read 65,533 after 32,767 row pairs, then 0xFFFF after one more with ``IRQ_STATUS.FRAMING`` set, then 0xFFFF
+again after three more, with the upper half zero and no ``FRAMING`` interrupt, since the count no longer rises. The
+row pairs go on until ``STRIPES`` has read 65,535 and then 65,537, across the carry from its lower half into its upper
+half, and a compute reset then clears both. ``make bench-fault`` runs the workload on a copy of the engine whose loop
+clock enable is held at 1, and passes only if the bench fails it at the clock gate check. CI runs all three.
+
+The upset interrupt
+~~~~~~~~~~~~~~~~~~~
+
+The ``UPSET`` interrupt is checked on IHP by the upset injection simulation (``make upset``). Its inject run enables
+``IRQ_STATUS.UPSET`` before the first flip, with ``irq`` low, and requires that ``irq`` rises after the first flip
+that counts (23 ``hclk`` cycles after it, seed 1), falls when the enable is cleared while the status bit stays set,
+rises again with the enable, stays high through a W1C of the other bits, and falls with a W1C of the ``UPSET`` bit.
+The s4 run, whose synchronizer flips never count, requires that ``irq`` stays low with the enable set. A copy of the
+register file whose ``irq`` ignores the ``UPSET`` enable failed the inject run at these checks.
+
+Not covered
+~~~~~~~~~~~
+
+The wrap of ``STRIPES`` is not covered. The counter has 32 bits and no port presets it, and the shortest stripe is one
+row pair of 64 pixels, so the wrap needs 2^32 stripes, about 9 x 10^11 ``clk`` cycles on ASAP7 at 10 / 3 cycles per
+pixel, about two weeks in the four-state simulator at the rate of ``test=counters``, which carries ``STRIPES`` only
+across the carry into bit 16.
+
+Saturation of the two ``UPSETS`` counts is not covered either. It needs 65,535 corrected upsets in one domain, while
+``make upset`` makes 157 flips.
+
+With ``test_mode`` high the release of a compute reset is not timed. ``s_axis_tready`` rises only once the resend of
+the coefficient set has crossed back, so the ports cannot show the two cycles that the synchronizer would add. Scan
+shift itself is covered by ``make scan-flush`` on the netlists, not by the bench. The clock gate checks are not made
+on netlists, as described above.
 
 Mutants
 -------
 
-``signoff run --only lock,design,bench,mutants -j 4`` at commit 23225a6, and the whole run signoff-2 on the same RTL
-and bench, caught 29 of 30 mutants over all modules and 19 of 20 in control logic (one more proved equivalent) on ASAP7,
-and 28 of 30 and 19 of 20 (two more proved equivalent) on IHP.
-
-The full-buffer part of ``test=commits`` answers a survivor of earlier runs on both levels, in which the input's ready
-logic reads the ``s_axis_tlast`` marker of one fixed entry of the two-entry input buffer instead of its tail entry.
-When a stripe's last beat waits in the full buffer behind the beat before it, the mutant lets ``s_axis_tready`` rise
-as soon as that beat moves on, and the next stripe's first beat is taken while a load waits. In copies of the RTL with
-either entry fixed, that beat was taken 3 to 31 clk cycles after the last beat, where the RTL held it for 298 cycles
-or more, and the start hold check failed. Only some heights leave the last beat in that place (6, 8 and 12 rows on
-ASAP7, 4, 8 and 10 on IHP), so the run sends stripes of 4 to 12 rows, each twice, the second time behind a discarded
-beat so that the other entry holds the last beat. This is a weakness of the run: the ports cannot show whether a
-stripe reached that state, so a change of the RTL's timing could move it to other heights without any check failing.
-The mutant runs after each RTL change are what show it.
+``signoff run signoff/LEVEL.toml --only design,bench,coverage,mutants -j 4`` at commit 27c2a2d (runs so_fn_asap7 and
+so_fn_ihp) caught 29 of 30 mutants over all modules and 20 of 20 in control logic (one more proved equivalent) on
+ASAP7, and 28 of 30 and 20 of 20 (two more proved equivalent) on IHP. Before the clock gate check, the same draw at
+commit 23225a6 and in the whole runs signoff-2 and signoff-3 gave 19 of 20 in control logic at both levels: the
+engine's loop clock enable stuck at 1 survived, and it now fails the clock gate check that ends every run (the mutant
+runs record ``test=registers``). The runs reached 99.58% of lines and 98.28% of branches on ASAP7, and 99.62% and 98.36% on IHP,
+against 99.58% and 97.00%, and 99.62% and 97.13% before. The four points that no run of the design files reaches are
+the saturating arms of ``FRAMING_ERRORS`` and of the compute ``UPSETS`` count, the carry into the upper half of
+``STRIPES`` and the decimator's clip at 1023. ``test=counters`` reaches the first and the third outside the design
+files, and ``make upset`` does not saturate ``UPSETS``.
 
 The survivors, and why no output can show them:
 
@@ -80,9 +157,6 @@ The survivors, and why no output can show them:
    * - ``css_engine``, top bit of a weight product's middle third stuck at 0 (ASAP7)
      - The bit cannot be 1 with the table's values, since light never exceeds 16,923,970, so 31 times it stays below
        2^29. The prover starts from arbitrary register values and does not find this.
-   * - ``css_engine``, the loop's clock enable stuck at 1 (both levels)
-     - Power only. With the gate always open only idle contexts change, and ``out_valid``, ``out_code``, ``busy`` and
-       ``in_ready`` stay the same.
    * - ``css_sync``, the steady condition of the request filter inverted (IHP)
      - Without upsets the level only moves three cycles sooner, which the specification leaves free. The mutant
        removes the upset filter, which only an upset injection can show.
