@@ -41,7 +41,7 @@ verdict() {
 # Design and bench files
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/css_ihp.json"))["files"]))') \
   || verdict "cannot read designs/css_ihp.json" FAIL
-files="$rtl tb/models/sg13g2_slgcp_1.sv tests/upset/css_upset_census.sv tests/upset/css_upset_tb.sv"
+files="$rtl tb/models/css_clock_probe_pkg.sv tb/models/sg13g2_slgcp_1.sv tests/upset/css_upset_census.sv tests/upset/css_upset_tb.sv"
 for file in $files; do
   [ -f "$file" ] || verdict "missing file $file" FAIL
 done
@@ -59,7 +59,7 @@ check_log() {
   local log=$1 name=$2 label=$3
   local last
   last=$(grep -E "^TEST $name (PASS|FAIL)" "$log" | tail -1)
-  grep -E "^(ERROR|UPSETS|flips made|s3:|s4:|[0-9]+ css_tmr_reg|[0-9]+ wrong output beats)" "$log" \
+  grep -E "^(ERROR|UPSETS|flips made|s3:|s4:|irq rose|[0-9]+ css_tmr_reg|[0-9]+ wrong output beats)" "$log" \
     | head -20 | sed "s/^/  /"
   if [ "$last" = "TEST $name PASS" ]; then
     echo "$label $name: pass"
