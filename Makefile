@@ -72,6 +72,23 @@ check-tmr: $(SYNTH_NETLIST_css_ihp) $(TMR_LAYOUT)
 	python3 scripts/count_tmr.py $(TMR_NETLIST) --reference $(SYNTH_NETLIST_css_ihp)
 	python3 scripts/check_tmr_spacing.py $(TMR_LAYOUT) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
+# css_ihp's layer values with the kit's via resistance and sign-off's corner factors, and the same file seen to
+# fail on a copy of the platform's values that lacks one layer
+LAYER_RC_FACTORS := $(shell sed -n 's/^export WIRE_CAP_FACTORS = //p' flow/css_ihp/config.mk)
+LAYER_RC_RUN = PLATFORM_DIR=$(1) TECH_LEF=$(IHP_PLATFORM)/lef/sg13g2_tech.lef WIRE_CAP_FACTORS="$(LAYER_RC_FACTORS)" \
+	LAYER_RC_SLOW_LIB=$(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	LAYER_RC_FAST_LIB=$(IHP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(OPENROAD_EXE) -no_splash -exit scripts/layer_rc_check.tcl
+
+.PHONY: check-layer-rc check-layer-rc-fault
+check-layer-rc:
+	$(call LAYER_RC_RUN,$(IHP_PLATFORM))
+
+check-layer-rc-fault:
+	mkdir -p $(BUILD)/layer_rc
+	grep -v 'layer Metal3' $(IHP_PLATFORM)/setRC.tcl > $(BUILD)/layer_rc/setRC.tcl
+	! $(call LAYER_RC_RUN,$(abspath $(BUILD)/layer_rc))
+
 # Upset injection on the IHP RTL
 .PHONY: upset
 upset:
@@ -96,7 +113,7 @@ check-power-sources-fault: $(BUILD)/css_asap7/placed.def
 	! python3 scripts/power_sources.py --level css_asap7 --def $(BUILD)/power_sources/strap_removed.def --check
 
 # The layout part of CI: both levels placed and checked, side by side
-checks: check-floorplan check-tmr check-power-sources
+checks: check-floorplan check-tmr check-power-sources check-layer-rc check-layer-rc-fault
 
 # Continuous integration: model, bench, coverage and mutants, placement and its checks, equivalence of the
 # placed netlist and the early sign-off of each level. Each step leaves a mark in build/ci/passed,

@@ -14,6 +14,12 @@ export CSS_TEST_FREE = 1
 # Libraries and corners
 export CORNERS = slow fast
 
+# Sign-off extracts once with the kit's rules and times its slow corner at
+# 1.12 times that capacitance and its fast corner at 0.88. The estimates of
+# every stage and the stage reports' extraction take the same factors.
+export WIRE_CAP_FACTORS = slow 1.12 fast 0.88
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/ihp_layer_rc.tcl
+
 # Floorplan
 export CORE_UTILIZATION = 58
 export CORE_ASPECT_RATIO = 0.2
@@ -46,6 +52,7 @@ export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_enable_tree.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export SECOND_ROUND_REBUFFER = 1
 export MAX_WIRE_LENGTH = 400
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/region_members.tcl
 

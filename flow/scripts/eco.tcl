@@ -2,7 +2,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set block [ord::get_db_block]
 
 # Sign-off's extracted wires, one file a corner

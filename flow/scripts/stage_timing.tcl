@@ -18,9 +18,34 @@ if {[string match 4_* $::env(TIMING_STAGE)]} {
   estimate_parasitics -global_routing
 } else {
   set spef $::env(RESULTS_DIR)/$::env(TIMING_STAGE)_$::env(TIMING_CORNER).spef
+  # Sign-off's extraction does not see metal fill. Its long nets read the
+  # flow's capacitance without fill and 3 to 6% less than the flow's with it,
+  # so this session leaves fill out, as sign-off does. The database keeps it.
+  set fills [[ord::get_db_block] getFills]
+  foreach fill $fills {
+    odb::dbFill_destroy $fill
+  }
+  puts "Extraction without [llength $fills] fill shapes"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  # Sign-off's corner factor on all capacitance, by the SPEF's unit
+  if {[env_var_exists_and_non_empty WIRE_CAP_FACTORS]
+      && [dict exists $::env(WIRE_CAP_FACTORS) $::env(TIMING_CORNER)]} {
+    set factor [dict get $::env(WIRE_CAP_FACTORS) $::env(TIMING_CORNER)]
+    set nominal [open $spef]
+    set text [read $nominal]
+    close $nominal
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" text]} {
+      error "stage_timing: $spef has no line *C_UNIT 1 PF to scale"
+    }
+    set spef [file rootname $spef]_scaled.spef
+    set scaled [open $spef w]
+    puts -nonewline $scaled $text
+    close $scaled
+    unset text
+    puts "Capacitance of $spef scaled by $factor"
+  }
   read_spef $spef
 }
 
