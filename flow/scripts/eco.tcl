@@ -97,6 +97,19 @@ foreach name [array names before_master] {
 }
 utl::info FLW 982 "[llength $changed] cells new or resized, $removed removed."
 
+# Cells that repair moved without changing them go back, and the legalizer
+# moves the new and resized cells instead.
+set returned 0
+foreach inst $unchanged {
+  lassign $before_place([$inst getName]) x y orient
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr returned
+  }
+}
+utl::info FLW 989 "$returned unchanged cells put back where they were."
+
 # Only new and resized cells move. Unchanged cells are locked for the legalizer
 # and placed again after it; the copies of protected bits stay locked throughout.
 foreach inst $unchanged {
