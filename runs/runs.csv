@@ -16,3 +16,6 @@ route-3,34326a1,css_ihp,GDS,-0.0258,-0.111,0.0501,5,0,1524642,209087,upset count
 route-4,14279a1 with a setup margin of 0.1 ns,css_ihp,GDS,-0.0886,-0.665,0.0465,-,0,1524410,-,not kept: the margin made the final slack 63 ps worse
 route-5,34326a1 with sign-off's capacitance factors in the layout's wire estimates,css_ihp,GDS,-0.4744,-4.07,0.0659,6,0,1527948,-,not kept: placed at -1.18 ns and repaired only to -0.56 ns at global routing
 eco-1,c2ce275,css_ihp,GDS after two ECO rounds,0.0251,0,0.0728,-,0,1524825,209089,flow's figures; 27 cells resized and 13 hold buffers added on route-3; judged by the whole sign-off run signoff-3
+route-6,080c0b6 without SECOND_ROUND_REBUFFER,css_ihp,GDS,-1.7385,-178.3,0.0589,10,0,1538647,-,sign-off's corner factors and the LEF's via resistance in estimates and stage reports; placed at -2.68 ns; sign-off read -1.656 ns before any ECO; not kept
+route-7,080c0b6,css_ihp,GDS,-0.2647,-6.68,0.0748,9,0,1519573,-,as route-6 with the second round of placement repair buffering anew; placed at -1.56 ns; sign-off read -0.143 ns before any ECO
+eco-2,2ff8ca0,css_ihp,GDS after two ECO rounds,-0.0284,-0.0526,0.0748,-,0,1523131,-,flow's figures; 271 cells resized and 301 buffers and inverters added on route-7; sign-off's slack check read +60.4 ps of setup and +74.3 ps of hold
