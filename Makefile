@@ -87,7 +87,8 @@ check-layer-rc:
 check-layer-rc-fault:
 	mkdir -p $(BUILD)/layer_rc
 	grep -v 'layer Metal3' $(IHP_PLATFORM)/setRC.tcl > $(BUILD)/layer_rc/setRC.tcl
-	! $(call LAYER_RC_RUN,$(abspath $(BUILD)/layer_rc))
+	! $(call LAYER_RC_RUN,$(abspath $(BUILD)/layer_rc)) > $(BUILD)/layer_rc/fault.log 2>&1
+	grep -q 'ihp_layer_rc: scaled 6 lines' $(BUILD)/layer_rc/fault.log
 
 # Upset injection on the IHP RTL
 .PHONY: upset
