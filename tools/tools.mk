@@ -118,6 +118,9 @@ endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call eqcheck_level,$(level))))
 eqcheck: $(addprefix eqcheck-,$(SYNTH_LEVELS))
 
+# The layout tool's own settings for the hand-off timing models
+export VIEWS_TOOL_SETTINGS := $(abspath $(TOOLS_DIR)/timing_model.tcl)
+
 # The four-state simulator's command line for the project's own simulations, up to the files
 SIMULATE ?= poppy sim --threads 1 --build-threads 4 --timescale 1ns/1ps
 export SIMULATE
