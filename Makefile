@@ -241,14 +241,17 @@ $(css_ihp_ECO_RESULTS)/6_final.gds: $(css_ihp_RESULTS)/5_route.odb flow/scripts/
 route: $(addsuffix -route,$(LEVELS))
 gds: $(addsuffix -gds,$(LEVELS))
 
+# Hand-off views and their checks
+include scripts/views.mk
+
 # Sign-off of both levels from a clean checkout: synthesis and layout to GDS, the IHP ECO, a whole run of the sign-off command at
-# each level, and the project's own checks on the final netlists and the routed databases. It takes about two hours
+# each level, the project's own checks on the final netlists and the routed databases, and the hand-off views with their checks. It takes about two hours
 # and is not part of CI. Each part runs even when another fails; a level's run counts as passed only on SIGNOFF PASS,
 # and the summary gives each verdict and counts the parts.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 6
 SIGNOFF_OWN := upset check-tmr check-power-sources $(foreach level,$(LEVELS),scan-flush-$(level) xcheck-$(level) xcheck-netlist-$(level) \
-	targets-$(level))
+	targets-$(level)) views check-views-fault
 SIGNOFF_STEPS := $(addprefix run-,$(LEVELS)) $(SIGNOFF_OWN)
 FINAL_INPUTS := TMR_NETLIST=$(BUILD)/css_ihp/final.v TMR_LAYOUT=$(BUILD)/css_ihp/final.def TARGETS_CLOCKS=6_final \
 	TARGETS_ROUTED_css_ihp=$(css_ihp_ECO_RESULTS) \
