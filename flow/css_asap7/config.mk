@@ -68,12 +68,27 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/region_members.tcl
 # setup and hold repair. Clock wires are timed on M5, which the tree uses.
 export CLOCK_TREE_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_wires.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # Buffer behind each input port, restored after the tree's repair
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export PORT_BUFFER_PATTERN = BUF*
 export CLOCK_WIRE_LAYER = M5
+
+# Trunk from the west pin along the strip's centre line, a tap for every
+# 80 um of a region and a local tree under each tap (doc/plan.rst, Clock
+# distribution). Taps are padded to within 20 ps of the latest one.
+export CLOCK_TRUNK = 1
+export CLOCK_TRUNK_PORT = clk
+export CLOCK_TRUNK_OTHER_PORTS = hclk
+export CLOCK_GATE_CELLS = ICG*
+export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_R
+export CLOCK_TRUNK_SPACING = 135
+export CLOCK_TAP_BUFFER = BUFx12_ASAP7_75t_R
+export CLOCK_TAP_SPAN = 80
+export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_R
+export CLOCK_TAP_SPREAD = 20
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
 export HOLD_SLACK_MARGIN = 10
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

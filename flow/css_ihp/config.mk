@@ -64,8 +64,21 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Buffer behind each input port, restored after the tree's repair
 export PORT_BUFFER_CELL = sg13g2_buf_2
 export PORT_BUFFER_PATTERN = sg13g2_buf_*
-# Repeaters every 800 um along the 3.6 mm strip keep the insertion delay near
-# 2 ns; at 160 um it was 2.6 ns and the setup misses grew.
+
+# Trunk from the west pin along the strip's centre line, a tap for every
+# 700 um of a region and a local tree under each tap (doc/plan.rst, Clock
+# distribution). Taps are padded to within 50 ps of the latest one.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
+export CLOCK_TRUNK = 1
+export CLOCK_TRUNK_PORT = clk
+export CLOCK_TRUNK_OTHER_PORTS = hclk
+export CLOCK_GATE_CELLS = sg13g2_*lgcp*
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_TRUNK_SPACING = 1800
+export CLOCK_TAP_BUFFER = sg13g2_buf_8
+export CLOCK_TAP_SPAN = 700
+export CLOCK_PAD_BUFFER = sg13g2_buf_4
+export CLOCK_TAP_SPREAD = 0.05
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 800
 export HOLD_SLACK_MARGIN = 0.03

@@ -1,0 +1,162 @@
+# Taps further east come later on the trunk. Each earlier tap gets delay
+# buffers in front of it until its registers arrive no more than
+# CLOCK_TAP_SPREAD before those of the latest tap, since the port budgets count
+# from the mean arrival and port registers sit in the west and middle regions.
+# The trunk is timed on its global routes: estimated from the placement, it
+# came out twice as slow and the padding overshot by half a nanosecond.
+set block [ord::get_db_block]
+set corner [lindex $::env(CORNERS) 0]
+
+# Register clock pins below a net, through buffers, inverters and clock gates
+proc ::clock_tap_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set signals {}
+    foreach pin [$inst getITerms] {
+      if {[[$pin getMTerm] getSigType] in {SIGNAL CLOCK}} {
+        lappend signals $pin
+      }
+    }
+    set passes [expr {[llength $signals] == 2}]
+    foreach pattern $::env(CLOCK_GATE_CELLS) {
+      if {[string match $pattern $master]} {
+        set passes 1
+      }
+    }
+    set output ""
+    foreach pin $signals {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        set output [$pin getNet]
+      }
+    }
+    if {$passes && $output ne ""} {
+      lappend found {*}[::clock_tap_registers $output]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Mean clock arrival of a sample of the registers, midway between early and late
+proc ::clock_tap_arrival {registers corner} {
+  set step [expr {max(1, [llength $registers] / 40)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $registers]} {incr index $step} {
+    set iterm [lindex $registers $index]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 945 "No clock arrival found below a tap."
+  }
+  return [expr {$sum / $count}]
+}
+
+set_propagated_clock [all_clocks]
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+# Taps and clock gates on the trunk, each with its registers
+set taps {}
+set unpadded {}
+foreach inst [$block getInsts] {
+  set gate 0
+  foreach pattern $::env(CLOCK_GATE_CELLS) {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      set gate 1
+    }
+  }
+  if {!$gate && ![string match clock_tap_* [$inst getName]]} {
+    continue
+  }
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set registers [::clock_tap_registers [$iterm getNet]]
+    } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {!$gate || ($driver ne "NULL" && [string match clock_trunk_* [[$driver getInst] getName]])} {
+        set input $iterm
+      }
+    }
+  }
+  if {$input ne ""} {
+    set arrival [::clock_tap_arrival $registers $corner]
+    set name [regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]
+    dict set taps $name [list $input $registers $arrival]
+    dict set unpadded $name $arrival
+  }
+}
+set latest [tcl::mathfunc::max {*}[lmap {name tap} $taps {lindex $tap 2}]]
+set target [expr {$latest - $::env(CLOCK_TAP_SPREAD)}]
+
+# One more delay buffer in front of every tap that is still short, then the
+# new nets are routed and every tap is timed again
+set dbu [$block getDbUnitsPerMicron]
+set pads [dict create]
+set stages [dict create]
+for {set round 0} {$round < 16} {incr round} {
+  set short {}
+  dict for {name tap} $taps {
+    lassign $tap input registers arrival
+    set stage [expr {[dict exists $stages $name] ? [dict get $stages $name] : 0.0}]
+    if {$target - $arrival > $stage / 2} {
+      lappend short $name
+    }
+  }
+  if {![llength $short]} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $short {
+    lassign [dict get $taps $name] input registers arrival
+    set trunk_net [$input getNet]
+    set load [$input getInst]
+    unset_dont_touch [$trunk_net getName]
+    unset_dont_touch [$load getName]
+    lassign [$load getLocation] x y
+    insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER) \
+      -load_pins [get_pins [$load getName]/[[$input getMTerm] getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_pad_$name -net_name clock_pad_$name
+    set pad [[[$input getNet] getFirstOutput] getInst]
+    foreach object [list $pad $load $trunk_net] {
+      set_dont_touch [$object getName]
+    }
+    foreach iterm [$pad getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set taps $name [list $iterm $registers $arrival]
+      }
+    }
+    dict incr pads $name
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  foreach name $short {
+    lassign [dict get $taps $name] input registers arrival
+    set later [::clock_tap_arrival $registers $corner]
+    dict set stages $name [expr {max($later - $arrival, 0.0)}]
+    dict set taps $name [list $input $registers $later]
+  }
+}
+dict for {name tap} $taps {
+  lassign $tap input registers arrival
+  utl::info FLW 946 [format "Tap %s: %d registers arrive at %.3f, %.3f after %d delay buffers, latest tap %.3f." \
+    $name [llength $registers] [dict get $unpadded $name] $arrival \
+    [expr {[dict exists $pads $name] ? [dict get $pads $name] : 0}] $latest]
+}
+
+# Port budgets against the balanced tree
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
