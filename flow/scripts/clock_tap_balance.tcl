@@ -1,9 +1,10 @@
-# Taps further east come later on the trunk. Each earlier tap gets delay
-# buffers in front of it until its registers arrive no more than
-# CLOCK_TAP_SPREAD before those of the latest tap, since the port budgets count
-# from the mean arrival and port registers sit in the west and middle regions.
-# The trunk is timed on its global routes: estimated from the placement, it
-# came out twice as slow and the padding overshot by half a nanosecond.
+# Taps further east come later on the trunk, and the trees behind clock gates
+# are deeper than the parts' own. Each earlier tap or gate gets delay buffers
+# in front of it until its registers arrive no more than CLOCK_TAP_SPREAD
+# before those of the latest one, since the port budgets count from the mean
+# arrival and port registers sit in the west and middle regions. The trunk is
+# timed on its global routes: from the placement it came out twice as slow,
+# and the padded west region then came 0.8 ns after the engines.
 set block [ord::get_db_block]
 set corner [lindex $::env(CORNERS) 0]
 
@@ -63,9 +64,11 @@ proc ::clock_tap_arrival {registers corner} {
   return [expr {$sum / $count}]
 }
 
+# Trunk and trees timed on a first global route
 set_propagated_clock [all_clocks]
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
+
 # Taps and clock gates on the trunk, each with its registers
 set taps {}
 set unpadded {}

@@ -74,7 +74,8 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_slack "After repair"
 
-# New and resized cells
+# New and resized cells. Repair can resize a cell and take the size back,
+# and such a cell goes back to its old place.
 set changed {}
 set unchanged {}
 foreach inst [$block getInsts] {
@@ -82,6 +83,9 @@ foreach inst [$block getInsts] {
   if {![info exists before_master($name)] || $before_master($name) ne [[$inst getMaster] getName]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lassign $before_place($name) x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
     lappend unchanged $inst
   }
 }
