@@ -230,9 +230,13 @@ $(css_ihp_ECO_RESULTS)/6_final.gds: $(css_ihp_RESULTS)/5_route.odb flow/scripts/
 			RUN_LOG_NAME_STEM=6_final_timing_$$corner TIMING_STAGE=6_final TIMING_CORNER=$$corner \
 			TIMING_REPORT=$(css_ihp_WORK)/eco_timing_$$corner.rpt || exit 1; \
 	done
-	python3 scripts/compare_def.py $(css_ihp_RESULTS)/6_final.def $(css_ihp_ECO_RESULTS)/6_final.def \
+	# Each round against the layout it started from, since a cell that the first round resized and the second
+	# sized back keeps its master but not its place
+	python3 scripts/compare_def.py $(css_ihp_RESULTS)/6_final.def $(css_ihp_VARIANTS)/eco_1/6_final.def \
+		> $(css_ihp_WORK)/eco_1_cells.txt || { tail -1 $(css_ihp_WORK)/eco_1_cells.txt; exit 1; }
+	python3 scripts/compare_def.py $(css_ihp_VARIANTS)/eco_1/6_final.def $(css_ihp_ECO_RESULTS)/6_final.def \
 		> $(css_ihp_WORK)/eco_cells.txt || { tail -1 $(css_ihp_WORK)/eco_cells.txt; exit 1; }
-	tail -1 $(css_ihp_WORK)/eco_cells.txt
+	tail -q -n 1 $(css_ihp_WORK)/eco_1_cells.txt $(css_ihp_WORK)/eco_cells.txt
 	cp $(css_ihp_ECO_RESULTS)/6_final.def $(BUILD)/css_ihp/final.def
 	cp $(css_ihp_ECO_RESULTS)/6_final.v $(BUILD)/css_ihp/final.v
 	cp $(css_ihp_ECO_RESULTS)/6_final.gds $(BUILD)/css_ihp/css_ihp.gds
