@@ -89,6 +89,6 @@ export CLOCK_TAP_BUFFER = BUFx12_ASAP7_75t_R
 export CLOCK_TAP_SPAN = 80
 export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_R
 export CLOCK_TAP_SPREAD = 20
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export HOLD_SLACK_MARGIN = 10
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

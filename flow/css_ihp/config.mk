@@ -85,7 +85,7 @@ export HOLD_SLACK_MARGIN = 0.03
 export TYPICAL_LIB_FILES = $(TYP_LIB_FILES)
 
 # Global routing. Metal2 and Metal3 keep most of their tracks for pin access.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export GLOBAL_ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export ANTENNA_RATIO_MARGIN = 30

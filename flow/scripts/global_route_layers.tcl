@@ -5,8 +5,3 @@ if {[env_var_exists_and_non_empty GLOBAL_ROUTE_LAYER_ADJUSTMENTS]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
-
-# Clock taps balanced on the global routes
-if {[env_var_exists_and_non_empty CLOCK_TRUNK] && $::env(CLOCK_TRUNK)} {
-  source $::env(FLOW_SCRIPTS)/clock_tap_balance.tcl
-}
