@@ -543,6 +543,238 @@ functional mode.
      - 3%
      - (3542.5, 253.0) um, engine 1
 
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the west edge and clocks registers along the whole strip, 3.4 mm on IHP and 0.26 mm on ASAP7. Built as
+one net by the tree builder, it took 11 to 13 levels on IHP and reached the registers between 1.93 and 2.28 ns at the
+slow corner (route-3). With 5% derates, the part of a path's clock that launch and capture do not share costs about a
+tenth of that part's delay, and two regions of that tree shared little more than its root.
+
+The distribution is therefore built from the floorplan, in ``flow/scripts/clock_trunk.tcl`` ahead of the tree stage. A
+trunk of large buffers runs from the west pin along the strip's centre line. Each region is cut into parts of at most
+700 um on IHP and 80 um on ASAP7, and each part gets a tap buffer on the centre line, which drives a local tree over
+that part's registers. Each clock gate hangs on the trunk itself, where placement put it beside the logic of its enable,
+so that the tree behind it starts at the trunk as the parts' trees do. The tree builder then builds the local trees
+under the taps and behind the gates, and ``hclk``'s tree from its own port, whose registers all lie in the west region.
+Paths between two neighbouring parts share the trunk up to the earlier tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Trunk buffer
+     - Trunk layer
+     - Tap buffer
+     - Repeaters
+     - Taps and gates
+   * - ``css_asap7``
+     - ``BUFx24_ASAP7_75t_R``
+     - M5, twice the width and spacing
+     - ``BUFx12_ASAP7_75t_R``
+     - 2, at most 135 um apart
+     - 5 taps, 6 gates
+   * - ``css_ihp``
+     - ``sg13g2_buf_16``
+     - Metal5, twice the width and spacing
+     - ``sg13g2_buf_8``
+     - 2, at most 1,800 um apart
+     - 6 taps, 5 gates
+
+Trunk
+^^^^^
+
+A segment of length L between two repeaters, with the load C at its end, takes about t0 + Rb (c L + C) + r L (c L / 2 +
+C), where t0 is the repeater's own delay, Rb its drive resistance, and r and c the wire's resistance and capacitance per
+length. Its far end sees an edge of about 2.2 times the last two terms. A long line is fastest with segments of L =
+sqrt(2 t0 / (r c)).
+
+On IHP the trunk runs on Metal5 under a rule of twice the width and spacing, which the router keeps. We take the flow's
+Metal5 values with the resistance halved, about 0.34 ohm/um and 0.09 fF/um. At the slow corner ``sg13g2_buf_16`` drives
+with about 254 ohm (the slope of its delay table), takes 15.9 fF at its input, and has an own delay of 90 ps after a
+sharp edge and 180 ps after one of 0.17 ns. With t0 = 135 ps the best segment is 3 mm long, so on Metal5 the buffer's
+own delay outweighs the wire. The edge decides instead. One segment over the 3.4 mm, with the taps' and gates' inputs
+(about 80 fF), takes about 490 ps with an edge of about 0.8 ns, which would slow every tap buffer behind it. Two
+segments of 1.7 mm take about 260 ps each with edges of about 0.27 ns, and three take 200 ps each, so the repeaters
+stand at most 1,800 um apart and the east end should see the clock about 0.55 ns after the pin. At global routing the
+east taps saw it at 0.50 ns and the second repeater's input at 0.23 ns (run clock-3).
+
+On ASAP7 the trunk runs on M5, the layer of the tree's clock wires, under the same rule: about 9.7 ohm/um and 0.17
+fF/um. ``BUFx24_ASAP7_75t_R`` drives with about 282 ohm, takes 2.19 fF and has an own delay of about 38 ps at the slow
+corner. The best segment is then 213 um. The taps span 262 um, so two segments of 131 um take about 74 ps each, and the
+east end should see the clock about 160 ps after the pin. At global routing it saw it at 136 ps (clock-3).
+
+Local trees
+^^^^^^^^^^^
+
+On IHP the Liberty fanout limit of 8 binds clock nets too, so a tree over N registers has at least log8 N levels: four
+for the 1,000 to 2,700 registers of a part or a gate. At about 0.14 ns a level, with the tap buffer or the gate, a local
+tree should take 0.6 to 0.7 ns. The parts' trees took 0.5 to 0.8 ns from the trunk to their registers, and the gates'
+0.7 to 1.0 ns, since a gate stands at the edge of its registers (the target ring's gate about 1 mm from them). The ASAP7
+local trees took 100 to 190 ps for the parts and 160 to 205 ps behind the gates (clock-3).
+
+Balancing
+^^^^^^^^^
+
+Taps further east come later on the trunk, and the trees behind the gates are deeper than the parts' own, so at global
+routing the registers of the taps and gates arrived between 0.88 and 1.46 ns on IHP and between 175 and 333 ps on ASAP7
+(clock-3). Port budgets count from the mean arrival, and the port registers sit in the west and middle regions (the
+stream skids, the packer and the crossings), where they must lie within 300 ps of the mean on IHP and 47 ps on ASAP7. An
+engine's registers behind its gate also exchange data with its 49 free-running ones.
+``flow/scripts/clock_tap_balance.tcl`` therefore puts delay buffers (``sg13g2_buf_4``, ``BUFx4_ASAP7_75t_R``) in front
+of every tap or gate whose registers arrive more than 50 ps (IHP) or 20 ps (ASAP7) before those of the latest one. The
+registers still share the trunk up to the earlier tap. The delay buffers and the local trees are the part that they do
+not share.
+
+The balancing runs just before global routing and times the trunk on a first global route of its own. From the placement
+the trunk came out twice as slow (IHP's east end at 0.95 ns against 0.50), and in a trial that balanced there
+(clock-trial-1) the padded west region came 0.8 ns after the engines at global routing. With 0.2 ns allowed on IHP
+(clock-1), an engine's free-running registers were clocked 0.16 ns before its gated ones, and its weight paths missed by
+0.49 ns in the flow. At 50 ps (clock-2) the worst of them read -0.07 ns.
+
+.. list-table:: Arrival of each tap's registers, IHP, slow corner, global routing, run clock-3
+   :header-rows: 1
+
+   * - Tap or gate
+     - Registers
+     - Trunk at the tap
+     - Registers before balancing
+     - Delay buffers
+     - Registers after
+   * - west
+     - 1,094
+     - 0.19 ns
+     - 0.92 ns
+     - 4
+     - 1.42 ns
+   * - middle, part 0
+     - 1,654
+     - 0.22 ns
+     - 0.88 ns
+     - 4
+     - 1.38 ns
+   * - decimator gate
+     - 448
+     - 0.22 ns
+     - 0.93 ns
+     - 4
+     - 1.43 ns
+   * - target ring gate
+     - 1,680
+     - 0.22 ns
+     - 1.26 ns
+     - 1
+     - 1.39 ns
+   * - upsampler gate
+     - 960
+     - 0.22 ns
+     - 1.14 ns
+     - 2
+     - 1.40 ns
+   * - middle, part 1
+     - 1,263
+     - 0.43 ns
+     - 1.10 ns
+     - 2
+     - 1.35 ns
+   * - middle, part 2
+     - 1,054
+     - 0.48 ns
+     - 1.25 ns
+     - 1
+     - 1.37 ns
+   * - engine 0 gate
+     - 1,068
+     - 0.50 ns
+     - 1.46 ns
+     - 0
+     - 1.46 ns
+   * - engine 0
+     - 49
+     - 0.50 ns
+     - 1.06 ns
+     - 3
+     - 1.43 ns
+   * - engine 1 gate
+     - 1,068
+     - 0.51 ns
+     - 1.41 ns
+     - 0
+     - 1.41 ns
+   * - engine 1
+     - 49
+     - 0.50 ns
+     - 1.00 ns
+     - 3
+     - 1.37 ns
+
+Against the stock tree
+^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: ``clk`` at the slow corner, from the flow's final report and sign-off (slack, clocks, electrical)
+   :header-rows: 1
+
+   * - Level and run
+     - Insertion, flow
+     - Mean arrival, sign-off
+     - Port registers from the mean
+     - Setup, sign-off
+     - Hold, sign-off
+   * - ``css_asap7``, stock tree, route-3 (signoff-2)
+     - 266 to 342 ps
+     - 303 ps
+     - 7.3 ps
+     - +17.8 ps
+     - +8.7 ps
+   * - ``css_asap7``, trunk, clock-3
+     - 259 to 343 ps
+     - 306 ps
+     - 18.3 ps
+     - +20.6 ps
+     - +6.6 ps
+   * - ``css_ihp``, stock tree, route-3 before the ECO (signoff-2)
+     - 1.93 to 2.28 ns
+     -
+     -
+     - -268.7 ps
+     -
+   * - ``css_ihp``, stock tree, route-3 after the ECO (signoff-3)
+     - 1.93 to 2.28 ns
+     - 2.15 ns
+     - 40 ps
+     - +34.8 ps
+     - +62.2 ps
+   * - ``css_ihp``, trunk, clock-3 before the ECO
+     - 1.30 to 1.54 ns
+     - 1.53 ns
+     - 74 ps
+     - -159.2 ps
+     - +58.0 ps
+   * - ``css_ihp``, trunk, clock-3 after the ECO
+     - 1.30 to 1.54 ns
+     - 1.53 ns
+     - 75 ps
+     - +31.7 ps
+     - +58.0 ps
+
+On IHP the trunk takes about 0.6 ns out of the insertion delay and 110 ps out of the worst setup miss before the ECO.
+The two ECO rounds of ``make css_ihp-eco`` then resized 171 cells and added 8, against 27 resized and 13 added on
+route-3, and sign-off reads +31.7 ps against +34.8 ps with the stock tree. The coefficient bus from the front end's
+stage to engine 0, which missed by 269 ps with the stock tree, is no longer among the worst paths. These are now inside
+a part or between two parts of the middle region, such as the upsampler's control state to its far source row (-159 ps
+before the ECO), whose launch and capture share only the first trunk segment, since the delay buffers in front of each
+tap are their own. The spread of arrivals is wider than the stock tree's (sign-off's ``clock_skew_ns`` of 228 ps
+against 135 ps), because the padding stops within a buffer's delay of its aim. ``make targets TARGETS_CLOCKS=6_final``
+reads 1.20 to 1.54 ns with 300 ps of skew, against 2.28 ns and 348 ps in route-3 after the ECO.
+
+On ASAP7 the insertion stays about the same, because the trees behind the six clock gates set the latest tap at 333 ps
+and every other tap is padded up to it. Setup gains 2.8 ps there and hold loses 2.1 ps. ``make targets
+TARGETS_CLOCKS=6_final`` reads 384 ps of insertion and 107 ps of skew on the clock-3 layout (both edges, with derates),
+against 347 and 79 ps in route-3.
+
+CLOCK_TRUNK = 0 in a level's ``config.mk`` gives the stock tree back.
+
 Scan
 ----
 

@@ -16,3 +16,11 @@ route-3,34326a1,css_ihp,GDS,-0.0258,-0.111,0.0501,5,0,1524642,209087,upset count
 route-4,14279a1 with a setup margin of 0.1 ns,css_ihp,GDS,-0.0886,-0.665,0.0465,-,0,1524410,-,not kept: the margin made the final slack 63 ps worse
 route-5,34326a1 with sign-off's capacitance factors in the layout's wire estimates,css_ihp,GDS,-0.4744,-4.07,0.0659,6,0,1527948,-,not kept: placed at -1.18 ns and repaired only to -0.56 ns at global routing
 eco-1,c2ce275,css_ihp,GDS after two ECO rounds,0.0251,0,0.0728,-,0,1524825,209089,flow's figures; 27 cells resized and 13 hold buffers added on route-3; judged by the whole sign-off run signoff-3
+clock-trial-1,24fbb19 with the taps balanced on placement estimates and each gate moved to its registers,css_ihp,global route,-,-,-,-,-,-,-,not kept: the padded west region came 0.8 ns after the engines once the trunk was routed
+clock-trial-2,24fbb19 with each gate moved to the centre of its registers,css_ihp,global route,-0.323,-10.1,0.2018,-,-,-,-,not kept: the test path to engine 1's gate read -1.69 ns in the flow and repair stopped early
+clock-1,24fbb19 with a tap buffer for each gate and a spread of 0.2 ns on IHP,css_asap7,GDS,0.0218,0,0.0092,-,0,9965,-,clk 296 to 381 ps in the flow
+clock-1,24fbb19 with a tap buffer for each gate and a spread of 0.2 ns on IHP,css_ihp,GDS,-0.489,-17.3,0.0756,-,0,1516871,-,an engine's free-running registers 0.16 ns before its gated ones
+clock-2,24fbb19 with a tap buffer for each gate,css_ihp,GDS,-0.0683,-0.156,0.0541,-,0,1522033,-,clk 1.36 to 1.68 ns in the flow
+clock-3,24fbb19,css_asap7,GDS,0.0142,0,0.0080,-,0,9869,128075,clk 259 to 343 ps in the flow; sign-off of slack clocks and electrical passed at +20.6 ps setup and +6.6 ps hold
+clock-3,24fbb19,css_ihp,GDS,-0.177,-4.77,0.0702,-,0,1516869,210222,clk 1.30 to 1.54 ns in the flow; sign-off read -159.2 ps setup and +58.0 ps hold before the ECO
+clock-3-eco,981d3c0,css_ihp,GDS after two ECO rounds,-0.0223,-0.0962,0.0702,-,0,-,210178,flow's figures; 171 cells resized and 8 added on clock-3; sign-off of slack clocks and electrical passed at +31.7 ps setup and +58.0 ps hold
