@@ -19,3 +19,11 @@ eco-1,c2ce275,css_ihp,GDS after two ECO rounds,0.0251,0,0.0728,-,0,1524825,20908
 route-6,080c0b6 without SECOND_ROUND_REBUFFER,css_ihp,GDS,-1.7385,-178.3,0.0589,10,0,1538647,-,sign-off's corner factors and the LEF's via resistance in estimates and stage reports; placed at -2.68 ns; sign-off read -1.656 ns before any ECO; not kept
 route-7,080c0b6,css_ihp,GDS,-0.2647,-6.68,0.0748,9,0,1519573,-,as route-6 with the second round of placement repair buffering anew; placed at -1.56 ns; sign-off read -0.143 ns before any ECO
 eco-2,2ff8ca0,css_ihp,GDS after two ECO rounds,-0.0284,-0.0526,0.0748,-,0,1523131,-,flow's figures; 271 cells resized and 301 buffers and inverters added on route-7; sign-off's slack check read +60.4 ps of setup and +74.3 ps of hold
+clock-trial-1,24fbb19 with the taps balanced on placement estimates and each gate moved to its registers,css_ihp,global route,-,-,-,-,-,-,-,not kept: the padded west region came 0.8 ns after the engines once the trunk was routed
+clock-trial-2,24fbb19 with each gate moved to the centre of its registers,css_ihp,global route,-0.323,-10.1,0.2018,-,-,-,-,not kept: the test path to engine 1's gate read -1.69 ns in the flow and repair stopped early
+clock-1,24fbb19 with a tap buffer for each gate and a spread of 0.2 ns on IHP,css_asap7,GDS,0.0218,0,0.0092,-,0,9965,-,clk 296 to 381 ps in the flow
+clock-1,24fbb19 with a tap buffer for each gate and a spread of 0.2 ns on IHP,css_ihp,GDS,-0.489,-17.3,0.0756,-,0,1516871,-,an engine's free-running registers 0.16 ns before its gated ones
+clock-2,24fbb19 with a tap buffer for each gate,css_ihp,GDS,-0.0683,-0.156,0.0541,-,0,1522033,-,clk 1.36 to 1.68 ns in the flow
+clock-3,24fbb19,css_asap7,GDS,0.0142,0,0.0080,-,0,9869,128075,clk 259 to 343 ps in the flow; sign-off of slack clocks and electrical passed at +20.6 ps setup and +6.6 ps hold
+clock-3,24fbb19,css_ihp,GDS,-0.177,-4.77,0.0702,-,0,1516869,210222,clk 1.30 to 1.54 ns in the flow; sign-off read -159.2 ps setup and +58.0 ps hold before the ECO
+clock-3-eco,981d3c0,css_ihp,GDS after two ECO rounds,-0.0223,-0.0962,0.0702,-,0,-,210178,flow's figures; 171 cells resized and 8 added on clock-3; sign-off of slack clocks and electrical passed at +31.7 ps setup and +58.0 ps hold
