@@ -11,6 +11,10 @@ PLATFORM_css_ihp := ihp-sg13g2
 # Threads of each level's layout run; CI runs both levels side by side
 FLOW_CORES ?= 4
 
+# Scripts of the layout flow. The Vt recovery works on the routed database, so a change to it places and
+# routes nothing again.
+LAYOUT_SCRIPTS := $(filter-out flow/scripts/vt_recovery.tcl,$(wildcard flow/scripts/*.tcl))
+
 .PHONY: all place checks check-floorplan check-tmr images ci-flow
 all: place
 
@@ -30,7 +34,7 @@ $(1)_FLOW = $$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(1)-place: $(BUILD)/$(1)/placed.def
 
 $(BUILD)/$(1)/placed.def: $$(SYNTH_NETLIST_$(1)) $$(SYNTH_SDC_$(1)) constraints/*.sdc \
-		flow/$(1)/config.mk $(wildcard flow/scripts/*.tcl)
+		flow/$(1)/config.mk $(LAYOUT_SCRIPTS)
 	rm -rf $$($(1)_RESULTS) $$($(1)_WORK)/logs $$($(1)_WORK)/reports $$($(1)_WORK)/objects
 	mkdir -p $$($(1)_RESULTS)
 	cp $$(SYNTH_NETLIST_$(1)) $$($(1)_RESULTS)/1_2_yosys.v
@@ -167,7 +171,7 @@ $(1)_STAGE_TIMING = for corner in $(TIMING_CORNERS); do \
 .PHONY: $(1)-route $(1)-gds
 $(1)-route: $$($(1)_RESULTS)/5_route.odb
 
-$$($(1)_RESULTS)/5_route.odb: $(BUILD)/$(1)/placed.def flow/$(1)/config.mk $(wildcard flow/scripts/*.tcl)
+$$($(1)_RESULTS)/5_route.odb: $(BUILD)/$(1)/placed.def flow/$(1)/config.mk $(LAYOUT_SCRIPTS)
 	$$($(1)_ROUTE_FLOW) clean_finish clean_route clean_cts
 	$$($(1)_ROUTE_FLOW) cts
 	stage=4_cts; $$($(1)_STAGE_TIMING)
@@ -237,12 +241,92 @@ $(css_ihp_ECO_RESULTS)/6_final.gds: $(css_ihp_RESULTS)/5_route.odb flow/scripts/
 	cp $(css_ihp_ECO_RESULTS)/6_final.v $(BUILD)/css_ihp/final.v
 	cp $(css_ihp_ECO_RESULTS)/6_final.gds $(BUILD)/css_ihp/css_ihp.gds
 
+# Vt recovery of the routed ASAP7 layout on sign-off's extracted wires, in a flow variant of its own. Sign-off
+# extracts the routed layout, flow/scripts/vt_recovery.tcl swaps LVT and SLVT cells for their RVT or LVT twins
+# wherever setup and hold keep their margins at both corners, and the stock flow's final report and GDS follow.
+# The twins share their footprint, so nothing is placed or routed again. The setup margin is in ps, as is the
+# flow's hold margin, and equal to it. On the routed layout the recovery's timing read the worst path 4.8 ps below
+# sign-off, and the flow's own final report read it 5.0 ps below that, so both stay positive after recovery.
+VT_SETUP_MARGIN ?= 10
+VT_BATCH_SIZE ?= 2000
+VT_SIGNOFF_JOBS ?= 4
+css_asap7_VARIANTS := $(css_asap7_WORK)/results/$(PLATFORM_css_asap7)/css_asap7
+css_asap7_VT_RESULTS := $(css_asap7_VARIANTS)/vt
+
+.PHONY: css_asap7-vt
+css_asap7-vt: $(css_asap7_VT_RESULTS)/6_final.gds
+
+$(css_asap7_VT_RESULTS)/6_final.gds: $(css_asap7_RESULTS)/5_route.odb flow/scripts/vt_recovery.tcl \
+		flow/scripts/route_check.tcl | $(BUILD)/css_asap7/css_asap7.gds
+	sed -e 's|^def = .*|def = "$(BUILD)/css_asap7/results/$(PLATFORM_css_asap7)/css_asap7/base/6_final.def"|' \
+		-e 's|^gds = .*|gds = "$(BUILD)/css_asap7/results/$(PLATFORM_css_asap7)/css_asap7/base/6_final.gds"|' \
+		signoff/css_asap7.toml > $(css_asap7_WORK)/vt_wires.toml
+	signoff run $(css_asap7_WORK)/vt_wires.toml --only parasitics -j $(VT_SIGNOFF_JOBS) \
+		--out $(css_asap7_WORK)/vt_wires > $(css_asap7_WORK)/vt_wires.log 2>&1 || { tail -5 $(css_asap7_WORK)/vt_wires.log; exit 1; }
+	rm -rf $(css_asap7_VT_RESULTS)
+	mkdir -p $(css_asap7_VT_RESULTS)
+	$(css_asap7_ROUTE_FLOW) FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_recovery.tcl RUN_LOG_NAME_STEM=6_0_vt \
+		VT_SOURCE_DB=$(css_asap7_RESULTS)/6_final.odb VT_SOURCE_SDC=$(css_asap7_RESULTS)/6_final.sdc \
+		VT_SPEF_SLOW=$(css_asap7_WORK)/vt_wires/parasitics/SS.spef VT_SPEF_FAST=$(css_asap7_WORK)/vt_wires/parasitics/FF.spef \
+		VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_BATCH_SIZE=$(VT_BATCH_SIZE)
+	$(css_asap7_ROUTE_FLOW) FLOW_VARIANT=vt do-6_report
+	$(css_asap7_ROUTE_FLOW) FLOW_VARIANT=vt do-gds
+	cp $(css_asap7_VT_RESULTS)/6_1_fill.sdc $(css_asap7_VT_RESULTS)/6_final.sdc
+	for corner in $(TIMING_CORNERS); do \
+		$(css_asap7_ROUTE_FLOW) FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_timing.tcl \
+			RUN_LOG_NAME_STEM=6_final_timing_$$corner TIMING_STAGE=6_final TIMING_CORNER=$$corner \
+			TIMING_REPORT=$(css_asap7_WORK)/vt_timing_$$corner.rpt || exit 1; \
+	done
+	$(css_asap7_ROUTE_FLOW) FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_check.tcl \
+		RUN_LOG_NAME_STEM=6_final_check CHECK_STAGE=6_final
+	python3 scripts/compare_def.py --vt-twins $(css_asap7_RESULTS)/6_final.def $(css_asap7_VT_RESULTS)/6_final.def \
+		> $(css_asap7_WORK)/vt_cells.txt || { tail -1 $(css_asap7_WORK)/vt_cells.txt; exit 1; }
+	tail -1 $(css_asap7_WORK)/vt_cells.txt
+	cp $(css_asap7_VT_RESULTS)/6_final.def $(BUILD)/css_asap7/final.def
+	cp $(css_asap7_VT_RESULTS)/6_final.v $(BUILD)/css_asap7/final.v
+	cp $(css_asap7_VT_RESULTS)/6_final.gds $(BUILD)/css_asap7/css_asap7.gds
+
+# The twin check seen to fail, on a copy of the recovered DEF with one cell resized
+.PHONY: css_asap7-vt-fault
+css_asap7-vt-fault:
+	mkdir -p $(css_asap7_WORK)/vt_fault
+	awk '/^COMPONENTS/ {inside = 1} inside && !done && / [A-Z0-9]+x1_ASAP7_75t_R / {sub(/x1_ASAP7_75t_R /, "x2_ASAP7_75t_R "); \
+		done = 1} {print} END {exit !done}' $(css_asap7_VT_RESULTS)/6_final.def > $(css_asap7_WORK)/vt_fault/resized.def
+	! python3 scripts/compare_def.py --vt-twins $(css_asap7_RESULTS)/6_final.def $(css_asap7_WORK)/vt_fault/resized.def \
+		> $(css_asap7_WORK)/vt_fault/cells.txt
+	tail -1 $(css_asap7_WORK)/vt_fault/cells.txt
+
+# Vt-mix report of the hand-off: the mix by count and area and the leakage at the typical corner, of the whole
+# level and of each unit, with each engine's step loop apart from the rest of it, before and after Vt recovery
+VT_REPORT := $(BUILD)/css_asap7/views/vt_mix.txt
+css_asap7_VT_MIX := $(css_asap7_WORK)/vt_mix
+
+.PHONY: vt-report
+vt-report:
+	@for variant in base vt; do \
+		test -f $(css_asap7_VARIANTS)/$$variant/6_final.odb || \
+			{ echo "FAIL: $(css_asap7_VARIANTS)/$$variant/6_final.odb is missing, run make css_asap7-vt"; exit 1; }; \
+	done
+	rm -rf $(css_asap7_VT_MIX)
+	mkdir -p $(css_asap7_VT_MIX) $(dir $(VT_REPORT))
+	for variant in base vt; do \
+		$(css_asap7_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/vt_mix.tcl LOG_DIR=$(css_asap7_VT_MIX) RUN_LOG_NAME_STEM=$$variant \
+			VT_MIX_ODB=$(css_asap7_VARIANTS)/$$variant/6_final.odb VT_MIX_FIGURES=$(css_asap7_VT_MIX)/$$variant.tsv \
+			> /dev/null || { tail -20 $(css_asap7_VT_MIX)/$$variant.log; exit 1; }; \
+	done
+	python3 scripts/vt_mix.py --before $(css_asap7_VT_MIX)/base.tsv --after $(css_asap7_VT_MIX)/vt.tsv \
+		--changes $(css_asap7_WORK)/reports/$(PLATFORM_css_asap7)/css_asap7/vt/vt_changes.rpt \
+		--label-before "the routed layout, $(css_asap7_VARIANTS)/base/6_final.odb" \
+		--label-after "the layout after Vt recovery, $(css_asap7_VARIANTS)/vt/6_final.odb" > $(VT_REPORT)
+	cat $(VT_REPORT)
+
 .PHONY: route gds
 route: $(addsuffix -route,$(LEVELS))
 gds: $(addsuffix -gds,$(LEVELS))
 
-# Sign-off of both levels from a clean checkout: synthesis and layout to GDS, the IHP ECO, a whole run of the sign-off command at
-# each level, and the project's own checks on the final netlists and the routed databases. It takes about two hours
+# Sign-off of both levels from a clean checkout: synthesis and layout to GDS, the IHP ECO, the ASAP7 Vt recovery,
+# a whole run of the sign-off command at each level, and the project's own checks on the final netlists and the
+# routed databases. It takes about two hours
 # and is not part of CI. Each part runs even when another fails; a level's run counts as passed only on SIGNOFF PASS,
 # and the summary gives each verdict and counts the parts.
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -251,7 +335,7 @@ SIGNOFF_OWN := upset check-tmr check-power-sources $(foreach level,$(LEVELS),sca
 	targets-$(level))
 SIGNOFF_STEPS := $(addprefix run-,$(LEVELS)) $(SIGNOFF_OWN)
 FINAL_INPUTS := TMR_NETLIST=$(BUILD)/css_ihp/final.v TMR_LAYOUT=$(BUILD)/css_ihp/final.def TARGETS_CLOCKS=6_final \
-	TARGETS_ROUTED_css_ihp=$(css_ihp_ECO_RESULTS) \
+	TARGETS_ROUTED_css_ihp=$(css_ihp_ECO_RESULTS) TARGETS_ROUTED_css_asap7=$(css_asap7_VT_RESULTS) \
 	$(foreach level,$(LEVELS),SCAN_NETLIST_$(level)=$(BUILD)/$(level)/final.v XCHECK_NETLIST_$(level)=$(BUILD)/$(level)/final.v \
 	POWER_DEF_$(level)=$(BUILD)/$(level)/final.def)
 
@@ -259,7 +343,7 @@ FINAL_INPUTS := TMR_NETLIST=$(BUILD)/css_ihp/final.v TMR_LAYOUT=$(BUILD)/css_ihp
 signoff:
 	rm -rf $(SIGNOFF_OUT)/passed
 	mkdir -p $(SIGNOFF_OUT)/passed
-	$(MAKE) gds css_ihp-eco
+	$(MAKE) gds css_ihp-eco css_asap7-vt
 	-$(MAKE) -k $(addprefix signoff-,$(SIGNOFF_STEPS))
 	$(MAKE) signoff-summary
 

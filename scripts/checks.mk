@@ -112,9 +112,21 @@ targets-$(1):
 			TARGETS_SDC=$$(abspath $$(TARGETS_RESULTS_$(1)))/4_cts.sdc); \
 	fi
 	python3 scripts/targets.py --limits signoff/$(1).limits.toml --design $$(TARGETS_DESIGN_$(1)) \
-		--figures $(OWNCHECK)/$(1)/targets --stage $$(TARGETS_STAGE)
+		--figures $(OWNCHECK)/$(1)/targets --stage $$(TARGETS_STAGE) $$(if $$(filter 6_final,$$(TARGETS_CLOCKS)),--mix-stage final)
 endef
 $(foreach level,$(OWNCHECK_LEVELS),$(eval $(call owncheck_level,$(level))))
+
+# The Vt mix check seen to fail, on the figures of the last targets-css_asap7 with a third of the cells in SLVT
+.PHONY: targets-vt-fault
+targets-vt-fault:
+	@test -f $(OWNCHECK)/css_asap7/targets/cts.txt || { echo "FAIL: no figures, run make targets-css_asap7"; exit 1; }
+	rm -rf $(OWNCHECK)/css_asap7/targets_fault
+	cp -r $(OWNCHECK)/css_asap7/targets $(OWNCHECK)/css_asap7/targets_fault
+	awk '$$1 == "cells" {cells = $$2} $$1 == "cells_SLVT" {$$2 = int(cells / 3)} {print}' \
+		$(OWNCHECK)/css_asap7/targets/cts.txt > $(OWNCHECK)/css_asap7/targets_fault/cts.txt
+	! python3 scripts/targets.py --limits signoff/css_asap7.limits.toml --design designs/css_asap7.json \
+		--figures $(OWNCHECK)/css_asap7/targets_fault > $(OWNCHECK)/css_asap7/targets_fault/result.txt
+	grep -E '^slvt_cells_\S+ .* FAIL$$' $(OWNCHECK)/css_asap7/targets_fault/result.txt
 
 scan-flush: $(addprefix scan-flush-,$(OWNCHECK_LEVELS))
 xcheck-rtl: $(addprefix xcheck-,$(OWNCHECK_LEVELS))

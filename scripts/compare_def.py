@@ -1,4 +1,6 @@
-"""Cells that an ECO added, removed, resized or moved, from two DEF files; fails where an unchanged cell moved."""
+"""Cells that an ECO added, removed, resized or moved, from two DEF files; fails where an unchanged cell moved.
+
+With --vt-twins it also fails on a cell added or removed, or resized to anything but its twin of another Vt."""
 import re
 import sys
 
@@ -23,11 +25,17 @@ def components(path):
     return found
 
 
+def vt_base(master):
+    return re.sub(r"_(R|L|SL)$", "", master)
+
+
 def main():
-    before = components(sys.argv[1])
-    after = components(sys.argv[2])
+    arguments = [argument for argument in sys.argv[1:] if argument != "--vt-twins"]
+    twins_only = len(arguments) < len(sys.argv) - 1
+    before = components(arguments[0])
+    after = components(arguments[1])
     filler = re.compile(r"^FILLER_|_fill_")
-    counts = {"added": 0, "removed": 0, "resized": 0, "moved": 0, "status": 0, "locked moved": 0}
+    counts = {"added": 0, "removed": 0, "resized": 0, "moved": 0, "status": 0, "locked moved": 0, "not twins": 0}
     for name, old in before.items():
         if filler.search(name) or filler.search(old[0]):
             continue
@@ -39,6 +47,8 @@ def main():
         if new[0] != old[0]:
             counts["resized"] += 1
             print(f"resized {name} {old[0]} {new[0]}")
+            if vt_base(new[0]) != vt_base(old[0]):
+                counts["not twins"] += 1
         elif new[2:] != old[2:]:
             counts["moved"] += 1
             print(f"moved {name} {old[2:]} {new[2:]}")
@@ -54,7 +64,11 @@ def main():
     locked = sum(1 for value in before.values() if value[1] in ("LOCKED", "FIXED"))
     print(f"{len(before)} and {len(after)} cells; {locked} locked or fixed before; " +
           ", ".join(f"{count} {kind}" for kind, count in counts.items()))
-    return 1 if counts["locked moved"] or counts["moved"] else 0
+    failed = counts["locked moved"] or counts["moved"]
+    # Vt recovery only swaps a cell for its twin of another Vt
+    if twins_only:
+        failed = failed or counts["added"] or counts["removed"] or counts["not twins"]
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -43,6 +43,8 @@ def main():
     parser.add_argument("--figures", required=True, help="folder of the figures that targets.tcl wrote")
     parser.add_argument("--stage", choices=STAGES, default="cts",
                         help="the last stage expected to exist; clock items are not applicable before cts")
+    parser.add_argument("--mix-stage", help="the name of the stage that the clock figures come from, where it is "
+                        "not the clock tree's, as for a routed database")
     parser.add_argument("--max-skew-ps", type=float, help="a skew limit, where one is set")
     parser.add_argument("--max-insertion-ps", type=float, help="an insertion delay limit, where one is set")
     arguments = parser.parse_args()
@@ -67,7 +69,7 @@ def main():
         row("utilization_start", "-", f"{UTILIZATION:.0f}%", "NOT RUN")
 
     # Cell mix of the latest stage
-    stage, latest = ("cts", tree) if tree else ("placed", placed)
+    stage, latest = (arguments.mix_stage or "cts", tree) if tree else ("placed", placed)
     if "utilization" in latest:
         row(f"utilization_{stage}", f"{latest['utilization']:.2f}%", "none, after repair", "INFO")
     if "rvt_min_pct" in targets:
