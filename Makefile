@@ -245,8 +245,9 @@ $(css_ihp_ECO_RESULTS)/6_final.gds: $(css_ihp_RESULTS)/5_route.odb flow/scripts/
 # extracts the routed layout, flow/scripts/vt_recovery.tcl swaps LVT and SLVT cells for their RVT or LVT twins
 # wherever setup and hold keep their margins at both corners, and the stock flow's final report and GDS follow.
 # The twins share their footprint, so nothing is placed or routed again. The setup margin is in ps, as is the
-# flow's hold margin, and equal to it. On the routed layout the recovery's timing read the worst path 4.8 ps below
-# sign-off, and the flow's own final report read it 5.0 ps below that, so both stay positive after recovery.
+# flow's hold margin, and equal to it. The recovery times on sign-off's own extraction, which agreed with sign-off
+# within 5 ps, and pessimistically, on the routed layout. The flow's own final report extracts the wires afresh and
+# reads paths through long, heavily loaded nets up to 20 ps lower, so it can show a small miss that sign-off doesn't.
 VT_SETUP_MARGIN ?= 10
 VT_BATCH_SIZE ?= 2000
 VT_SIGNOFF_JOBS ?= 4
@@ -290,8 +291,9 @@ $(css_asap7_VT_RESULTS)/6_final.gds: $(css_asap7_RESULTS)/5_route.odb flow/scrip
 .PHONY: css_asap7-vt-fault
 css_asap7-vt-fault:
 	mkdir -p $(css_asap7_WORK)/vt_fault
-	awk '/^COMPONENTS/ {inside = 1} inside && !done && / [A-Z0-9]+x1_ASAP7_75t_R / {sub(/x1_ASAP7_75t_R /, "x2_ASAP7_75t_R "); \
-		done = 1} {print} END {exit !done}' $(css_asap7_VT_RESULTS)/6_final.def > $(css_asap7_WORK)/vt_fault/resized.def
+	awk '/^COMPONENTS/ {inside = 1} inside && !done && $$1 == "-" && $$2 !~ /^FILLER/ && $$3 ~ /x1_ASAP7_75t_R$$/ \
+		{sub(/x1_ASAP7_75t_R /, "x2_ASAP7_75t_R "); done = 1} {print} END {exit !done}' \
+		$(css_asap7_VT_RESULTS)/6_final.def > $(css_asap7_WORK)/vt_fault/resized.def
 	! python3 scripts/compare_def.py --vt-twins $(css_asap7_RESULTS)/6_final.def $(css_asap7_WORK)/vt_fault/resized.def \
 		> $(css_asap7_WORK)/vt_fault/cells.txt
 	tail -1 $(css_asap7_WORK)/vt_fault/cells.txt

@@ -16,3 +16,4 @@ route-3,34326a1,css_ihp,GDS,-0.0258,-0.111,0.0501,5,0,1524642,209087,upset count
 route-4,14279a1 with a setup margin of 0.1 ns,css_ihp,GDS,-0.0886,-0.665,0.0465,-,0,1524410,-,not kept: the margin made the final slack 63 ps worse
 route-5,34326a1 with sign-off's capacitance factors in the layout's wire estimates,css_ihp,GDS,-0.4744,-4.07,0.0659,6,0,1527948,-,not kept: placed at -1.18 ns and repaired only to -0.56 ns at global routing
 eco-1,c2ce275,css_ihp,GDS after two ECO rounds,0.0251,0,0.0728,-,0,1524825,209089,flow's figures; 27 cells resized and 13 hold buffers added on route-3; judged by the whole sign-off run signoff-3
+vt-1,36d15b7,css_asap7,GDS after Vt recovery,-0.0085,-0.0791,0.0089,-,0,9747,127465,flow's own extraction; 8437 cells swapped on route-3 with none moved; sign-off's slack check read setup +0.0100 and hold +0.0087
