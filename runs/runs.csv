@@ -27,3 +27,4 @@ clock-2,24fbb19 with a tap buffer for each gate,css_ihp,GDS,-0.0683,-0.156,0.054
 clock-3,24fbb19,css_asap7,GDS,0.0142,0,0.0080,-,0,9869,128075,clk 259 to 343 ps in the flow; sign-off of slack clocks and electrical passed at +20.6 ps setup and +6.6 ps hold
 clock-3,24fbb19,css_ihp,GDS,-0.177,-4.77,0.0702,-,0,1516869,210222,clk 1.30 to 1.54 ns in the flow; sign-off read -159.2 ps setup and +58.0 ps hold before the ECO
 clock-3-eco,981d3c0,css_ihp,GDS after two ECO rounds,-0.0223,-0.0962,0.0702,-,0,-,210178,flow's figures; 171 cells resized and 8 added on clock-3; sign-off of slack clocks and electrical passed at +31.7 ps setup and +58.0 ps hold
+vt-1,36d15b7,css_asap7,GDS after Vt recovery,-0.0085,-0.0791,0.0089,-,0,9747,127465,flow's own extraction; 8437 cells swapped on route-3 with none moved; sign-off's slack check read setup +0.0100 and hold +0.0087

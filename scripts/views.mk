@@ -25,7 +25,7 @@ VIEWS_TOP_LAYER_css_asap7 := M9
 VIEWS_TOP_LAYER_css_ihp := TopMetal1
 
 # The Vt-mix report of the ASAP7 layout comes from the target vt-report, which writes VT_REPORT_FILE
-VT_REPORT_FILE ?= $(BUILD)/css_asap7/vt_report.txt
+VT_REPORT_FILE ?= $(VT_REPORT)
 
 .PHONY: views check-views check-views-fault
 
@@ -110,10 +110,7 @@ $(foreach level,$(LEVELS),$(eval $(call views_level,$(level))))
 
 # The Vt-mix report of the ASAP7 layout, from the target that writes it
 .PHONY: views-vt-report
-views-vt-report:
-	@$(MAKE) -pn --no-print-directory -f $(firstword $(MAKEFILE_LIST)) .views-no-such-goal 2>/dev/null | grep -q '^vt-report:' \
-		|| { echo "FAIL: no make target vt-report for the ASAP7 Vt-mix report"; exit 1; }
-	$(MAKE) --no-print-directory vt-report
+views-vt-report: vt-report
 	@test -f $(VT_REPORT_FILE) || { echo "FAIL: vt-report left no $(VT_REPORT_FILE)"; exit 1; }
 	cp $(VT_REPORT_FILE) $(css_asap7_VIEWS)/css_asap7_vt_mix.rpt
 
