@@ -112,11 +112,24 @@ Sign-off subset on the recovered layout
    PASS  power        4 of 4 items passed, 605 s
    figures: wire_length_um=2.8966e+05 power_mw=28.202 period_ns=0.9412 setup_slack_ns=0.010008 hold_slack_ns=0.008692
 
+A second subset, ``--only drc,lvs,clocks,equiv -j 4``, ran in 11 minutes on the same layout. The Vt swaps change
+only the implant layers of the GDS, and the deck's markers stayed in the stock rules, as many as on route-3 in the
+same windows.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 97 s
+   PASS  equiv        5 of 5 items passed, 175 s
+   PASS  clocks       16 of 16 items passed, 639 s
+   PASS  drc          3 of 3 items passed, 668 s
+           note: the deck ran on 36 of the die's 180 windows; --seed draws others
+           note: 25332 markers lie in 12 rules that stock blocks break too, and are not judged
+
 What was not run or is open
 ---------------------------
 
-No whole sign-off run has judged the recovered layout yet: clocks, IR drop, DRC, LVS, gate-level simulation and
-equivalence were not run on it. The flow's own final report extracts the wires afresh, with loads 3 to 9% larger
+No whole sign-off run has judged the recovered layout yet: IR drop, gate-level simulation, the bench, coverage,
+mutants and the constraint checks were not run on it. The flow's own final report extracts the wires afresh, with loads 3 to 9% larger
 than in sign-off's extraction, and reads a path through two heavily loaded nets of the packer's control
 (``u_packer._2243_``, ``rebuffer4582``) at -8.5 ps, where the recovery's timing on sign-off's extraction reads +11.4 ps
 and sign-off's worst path anywhere is +10.0 ps. Only functional-mode paths are timed
