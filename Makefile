@@ -59,12 +59,22 @@ doc/images/$(1)_placed.png: $(BUILD)/$(1)/placed.def flow/scripts/image.tcl flow
 		OPENROAD_EXE=$$(shell command -v openroad) QT_QPA_PLATFORM=offscreen \
 		PLACED_DEF=$$(abspath $$<) IMAGE_FILE=$$($(1)_WORK)/placed_full.png
 	python3 flow/scripts/png_palette.py $$($(1)_WORK)/placed_full.png $$@
+
+# Picture of the final layout, from the DEF that make signoff judged
+.PHONY: $(1)-routed-image
+$(1)-routed-image:
+	@test -f $(BUILD)/$(1)/final.def || { echo "FAIL: $(BUILD)/$(1)/final.def is missing, run make signoff"; exit 1; }
+	$$($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/image.tcl RUN_LOG_NAME_STEM=routed_image \
+		OPENROAD_EXE=$$(shell command -v openroad) QT_QPA_PLATFORM=offscreen \
+		PLACED_DEF=$$(abspath $(BUILD)/$(1)/final.def) IMAGE_FILE=$$($(1)_WORK)/routed_full.png
+	python3 flow/scripts/png_palette.py $$($(1)_WORK)/routed_full.png doc/images/$(1)_routed.png
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
 
 place: $(addsuffix -place,$(LEVELS))
 check-floorplan: $(addsuffix -check-floorplan,$(LEVELS))
 images: $(addsuffix -image,$(LEVELS))
+routed-images: $(addsuffix -routed-image,$(LEVELS))
 
 # Three flops per protected bit, in the synthesized and the placed netlist, and the three copies of each bit at
 # least 10 um apart in the placed layout
@@ -378,8 +388,8 @@ gds: $(addsuffix -gds,$(LEVELS))
 include scripts/views.mk
 
 # Sign-off of both levels from a clean checkout. Each level is synthesized and laid out to GDS with its last stage
-# (the ASAP7 Vt recovery, the IHP ECO), and then judged by a whole run of the sign-off command; the two levels run
-# side by side. The project's own checks, the hand-off views with their checks and the clock report follow on the
+# (the ASAP7 Vt recovery, the IHP ECO), and then judged by a whole run of the sign-off command. The two levels are
+# laid out side by side, and a lock lets one whole run go at a time, since together they would not fit in memory. The project's own checks, the hand-off views with their checks and the clock report follow on the
 # final netlists and routed databases, with the whole runs' extraction. It takes about two hours and is not part of
 # CI. Each part runs even when another fails; a level's run counts as passed only on SIGNOFF PASS, and the summary
 # gives each verdict and counts the parts. SIGNOFF_RUN_FLAGS adds --release for a release.
@@ -412,7 +422,8 @@ signoff-level-$(1):
 	$(MAKE) signoff-run-$(1)
 
 signoff-run-$(1):
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+	mkdir -p $(SIGNOFF_OUT)
+	flock $(SIGNOFF_OUT)/whole_run.lock signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
 	tail -1 $(SIGNOFF_OUT)/$(1).log; tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q '^SIGNOFF PASS '
 	mkdir -p $(SIGNOFF_OUT)/passed
 	touch $(SIGNOFF_OUT)/passed/run-$(1)
