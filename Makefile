@@ -392,7 +392,8 @@ include scripts/views.mk
 # laid out side by side, and a lock lets one whole run go at a time, since together they would not fit in memory. The project's own checks, the hand-off views with their checks and the clock report follow on the
 # final netlists and routed databases, with the whole runs' extraction. It takes about two hours and is not part of
 # CI. Each part runs even when another fails; a level's run counts as passed only on SIGNOFF PASS, and the summary
-# gives each verdict and counts the parts. SIGNOFF_RUN_FLAGS adds --release for a release.
+# gives each verdict and counts the parts. The whole runs write their figures into runs/signoff.csv (--record),
+# and a release compares with that record: SIGNOFF_RUN_FLAGS=--release, after the recorded run's file is committed.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 6
 SIGNOFF_RUN_FLAGS ?= --record

@@ -1,29 +1,29 @@
 name,figure,value
 css_asap7,bench_cycles_per_pixel,3.33
-css_asap7,cell_area_um2,9701.39
+css_asap7,cell_area_um2,9823.06
 css_asap7,core_area_um2,15863.8
 css_asap7,die_area_um2,17103.8
 css_asap7,excepted_endpoints,1120
 css_asap7,exceptions,18
-css_asap7,hold_slack_ns,0.008667
+css_asap7,hold_slack_ns,0.006554
 css_asap7,max_delays_ns,10.9412
 css_asap7,period_ns,0.9412
-css_asap7,power_mw,28.5355
-css_asap7,setup_slack_ns,0.017759
+css_asap7,power_mw,28.4865
+css_asap7,setup_slack_ns,0.010098
 css_asap7,synth_cells,57133
 css_asap7,timed_endpoints,47681
-css_asap7,wire_length_um,289659
+css_asap7,wire_length_um,292075
 css_ihp,bench_cycles_per_pixel,5
-css_ihp,cell_area_um2,1.52483e+06
+css_ihp,cell_area_um2,1.53221e+06
 css_ihp,core_area_um2,2.60779e+06
 css_ihp,die_area_um2,2.66241e+06
 css_ihp,excepted_endpoints,3892
 css_ihp,exceptions,18
-css_ihp,hold_slack_ns,0.062157
+css_ihp,hold_slack_ns,0.080052
 css_ihp,max_delays_ns,45.7143
 css_ihp,period_ns,5.7143
-css_ihp,power_mw,109.375
-css_ihp,setup_slack_ns,0.034776
+css_ihp,power_mw,108.261
+css_ihp,setup_slack_ns,0.020485
 css_ihp,synth_cells,80992
 css_ihp,timed_endpoints,49467
-css_ihp,wire_length_um,4.27858e+06
+css_ihp,wire_length_um,4.21508e+06
