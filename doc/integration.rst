@@ -8,9 +8,9 @@ stream from the north, and the encoder's input buffer, which takes its output st
 clocks, resets and test enter on the west edge. What the ports and registers do is specified in *Powell-CSS
 interface*, and these notes cover what the SoC has to provide around the block.
 
-The figures come from the signed-off layouts. For ``css_asap7`` that is the route-3 layout (commit 34326a1) and its
-whole sign-off run signoff-2, and for ``css_ihp`` the route-3 layout after the ECO (commit c2ce275) and its whole
-sign-off run signoff-3, both with the RTL frozen at commit 14279a1.
+The figures come from the layouts of release 1.0, which ``make signoff`` built from a clean checkout of commit
+8927244 with the RTL frozen at commit 14279a1, and from their whole sign-off runs (run closure-1). The ``css_asap7``
+layout is the one after Vt recovery and the ``css_ihp`` layout the one after the ECO.
 
 Instances
 ---------
@@ -34,13 +34,13 @@ has the same ports. On IHP the triplicated registers need no SoC support, since 
      - 1.0625 GHz
      - 400 MHz
      - 0.7 V
-     - 28.5 mW each (signoff-2)
+     - 28.5 mW each (closure-1)
    * - ``css_ihp``
      - 1
      - 175 MHz
      - 75 MHz
      - 1.2 V
-     - 109.4 mW (signoff-3)
+     - 108.3 mW (closure-1)
 
 Outline and pins
 ----------------
@@ -69,7 +69,7 @@ the die's lower left corner.
      - TopMetal1, VDD and VSS pins on the TopMetal1 straps
    * - Free for the SoC above the block
      - none, the bumps land on M9
-     - TopMetal2, see `Fill and density`_
+     - TopMetal2, which the block leaves empty
 
 .. list-table::
    :header-rows: 1
@@ -117,10 +117,12 @@ registers see the same edge. Those neighbours are the colour pipeline and the en
 the AHB-Lite interconnect on ``hclk``. The balance has to hold at the slow and the fast corner, since the
 block's latency falls to about half from the one to the other, and to less than half on IHP.
 
-The table gives the mean arrival at the port registers, which is what the port budgets count from, as the whole
-sign-off runs read it with the specification's port driver on the clock pin. The arrival at every register, from the
-earliest to the latest, is the targets script's over all registers of the same layouts (``make targets
-TARGETS_CLOCKS=6_final``).
+The table gives three views of the latency. The mean arrival at the port registers is what the port budgets count
+from, as the whole sign-off runs read it with the specification's port driver on the clock pin. The range over all
+registers is the targets script's, from the earliest early to the latest late arrival (``make targets
+TARGETS_CLOCKS=6_final``). The Liberty views give the clock pin's minimum and maximum clock tree path
+(``min_clock_tree_path`` and ``max_clock_tree_path``), here at their sharpest input edge, and these are the figures
+for the SoC's clock tree. No typical-corner views are built.
 
 .. list-table::
    :header-rows: 1
@@ -129,47 +131,61 @@ TARGETS_CLOCKS=6_final``).
      - Corner
      - ``css_asap7`` mean at port registers
      - ``css_asap7`` all registers
+     - ``css_asap7`` Liberty
      - ``css_ihp`` mean at port registers
      - ``css_ihp`` all registers
+     - ``css_ihp`` Liberty
    * - ``clk``
      - slow
-     - 303 ps
-     - 266 to 347 ps
-     - 2.151 ns
-     - 1.879 to 2.281 ns
+     - 306 ps
+     - 259 to 384 ps
+     - 261 to 317 ps
+     - 1.747 ns
+     - 1.405 to 1.862 ns
+     - 1.623 to 1.787 ns
    * - ``clk``
      - typical
-     - 215 ps
+     - 224 ps
      -
-     - 1.348 ns
+     -
+     - 1.152 ns
+     -
      -
    * - ``clk``
      - fast
-     - 166 ps
-     - 142 to 193 ps
-     - 0.891 ns
-     - 0.808 to 0.982 ns
+     - 176 ps
+     - 144 to 217 ps
+     - 146 to 193 ps
+     - 0.814 ns
+     - 0.665 to 0.899 ns
+     - 0.727 to 0.875 ns
    * - ``hclk``
      - slow
-     - 102 ps
-     - 90 to 122 ps
-     - 0.793 ns
-     - 0.672 to 0.816 ns
+     - 103 ps
+     - 92 to 124 ps
+     - 86 to 97 ps
+     - 0.682 ns
+     - 0.602 to 0.716 ns
+     - 0.517 to 0.560 ns
    * - ``hclk``
      - typical
-     - 73 ps
+     - 74 ps
      -
-     - 0.504 ns
+     -
+     - 0.431 ns
+     -
      -
    * - ``hclk``
      - fast
-     - 57 ps
-     - 48 to 65 ps
-     - 0.340 ns
-     - 0.290 to 0.352 ns
+     - 58 ps
+     - 51 to 68 ps
+     - 49 to 57 ps
+     - 0.288 ns
+     - 0.270 to 0.328 ns
+     - 0.231 to 0.255 ns
 
-Every port register lies within 7.3 ps of the mean on ASAP7 and within 40 ps on IHP (56 ps in the shift mode), at
-the slow corner. Sign-off holds them to 5% of the period or 30 ps on ASAP7 and to 2% or 300 ps on IHP, whichever is
+Every port register lies within 18.2 ps of the mean on ASAP7 and within 81.3 ps on IHP, in either mode, at every
+corner. Sign-off holds them to 5% of the period or 30 ps on ASAP7 and to 2% or 300 ps on IHP, whichever is
 more, so the mean stands for every port.
 
 Port budgets
@@ -423,54 +439,52 @@ and those crossings are the feed points. The placement across the strip is free,
    * - ``css_asap7``
      - VDD
      - 2%, 14 mV
-     - 0.94%, 6.6 mV
-     - 1.06%, 7.4 mV
+     - 0.95%, 6.6 mV
+     - 1.05%, 7.4 mV
    * - ``css_asap7``
      - VSS
      - 2%, 14 mV
-     - 0.78%, 5.4 mV
-     - 1.22%, 8.6 mV
+     - 0.76%, 5.3 mV
+     - 1.24%, 8.7 mV
    * - ``css_ihp``
      - VDD
      - 3%, 36 mV
-     - 0.070%, 0.84 mV
-     - 2.93%, 35.2 mV
+     - 0.12%, 1.46 mV
+     - 2.88%, 34.5 mV
    * - ``css_ihp``
      - VSS
      - 3%, 36 mV
-     - 0.080%, 0.96 mV
-     - 2.92%, 35.0 mV
+     - 0.09%, 1.09 mV
+     - 2.91%, 34.9 mV
 
 The block's drops are static, at the typical corner (0.7 V and 1.2 V) in the functional mode, at the power of the
-bench's workload, from signoff-2 on ASAP7 and signoff-3 on IHP. Each ASAP7 instance draws about 41 mA (28.5 mW at
-0.7 V), and the IHP instance about 91 mA.
+bench's workload, from closure-1. Each ASAP7 instance draws about 41 mA (28.5 mW at 0.7 V), and the IHP instance
+about 90 mA (108.3 mW at 1.2 V).
 
 Fill and density
 ----------------
 
 The ``css_asap7`` layout has filler and decap cells in every row and no metal fill. The ``css_ihp`` layout has filler
-cells without decaps and the layout flow's stock metal fill on Metal2 to Metal5, TopMetal1 and TopMetal2, with
-nothing on Metal1, Activ or GatPoly. This fill is not meant to meet the kit's density rules. The rules are judged
-over the whole die and over 800 um windows that reach past the block's edges, so the SoC's own fill has to bring
-every layer to its density, and the block's metal leaves room for it. Sign-off did not check density at either
-level.
-
-The TopMetal2 fill covers the whole core of ``css_ihp``, where the SoC's TopMetal2 straps must run. The SoC must
-remove it (layer 134, datatype 22) before it draws its straps and its own fill there. The block carries nothing else
-on TopMetal2.
+cells without decaps and the layout flow's metal fill on Metal2 to Metal5 and TopMetal1, with nothing on Metal1,
+Activ or GatPoly, and nothing at all on TopMetal2, which is left to the SoC's supply straps and its own fill there.
+This fill is not meant to meet the kit's density rules. The rules are judged over the whole die and over 800 um
+windows that reach past the block's edges, so the SoC's own fill has to bring every layer to its density, and the
+block's metal leaves room for it. Sign-off did not check density at either level, and ``decks.density`` is not set.
 
 What was not checked
 --------------------
 
 - DRC on ASAP7 ran the flow's deck on 36 of the die's 180 windows of 10 um, as the sign-off command samples a die of
-  this size, and a second draw passed on another 36. The other windows were not checked, and ASAP7 has no antenna
+  this size. On the earlier route-3 layout a second draw passed on another 36, and the release layout had one draw.
+  The other windows were not checked, and ASAP7 has no antenna
   rules. Its LVS traces the metal and vias to the cells' pins and extracts no device.
 - Density was not checked at either level (see `Fill and density`_).
 - Only static IR drop was judged, at the typical corner. Dynamic drop and current density were not.
 - The block was timed alone, with the specification's drivers and loads at its ports. No timing of the SoC with
-  the block in place has been made, and the Liberty views of the block are not yet part of these figures.
+  the block in place has been made. The Liberty views were checked against the block's own timing, not against
+  the SoC's.
 - Only the functional and the shift modes are timed. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a
   timed mode, and no test patterns or fault coverage exist yet.
-- The bench does not cover the ``UPSET`` interrupt, the saturation of ``FRAMING_ERRORS``, the wrap of ``STRIPES``
-  or ``test_mode``. The upset injection run (``make upset``) checks the counts of ``UPSETS`` after single-copy flips
-  on the IHP RTL.
+- No run reaches the wrap of ``STRIPES``, which needs 2^32 stripes, or the saturation of ``UPSETS``. The upset
+  injection run (``make upset``) checks the counts of ``UPSETS`` and the ``UPSET`` interrupt after single-copy flips
+  on the IHP RTL, and the long bench run (``make bench-long``) saturates ``FRAMING_ERRORS``.

@@ -28,3 +28,7 @@ clock-3,24fbb19,css_asap7,GDS,0.0142,0,0.0080,-,0,9869,128075,clk 259 to 343 ps 
 clock-3,24fbb19,css_ihp,GDS,-0.177,-4.77,0.0702,-,0,1516869,210222,clk 1.30 to 1.54 ns in the flow; sign-off read -159.2 ps setup and +58.0 ps hold before the ECO
 clock-3-eco,981d3c0,css_ihp,GDS after two ECO rounds,-0.0223,-0.0962,0.0702,-,0,-,210178,flow's figures; 171 cells resized and 8 added on clock-3; sign-off of slack clocks and electrical passed at +31.7 ps setup and +58.0 ps hold
 vt-1,36d15b7,css_asap7,GDS after Vt recovery,-0.0085,-0.0791,0.0089,-,0,9747,127465,flow's own extraction; 8437 cells swapped on route-3 with none moved; sign-off's slack check read setup +0.0100 and hold +0.0087
+closure-1,8927244,css_asap7,GDS before Vt recovery,0.0142,0,0.0080,-,0,-,-,clock trunk; clean clone and empty build with make signoff; sign-off's slack check read +0.0206 setup on this layout
+closure-1,8927244,css_asap7,GDS after Vt recovery,-0.0072,-0.0630,0.0080,-,0,9823,63857,flow's own extraction; 8480 cells swapped and none moved; whole sign-off run SIGNOFF PASS at +0.0101 setup and +0.0066 hold
+closure-1,8927244,css_ihp,GDS before the ECO,-0.3262,-10.6,0.0456,-,0,-,-,clock trunk and sign-off's corner factors; sign-off's slack check read -0.2598 setup on this layout
+closure-1,8927244,css_ihp,GDS after two ECO rounds,-0.0455,-,0.0709,-,0,1532206,93916,flow's figures; 207 then 696 cells new or resized; whole sign-off run SIGNOFF PASS at +0.0205 setup and +0.0801 hold
