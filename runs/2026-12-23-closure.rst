@@ -182,4 +182,13 @@ Release run
 -----------
 
 release-1 is ``make signoff SIGNOFF_RUN_FLAGS=--release`` at 25cc710 in the same clone, on the layouts of closure-1,
-with the figures of closure-1 in ``runs/signoff.csv``.
+with the figures of closure-1 in ``runs/signoff.csv``. Make found every layout up to date. Both release runs passed,
+and their record check found every main figure equal to the recorded one::
+
+    SIGNOFF PASS css_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS css_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+Every other part of make signoff passed again (``17 passed, 0 failed``).
+
+At a release of over 10,000 cells the command leaves out the kit's extra DRC rules on IHP, which closure-1 ran and
+passed. The ASAP7 DRC again sampled 36 of 180 windows.

@@ -32,3 +32,4 @@ closure-1,8927244,css_asap7,GDS before Vt recovery,0.0142,0,0.0080,-,0,-,-,clock
 closure-1,8927244,css_asap7,GDS after Vt recovery,-0.0072,-0.0630,0.0080,-,0,9823,63857,flow's own extraction; 8480 cells swapped and none moved; whole sign-off run SIGNOFF PASS at +0.0101 setup and +0.0066 hold
 closure-1,8927244,css_ihp,GDS before the ECO,-0.3262,-10.6,0.0456,-,0,-,-,clock trunk and sign-off's corner factors; sign-off's slack check read -0.2598 setup on this layout
 closure-1,8927244,css_ihp,GDS after two ECO rounds,-0.0455,-,0.0709,-,0,1532206,93916,flow's figures; 207 then 696 cells new or resized; whole sign-off run SIGNOFF PASS at +0.0205 setup and +0.0801 hold
+release-1,25cc710,both,whole sign-off runs with --release on the closure-1 layouts,-,-,-,-,-,-,-,SIGNOFF PASS at both levels: css_asap7 28 passed and css_ihp 29 passed with the record check
