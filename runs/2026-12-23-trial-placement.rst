@@ -88,7 +88,7 @@ engine, and every upset flag is registered before the count.
      - -0.138 ns
      - ``u_config_sync.u_shadow.triple.copy_0[0]`` to ``control_upsets[3]``
 
-Trial-3 meets the milestone's bound of about 5% of the period at both levels (-47 ps and -286 ps). The ASAP7 Vt mix
+Trial-3 meets a bound of about 5% of the period at both levels (-47 ps and -286 ps). The ASAP7 Vt mix
 after placement is 78.1% RVT, 16.2% LVT and 5.6% SLVT of 62,413 cells. The remaining IHP miss is the OR of the shadow
 set's 256 disagreement flags, which a second register level would remove.
 
