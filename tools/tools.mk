@@ -9,7 +9,7 @@ BUILD ?= build
 DESIGNS ?= designs
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
-SYNTH_LEVELS := css_asap7 css_ihp
+SYNTH_LEVELS := css_asap7 css_ihp css_asap7_1180
 SYNTH_TOP := css_top
 SYNTH_THREADS := 4
 SYNTH_EFFORT ?= high
@@ -40,6 +40,15 @@ css_asap7_TIE_CELLS := TIE*
 css_asap7_VT_NAMES := RVT LVT SLVT
 css_asap7_VT_SUFFIXES := _R _L _SL
 
+# The 1.18 GHz speed grade synthesizes from the same libraries and cells as css_asap7
+css_asap7_1180_LIBS := $(css_asap7_LIBS)
+css_asap7_1180_LEFS := $(css_asap7_LEFS)
+css_asap7_1180_DONT_USE := $(css_asap7_DONT_USE)
+css_asap7_1180_CLOCK_GATE := $(css_asap7_CLOCK_GATE)
+css_asap7_1180_TIE_CELLS := $(css_asap7_TIE_CELLS)
+css_asap7_1180_VT_NAMES := $(css_asap7_VT_NAMES)
+css_asap7_1180_VT_SUFFIXES := $(css_asap7_VT_SUFFIXES)
+
 # IHP SG13G2 at its slow corner, with the technology LEF for the wires
 IHP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 css_ihp_LIBS := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -57,6 +66,9 @@ SYNTH_SDC_css_asap7 := constraints/css_asap7_func.sdc
 SYNTH_SDC_css_ihp := constraints/css_ihp_func.sdc
 SHIFT_SDC_css_asap7 := constraints/css_asap7_shift.sdc
 SHIFT_SDC_css_ihp := constraints/css_ihp_shift.sdc
+SYNTH_NETLIST_css_asap7_1180 := $(BUILD)/css_asap7_1180/synth/$(SYNTH_TOP).v
+SYNTH_SDC_css_asap7_1180 := constraints/css_asap7_1180_func.sdc
+SHIFT_SDC_css_asap7_1180 := constraints/css_asap7_1180_shift.sdc
 
 .PHONY: synth eqcheck
 
@@ -89,6 +101,7 @@ synth: $(addprefix synth-,$(SYNTH_LEVELS))
 # scan_out. Where the RTL leaves a value open (an x, a read past an end), the reference's x may take any value.
 EQ_NETLIST_css_asap7 ?= $(SYNTH_NETLIST_css_asap7)
 EQ_NETLIST_css_ihp ?= $(SYNTH_NETLIST_css_ihp)
+EQ_NETLIST_css_asap7_1180 ?= $(SYNTH_NETLIST_css_asap7_1180)
 EQ_SCAN ?= 0
 comma := ,
 eq_libs = $(subst $(eval) ,$(comma) ,$(foreach lib,$($(1)_LIBS),'$(lib)'))
