@@ -4,8 +4,9 @@ include tools/tools.mk
 include scripts/checks.mk
 
 BUILD ?= build
-LEVELS := css_asap7 css_ihp
+LEVELS := css_asap7 css_ihp css_asap7_1180
 PLATFORM_css_asap7 := asap7
+PLATFORM_css_asap7_1180 := asap7
 PLATFORM_css_ihp := ihp-sg13g2
 
 # Threads of each level's layout run; CI runs both levels side by side
@@ -246,139 +247,175 @@ $(BUILD)/$(1)/$(1).gds: $$($(1)_RESULTS)/5_route.odb flow/scripts/fill_rules.py
 endef
 $(foreach level,$(LEVELS),$(eval $(call route_level,$(level))))
 
-# Setup repair of the routed IHP layout on sign-off's extracted wires, in two rounds, each a flow variant of
-# its own. Sign-off extracts the layout that a round starts from, flow/scripts/eco.tcl repairs on those wires,
-# legalizes and routes what it changed and writes 6_1_fill.odb, and the stock flow's final report and GDS
-# follow. The first round starts from css_ihp-gds, the second from the first, whose new wires sign-off then
-# knows. The second round's layout then stands in for the final one.
-ECO_SETUP_MARGIN ?= 0.03
-ECO_SIGNOFF_JOBS ?= 4
-css_ihp_VARIANTS := $(css_ihp_WORK)/results/$(PLATFORM_css_ihp)/css_ihp
-css_ihp_ECO_RESULTS := $(css_ihp_VARIANTS)/eco
+# Sign-off's names of the extraction corners
+SIGNOFF_CORNER_css_asap7_slow := SS
+SIGNOFF_CORNER_css_asap7_fast := FF
+SIGNOFF_CORNER_css_asap7_1180_slow := SS
+SIGNOFF_CORNER_css_asap7_1180_fast := FF
+SIGNOFF_CORNER_css_ihp_slow := slow_1p08V_125C
+SIGNOFF_CORNER_css_ihp_fast := fast_1p32V_m40C
 
-# One round from the 6_final files of variant $(1) to those of variant $(2)
+# Setup repair of a routed layout on sign-off's extracted wires, in two rounds, each a flow variant of its own.
+# Sign-off extracts the layout that a round starts from, flow/scripts/eco.tcl repairs on those wires, legalizes
+# and routes what it changed and writes 6_1_fill.odb, and the stock flow's final report and GDS follow. The first
+# round starts from the level's GDS stage, the second from the first, whose new wires sign-off then knows. The
+# second round's layout then stands in for the final one: on css_ihp directly, on the ASAP7 speed grade as the
+# start of its Vt recovery.
+ECO_LEVELS := css_ihp css_asap7_1180
+ECO_SETUP_MARGIN_css_ihp ?= 0.03
+ECO_SETUP_MARGIN_css_asap7_1180 ?= 5
+ECO_SIGNOFF_JOBS ?= 4
+
+# One round of level $(1) from the 6_final files of variant $(2) to those of variant $(3)
 define eco_round
-	sed -e 's|^def = .*|def = "$(BUILD)/css_ihp/results/$(PLATFORM_css_ihp)/css_ihp/$(1)/6_final.def"|' \
-		-e 's|^gds = .*|gds = "$(BUILD)/css_ihp/results/$(PLATFORM_css_ihp)/css_ihp/$(1)/6_final.gds"|' \
-		signoff/css_ihp.toml > $(css_ihp_WORK)/$(2)_wires.toml
-	signoff run $(css_ihp_WORK)/$(2)_wires.toml --only parasitics -j $(ECO_SIGNOFF_JOBS) \
-		--out $(css_ihp_WORK)/$(2)_wires > $(css_ihp_WORK)/$(2)_wires.log 2>&1 || { tail -5 $(css_ihp_WORK)/$(2)_wires.log; exit 1; }
-	rm -rf $(css_ihp_VARIANTS)/$(2)
-	mkdir -p $(css_ihp_VARIANTS)/$(2)
-	$(css_ihp_ROUTE_FLOW) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		ECO_SOURCE_DB=$(css_ihp_VARIANTS)/$(1)/6_final.odb ECO_SOURCE_SDC=$(css_ihp_VARIANTS)/$(1)/6_final.sdc \
-		ECO_SPEF_SLOW=$(css_ihp_WORK)/$(2)_wires/parasitics/slow_1p08V_125C.spef \
-		ECO_SPEF_FAST=$(css_ihp_WORK)/$(2)_wires/parasitics/fast_1p32V_m40C.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
-	$(css_ihp_ROUTE_FLOW) FLOW_VARIANT=$(2) do-6_report
-	$(css_ihp_ROUTE_FLOW) FLOW_VARIANT=$(2) do-gds
-	cp $(css_ihp_VARIANTS)/$(2)/6_1_fill.sdc $(css_ihp_VARIANTS)/$(2)/6_final.sdc
+	sed -e 's|^def = .*|def = "$$($(1)_VARIANTS)/$(2)/6_final.def"|' \
+		-e 's|^gds = .*|gds = "$$($(1)_VARIANTS)/$(2)/6_final.gds"|' \
+		signoff/$(1).toml > $$($(1)_WORK)/$(3)_wires.toml
+	signoff run $$($(1)_WORK)/$(3)_wires.toml --only parasitics -j $(ECO_SIGNOFF_JOBS) \
+		--out $$($(1)_WORK)/$(3)_wires > $$($(1)_WORK)/$(3)_wires.log 2>&1 || { tail -5 $$($(1)_WORK)/$(3)_wires.log; exit 1; }
+	rm -rf $$($(1)_VARIANTS)/$(3)
+	mkdir -p $$($(1)_VARIANTS)/$(3)
+	$$($(1)_ROUTE_FLOW) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_SOURCE_DB=$$($(1)_VARIANTS)/$(2)/6_final.odb ECO_SOURCE_SDC=$$($(1)_VARIANTS)/$(2)/6_final.sdc \
+		ECO_SPEF_SLOW=$$($(1)_WORK)/$(3)_wires/parasitics/$(SIGNOFF_CORNER_$(1)_slow).spef \
+		ECO_SPEF_FAST=$$($(1)_WORK)/$(3)_wires/parasitics/$(SIGNOFF_CORNER_$(1)_fast).spef \
+		ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN_$(1))
+	$$($(1)_ROUTE_FLOW) FLOW_VARIANT=$(3) do-6_report
+	$$($(1)_ROUTE_FLOW) FLOW_VARIANT=$(3) do-gds
+	cp $$($(1)_VARIANTS)/$(3)/6_1_fill.sdc $$($(1)_VARIANTS)/$(3)/6_final.sdc
 endef
 
-.PHONY: css_ihp-eco
-css_ihp-eco: $(css_ihp_ECO_RESULTS)/6_final.gds
+# Layout, netlist and GDS of a finished variant $(2) of level $(1) as the level's final files
+define final_files
+	cp $$($(1)_VARIANTS)/$(2)/6_final.def $(BUILD)/$(1)/final.def
+	cp $$($(1)_VARIANTS)/$(2)/6_final.v $(BUILD)/$(1)/final.v
+	cp $$($(1)_VARIANTS)/$(2)/6_final.gds $(BUILD)/$(1)/$(1).gds
+endef
 
-$(css_ihp_ECO_RESULTS)/6_final.gds: $(css_ihp_RESULTS)/5_route.odb flow/scripts/eco.tcl flow/scripts/route_check.tcl \
-		| $(BUILD)/css_ihp/css_ihp.gds
-	$(call eco_round,base,eco_1)
-	$(call eco_round,eco_1,eco)
-	$(css_ihp_ROUTE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_check.tcl \
+define variants_level
+$(1)_VARIANTS := $$($(1)_WORK)/results/$(PLATFORM_$(1))/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call variants_level,$(level))))
+
+define eco_level
+$(1)_ECO_RESULTS := $$($(1)_VARIANTS)/eco
+
+.PHONY: $(1)-eco
+$(1)-eco: $$($(1)_ECO_RESULTS)/6_final.gds
+
+$$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb flow/scripts/eco.tcl flow/scripts/route_check.tcl \
+		| $(BUILD)/$(1)/$(1).gds
+	$(call eco_round,$(1),base,eco_1)
+	$(call eco_round,$(1),eco_1,eco)
+	$$($(1)_ROUTE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_check.tcl \
 		RUN_LOG_NAME_STEM=6_final_check CHECK_STAGE=6_final
 	for corner in $(TIMING_CORNERS); do \
-		$(css_ihp_ROUTE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_timing.tcl \
-			RUN_LOG_NAME_STEM=6_final_timing_$$corner TIMING_STAGE=6_final TIMING_CORNER=$$corner \
-			TIMING_REPORT=$(css_ihp_WORK)/eco_timing_$$corner.rpt || exit 1; \
+		$$($(1)_ROUTE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_timing.tcl \
+			RUN_LOG_NAME_STEM=6_final_timing_$$$$corner TIMING_STAGE=6_final TIMING_CORNER=$$$$corner \
+			TIMING_REPORT=$$($(1)_WORK)/eco_timing_$$$$corner.rpt || exit 1; \
 	done
 	# Each round against the layout it started from, since a cell that the first round resized and the second
 	# sized back keeps its master but not its place
-	python3 scripts/compare_def.py $(css_ihp_RESULTS)/6_final.def $(css_ihp_VARIANTS)/eco_1/6_final.def \
-		> $(css_ihp_WORK)/eco_1_cells.txt || { tail -1 $(css_ihp_WORK)/eco_1_cells.txt; exit 1; }
-	python3 scripts/compare_def.py $(css_ihp_VARIANTS)/eco_1/6_final.def $(css_ihp_ECO_RESULTS)/6_final.def \
-		> $(css_ihp_WORK)/eco_cells.txt || { tail -1 $(css_ihp_WORK)/eco_cells.txt; exit 1; }
-	tail -q -n 1 $(css_ihp_WORK)/eco_1_cells.txt $(css_ihp_WORK)/eco_cells.txt
-	cp $(css_ihp_ECO_RESULTS)/6_final.def $(BUILD)/css_ihp/final.def
-	cp $(css_ihp_ECO_RESULTS)/6_final.v $(BUILD)/css_ihp/final.v
-	cp $(css_ihp_ECO_RESULTS)/6_final.gds $(BUILD)/css_ihp/css_ihp.gds
+	python3 scripts/compare_def.py $$($(1)_RESULTS)/6_final.def $$($(1)_VARIANTS)/eco_1/6_final.def \
+		> $$($(1)_WORK)/eco_1_cells.txt || { tail -1 $$($(1)_WORK)/eco_1_cells.txt; exit 1; }
+	python3 scripts/compare_def.py $$($(1)_VARIANTS)/eco_1/6_final.def $$($(1)_ECO_RESULTS)/6_final.def \
+		> $$($(1)_WORK)/eco_cells.txt || { tail -1 $$($(1)_WORK)/eco_cells.txt; exit 1; }
+	tail -q -n 1 $$($(1)_WORK)/eco_1_cells.txt $$($(1)_WORK)/eco_cells.txt
+	$(call final_files,$(1),eco)
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_level,$(level))))
 
-# Vt recovery of the routed ASAP7 layout on sign-off's extracted wires, in a flow variant of its own. Sign-off
-# extracts the routed layout, flow/scripts/vt_recovery.tcl swaps LVT and SLVT cells for their RVT or LVT twins
-# wherever setup and hold keep their margins at both corners, and the stock flow's final report and GDS follow.
-# The twins share their footprint, so nothing is placed or routed again. The setup margin is in ps, as is the
-# flow's hold margin, and equal to it. The recovery times on sign-off's own extraction, which agreed with sign-off
-# within 5 ps, and pessimistically, on the routed layout. The flow's own final report extracts the wires afresh and
-# reads paths through long, heavily loaded nets up to 20 ps lower, so it can show a small miss that sign-off doesn't.
+# Vt recovery of a routed ASAP7 layout on sign-off's extracted wires, in a flow variant of its own. Sign-off
+# extracts the layout that the recovery starts from (VT_FROM_<level>: the routed one, or the speed grade's ECO),
+# flow/scripts/vt_recovery.tcl swaps LVT and SLVT cells for their RVT or LVT twins wherever setup and hold keep
+# their margins at both corners, and the stock flow's final report and GDS follow. The twins share their
+# footprint, so nothing is placed or routed again. The setup margin is in ps, as is the flow's hold margin, and
+# equal to it. The recovery times on sign-off's own extraction, which agreed with sign-off within 5 ps, and
+# pessimistically, on the routed layout. The flow's own final report extracts the wires afresh and reads paths
+# through long, heavily loaded nets up to 20 ps lower, so it can show a small miss that sign-off doesn't.
+ASAP7_LEVELS := css_asap7 css_asap7_1180
+VT_FROM_css_asap7 := base
+VT_FROM_css_asap7_1180 := eco
 VT_SETUP_MARGIN ?= 10
 VT_BATCH_SIZE ?= 2000
 VT_SIGNOFF_JOBS ?= 4
-css_asap7_VARIANTS := $(css_asap7_WORK)/results/$(PLATFORM_css_asap7)/css_asap7
-css_asap7_VT_RESULTS := $(css_asap7_VARIANTS)/vt
 
-.PHONY: css_asap7-vt
-css_asap7-vt: $(css_asap7_VT_RESULTS)/6_final.gds
+define vt_level
+$(1)_VT_RESULTS := $$($(1)_VARIANTS)/vt
+$(1)_VT_START := $$($(1)_VARIANTS)/$(VT_FROM_$(1))
 
-$(css_asap7_VT_RESULTS)/6_final.gds: $(css_asap7_RESULTS)/5_route.odb flow/scripts/vt_recovery.tcl \
-		flow/scripts/route_check.tcl | $(BUILD)/css_asap7/css_asap7.gds
-	sed -e 's|^def = .*|def = "$(BUILD)/css_asap7/results/$(PLATFORM_css_asap7)/css_asap7/base/6_final.def"|' \
-		-e 's|^gds = .*|gds = "$(BUILD)/css_asap7/results/$(PLATFORM_css_asap7)/css_asap7/base/6_final.gds"|' \
-		signoff/css_asap7.toml > $(css_asap7_WORK)/vt_wires.toml
-	signoff run $(css_asap7_WORK)/vt_wires.toml --only parasitics -j $(VT_SIGNOFF_JOBS) \
-		--out $(css_asap7_WORK)/vt_wires > $(css_asap7_WORK)/vt_wires.log 2>&1 || { tail -5 $(css_asap7_WORK)/vt_wires.log; exit 1; }
-	rm -rf $(css_asap7_VT_RESULTS)
-	mkdir -p $(css_asap7_VT_RESULTS)
-	$(css_asap7_ROUTE_FLOW) FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_recovery.tcl RUN_LOG_NAME_STEM=6_0_vt \
-		VT_SOURCE_DB=$(css_asap7_RESULTS)/6_final.odb VT_SOURCE_SDC=$(css_asap7_RESULTS)/6_final.sdc \
-		VT_SPEF_SLOW=$(css_asap7_WORK)/vt_wires/parasitics/SS.spef VT_SPEF_FAST=$(css_asap7_WORK)/vt_wires/parasitics/FF.spef \
+.PHONY: $(1)-vt $(1)-vt-fault
+$(1)-vt: $$($(1)_VT_RESULTS)/6_final.gds
+
+$$($(1)_VT_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb flow/scripts/vt_recovery.tcl flow/scripts/route_check.tcl \
+		$$(if $$(filter base,$(VT_FROM_$(1))),,$$($(1)_VT_START)/6_final.gds) \
+		| $$(if $$(filter base,$(VT_FROM_$(1))),$(BUILD)/$(1)/$(1).gds)
+	sed -e 's|^def = .*|def = "$$($(1)_VT_START)/6_final.def"|' \
+		-e 's|^gds = .*|gds = "$$($(1)_VT_START)/6_final.gds"|' \
+		signoff/$(1).toml > $$($(1)_WORK)/vt_wires.toml
+	signoff run $$($(1)_WORK)/vt_wires.toml --only parasitics -j $(VT_SIGNOFF_JOBS) \
+		--out $$($(1)_WORK)/vt_wires > $$($(1)_WORK)/vt_wires.log 2>&1 || { tail -5 $$($(1)_WORK)/vt_wires.log; exit 1; }
+	rm -rf $$($(1)_VT_RESULTS)
+	mkdir -p $$($(1)_VT_RESULTS)
+	$$($(1)_ROUTE_FLOW) FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_recovery.tcl RUN_LOG_NAME_STEM=6_0_vt \
+		VT_SOURCE_DB=$$($(1)_VT_START)/6_final.odb VT_SOURCE_SDC=$$($(1)_VT_START)/6_final.sdc \
+		VT_SPEF_SLOW=$$($(1)_WORK)/vt_wires/parasitics/SS.spef VT_SPEF_FAST=$$($(1)_WORK)/vt_wires/parasitics/FF.spef \
 		VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_BATCH_SIZE=$(VT_BATCH_SIZE)
-	$(css_asap7_ROUTE_FLOW) FLOW_VARIANT=vt do-6_report
-	$(css_asap7_ROUTE_FLOW) FLOW_VARIANT=vt do-gds
-	cp $(css_asap7_VT_RESULTS)/6_1_fill.sdc $(css_asap7_VT_RESULTS)/6_final.sdc
+	$$($(1)_ROUTE_FLOW) FLOW_VARIANT=vt do-6_report
+	$$($(1)_ROUTE_FLOW) FLOW_VARIANT=vt do-gds
+	cp $$($(1)_VT_RESULTS)/6_1_fill.sdc $$($(1)_VT_RESULTS)/6_final.sdc
 	for corner in $(TIMING_CORNERS); do \
-		$(css_asap7_ROUTE_FLOW) FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_timing.tcl \
-			RUN_LOG_NAME_STEM=6_final_timing_$$corner TIMING_STAGE=6_final TIMING_CORNER=$$corner \
-			TIMING_REPORT=$(css_asap7_WORK)/vt_timing_$$corner.rpt || exit 1; \
+		$$($(1)_ROUTE_FLOW) FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_timing.tcl \
+			RUN_LOG_NAME_STEM=6_final_timing_$$$$corner TIMING_STAGE=6_final TIMING_CORNER=$$$$corner \
+			TIMING_REPORT=$$($(1)_WORK)/vt_timing_$$$$corner.rpt || exit 1; \
 	done
-	$(css_asap7_ROUTE_FLOW) FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_check.tcl \
+	$$($(1)_ROUTE_FLOW) FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_check.tcl \
 		RUN_LOG_NAME_STEM=6_final_check CHECK_STAGE=6_final
-	python3 scripts/compare_def.py --vt-twins $(css_asap7_RESULTS)/6_final.def $(css_asap7_VT_RESULTS)/6_final.def \
-		> $(css_asap7_WORK)/vt_cells.txt || { tail -1 $(css_asap7_WORK)/vt_cells.txt; exit 1; }
-	tail -1 $(css_asap7_WORK)/vt_cells.txt
-	cp $(css_asap7_VT_RESULTS)/6_final.def $(BUILD)/css_asap7/final.def
-	cp $(css_asap7_VT_RESULTS)/6_final.v $(BUILD)/css_asap7/final.v
-	cp $(css_asap7_VT_RESULTS)/6_final.gds $(BUILD)/css_asap7/css_asap7.gds
+	python3 scripts/compare_def.py --vt-twins $$($(1)_VT_START)/6_final.def $$($(1)_VT_RESULTS)/6_final.def \
+		> $$($(1)_WORK)/vt_cells.txt || { tail -1 $$($(1)_WORK)/vt_cells.txt; exit 1; }
+	tail -1 $$($(1)_WORK)/vt_cells.txt
+	$(call final_files,$(1),vt)
 
 # The twin check seen to fail, on a copy of the recovered DEF with one cell resized
-.PHONY: css_asap7-vt-fault
-css_asap7-vt-fault:
-	mkdir -p $(css_asap7_WORK)/vt_fault
-	awk '/^COMPONENTS/ {inside = 1} inside && !done && $$1 == "-" && $$2 !~ /^FILLER/ && $$3 ~ /x1_ASAP7_75t_R$$/ \
+$(1)-vt-fault:
+	mkdir -p $$($(1)_WORK)/vt_fault
+	awk '/^COMPONENTS/ {inside = 1} inside && !done && $$$$1 == "-" && $$$$2 !~ /^FILLER/ && $$$$3 ~ /x1_ASAP7_75t_R$$$$/ \
 		{sub(/x1_ASAP7_75t_R /, "x2_ASAP7_75t_R "); done = 1} {print} END {exit !done}' \
-		$(css_asap7_VT_RESULTS)/6_final.def > $(css_asap7_WORK)/vt_fault/resized.def
-	! python3 scripts/compare_def.py --vt-twins $(css_asap7_RESULTS)/6_final.def $(css_asap7_WORK)/vt_fault/resized.def \
-		> $(css_asap7_WORK)/vt_fault/cells.txt
-	tail -1 $(css_asap7_WORK)/vt_fault/cells.txt
+		$$($(1)_VT_RESULTS)/6_final.def > $$($(1)_WORK)/vt_fault/resized.def
+	! python3 scripts/compare_def.py --vt-twins $$($(1)_VT_START)/6_final.def $$($(1)_WORK)/vt_fault/resized.def \
+		> $$($(1)_WORK)/vt_fault/cells.txt
+	tail -1 $$($(1)_WORK)/vt_fault/cells.txt
 
 # Vt-mix report of the hand-off: the mix by count and area and the leakage at the typical corner, of the whole
 # level and of each unit, with each engine's step loop apart from the rest of it, before and after Vt recovery
-VT_REPORT := $(BUILD)/css_asap7/vt_mix.txt
-css_asap7_VT_MIX := $(css_asap7_WORK)/vt_mix
+VT_REPORT_$(1) := $(BUILD)/$(1)/vt_mix.txt
+$(1)_VT_MIX := $$($(1)_WORK)/vt_mix
 
+.PHONY: vt-report-$(1)
+vt-report-$(1):
+	@for variant in $(VT_FROM_$(1)) vt; do \
+		test -f $$($(1)_VARIANTS)/$$$$variant/6_final.odb || \
+			{ echo "FAIL: $$($(1)_VARIANTS)/$$$$variant/6_final.odb is missing, run make $(1)-vt"; exit 1; }; \
+	done
+	rm -rf $$($(1)_VT_MIX)
+	mkdir -p $$($(1)_VT_MIX) $$(dir $$(VT_REPORT_$(1)))
+	for variant in $(VT_FROM_$(1)) vt; do \
+		$$($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/vt_mix.tcl LOG_DIR=$$($(1)_VT_MIX) RUN_LOG_NAME_STEM=$$$$variant \
+			VT_MIX_ODB=$$($(1)_VARIANTS)/$$$$variant/6_final.odb VT_MIX_FIGURES=$$($(1)_VT_MIX)/$$$$variant.tsv \
+			> /dev/null || { tail -20 $$($(1)_VT_MIX)/$$$$variant.log; exit 1; }; \
+	done
+	python3 scripts/vt_mix.py --level $(1) --before $$($(1)_VT_MIX)/$(VT_FROM_$(1)).tsv --after $$($(1)_VT_MIX)/vt.tsv \
+		--changes $$($(1)_WORK)/reports/$(PLATFORM_$(1))/$(1)/vt/vt_changes.rpt \
+		--label-before "the layout before Vt recovery, $$($(1)_VARIANTS)/$(VT_FROM_$(1))/6_final.odb" \
+		--label-after "the layout after Vt recovery, $$($(1)_VARIANTS)/vt/6_final.odb" > $$(VT_REPORT_$(1))
+	cat $$(VT_REPORT_$(1))
+endef
+$(foreach level,$(ASAP7_LEVELS),$(eval $(call vt_level,$(level))))
+
+# The names that the 1.0625 GHz part's targets had before the speed grade joined
 .PHONY: vt-report
-vt-report:
-	@for variant in base vt; do \
-		test -f $(css_asap7_VARIANTS)/$$variant/6_final.odb || \
-			{ echo "FAIL: $(css_asap7_VARIANTS)/$$variant/6_final.odb is missing, run make css_asap7-vt"; exit 1; }; \
-	done
-	rm -rf $(css_asap7_VT_MIX)
-	mkdir -p $(css_asap7_VT_MIX) $(dir $(VT_REPORT))
-	for variant in base vt; do \
-		$(css_asap7_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/vt_mix.tcl LOG_DIR=$(css_asap7_VT_MIX) RUN_LOG_NAME_STEM=$$variant \
-			VT_MIX_ODB=$(css_asap7_VARIANTS)/$$variant/6_final.odb VT_MIX_FIGURES=$(css_asap7_VT_MIX)/$$variant.tsv \
-			> /dev/null || { tail -20 $(css_asap7_VT_MIX)/$$variant.log; exit 1; }; \
-	done
-	python3 scripts/vt_mix.py --before $(css_asap7_VT_MIX)/base.tsv --after $(css_asap7_VT_MIX)/vt.tsv \
-		--changes $(css_asap7_WORK)/reports/$(PLATFORM_css_asap7)/css_asap7/vt/vt_changes.rpt \
-		--label-before "the routed layout, $(css_asap7_VARIANTS)/base/6_final.odb" \
-		--label-after "the layout after Vt recovery, $(css_asap7_VARIANTS)/vt/6_final.odb" > $(VT_REPORT)
-	cat $(VT_REPORT)
+vt-report: vt-report-css_asap7
+VT_REPORT := $(VT_REPORT_css_asap7)
 
 .PHONY: route gds
 route: $(addsuffix -route,$(LEVELS))
@@ -454,10 +491,7 @@ signoff-summary:
 CLOCK_REPORT_CORNERS ?= slow fast
 CLOCK_REPORT_DB_css_asap7 ?= $(css_asap7_RESULTS)/6_final.odb
 CLOCK_REPORT_DB_css_ihp ?= $(css_ihp_ECO_RESULTS)/6_final.odb
-SIGNOFF_CORNER_css_asap7_slow := SS
-SIGNOFF_CORNER_css_asap7_fast := FF
-SIGNOFF_CORNER_css_ihp_slow := slow_1p08V_125C
-SIGNOFF_CORNER_css_ihp_fast := fast_1p32V_m40C
+CLOCK_REPORT_DB_css_asap7_1180 ?= $(css_asap7_1180_VT_RESULTS)/6_final.odb
 
 define clock_report_level
 CLOCK_REPORT_SPEF_$(1)_slow ?= $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(1)_slow).spef

@@ -1,6 +1,7 @@
 # Powell-CSS on ASAP7, functional mode, in ps and fF
 
-set css_clk_period 941.2
+# A speed grade that reads this file names its own compute period in css_grade_clk_period.
+set css_clk_period [expr {[info exists css_grade_clk_period] ? $css_grade_clk_period : 941.2}]
 set css_hclk_period 2500.0
 set css_setup_uncertainty 28.0
 set css_hold_uncertainty 8.0

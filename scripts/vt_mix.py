@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--before", required=True, help="figures of the routed database before recovery")
     parser.add_argument("--after", required=True, help="figures of the recovered database")
     parser.add_argument("--changes", help="the recovery's list of changed cells, for the count of swaps")
+    parser.add_argument("--level", default="css_asap7", help="the level's name, for the report's title")
     parser.add_argument("--label-before", default="before")
     parser.add_argument("--label-after", default="after")
     arguments = parser.parse_args()
@@ -73,7 +74,7 @@ def main():
 
     lines = []
     out = lines.append
-    out("Vt mix and leakage of css_asap7")
+    out(f"Vt mix and leakage of {arguments.level}")
     out("")
     out(f"Before: {arguments.label_before}")
     out(f"After:  {arguments.label_after}")

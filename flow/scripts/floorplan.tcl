@@ -23,10 +23,16 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set ratio $::env(CORE_ASPECT_RATIO)
-set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
-set rows [expr {round(sqrt($core_area * $ratio) / $row_height)}]
+if {[env_var_exists_and_non_empty FIXED_CORE_SITES]} {
+  # A level that must fit another's outline names its core in sites and rows
+  set rows $::env(FIXED_CORE_ROWS)
+  set sites $::env(FIXED_CORE_SITES)
+} else {
+  set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
+  set rows [expr {round(sqrt($core_area * $ratio) / $row_height)}]
+  set sites [expr {round($core_area / [expr {$rows * $row_height}] / $site_width)}]
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 
 # The die keeps the core's shape: its side margins are the top margin over the

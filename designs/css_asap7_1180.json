@@ -1,0 +1,98 @@
+{
+  "top": "css_top",
+  "files": [
+    "rtl/product/asap7_pkg.sv",
+    "rtl/css_tables_pkg.sv",
+    "rtl/css_latency_pkg.sv",
+    "rtl/css_axis_in.sv",
+    "rtl/css_config_sync.sv",
+    "rtl/css_decimator.sv",
+    "rtl/css_dispatch.sv",
+    "rtl/css_engine.sv",
+    "rtl/css_front.sv",
+    "rtl/css_packer.sv",
+    "rtl/css_regs.sv",
+    "rtl/css_reset_sync.sv",
+    "rtl/css_status_sync.sv",
+    "rtl/css_sync.sv",
+    "rtl/css_target_buffer.sv",
+    "rtl/css_tmr_reg.sv",
+    "rtl/css_top.sv",
+    "rtl/css_upsampler.sv",
+    "rtl/product/asap7_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.847,
+      "target_ns": 0.847
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "css_tb",
+    "files": [
+      "tb/models/css_clock_probe_pkg.sv",
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "tb/css_reference_pkg.sv",
+      "tb/css_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 2,
+    "defines": [
+      "HCLK_PERIOD_NS=2.5"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=2",
+      "+test=compute_reset",
+      "+test=fabric_reset",
+      "+test=both_resets +seed=5",
+      "+test=commits",
+      "+test=half_written",
+      "+test=reset_sweep",
+      "+test=framing +seed=3",
+      "+test=registers",
+      "+test=cases",
+      "+test=test_mode"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/css_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/css_asap7_1180/config.mk",
+    "sdc": [
+      "constraints/css_asap7_1180_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
