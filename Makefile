@@ -259,11 +259,9 @@ SIGNOFF_CORNER_css_ihp_fast := fast_1p32V_m40C
 # Sign-off extracts the layout that a round starts from, flow/scripts/eco.tcl repairs on those wires, legalizes
 # and routes what it changed and writes 6_1_fill.odb, and the stock flow's final report and GDS follow. The first
 # round starts from the level's GDS stage, the second from the first, whose new wires sign-off then knows. The
-# second round's layout then stands in for the final one: on css_ihp directly, on the ASAP7 speed grade as the
-# start of its Vt recovery.
-ECO_LEVELS := css_ihp css_asap7_1180
+# second round's layout then stands in for the final one. The ASAP7 levels meet timing when routed and need none.
+ECO_LEVELS := css_ihp
 ECO_SETUP_MARGIN_css_ihp ?= 0.03
-ECO_SETUP_MARGIN_css_asap7_1180 ?= 5
 ECO_SIGNOFF_JOBS ?= 4
 
 # One round of level $(1) from the 6_final files of variant $(2) to those of variant $(3)
@@ -326,7 +324,7 @@ endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_level,$(level))))
 
 # Vt recovery of a routed ASAP7 layout on sign-off's extracted wires, in a flow variant of its own. Sign-off
-# extracts the layout that the recovery starts from (VT_FROM_<level>: the routed one, or the speed grade's ECO),
+# extracts the layout that the recovery starts from (VT_FROM_<level>: the routed one, or an ECO's),
 # flow/scripts/vt_recovery.tcl swaps LVT and SLVT cells for their RVT or LVT twins wherever setup and hold keep
 # their margins at both corners, and the stock flow's final report and GDS follow. The twins share their
 # footprint, so nothing is placed or routed again. The setup margin is in ps, as is the flow's hold margin, and
@@ -335,7 +333,7 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_level,$(level))))
 # through long, heavily loaded nets up to 20 ps lower, so it can show a small miss that sign-off doesn't.
 ASAP7_LEVELS := css_asap7 css_asap7_1180
 VT_FROM_css_asap7 := base
-VT_FROM_css_asap7_1180 := eco
+VT_FROM_css_asap7_1180 := base
 VT_SETUP_MARGIN ?= 10
 VT_BATCH_SIZE ?= 2000
 VT_SIGNOFF_JOBS ?= 4

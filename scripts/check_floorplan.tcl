@@ -40,8 +40,14 @@ if {$stage eq "floorplan"} {
     }
   }
   set utilization [expr {100.0 * $area / ([$core dx] / $dbu * [$core dy] / $dbu)}]
-  result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.2f%% of the core, target %.0f%%" $utilization $utilization_target]
+  if {[env_var_exists_and_non_empty UTILIZATION_CEILING]} {
+    # A level in another's outline starts where its netlist puts it, below the ceiling that the plan derives
+    result utilization [expr {$utilization <= $::env(UTILIZATION_CEILING)}] \
+      [format "%.2f%% of the core, ceiling %.1f%%" $utilization $::env(UTILIZATION_CEILING)]
+  } else {
+    result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+      [format "%.2f%% of the core, target %.0f%%" $utilization $utilization_target]
+  }
 
   foreach {name box} [list die $die core $core] {
     set aspect [expr {double([$box dx]) / [$box dy]}]

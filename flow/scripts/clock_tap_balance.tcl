@@ -153,6 +153,67 @@ for {set round 0} {$round < 16} {incr round} {
     dict set taps $name [list $input $registers $later]
   }
 }
+# Trim with the delay buffers' Vt twins, which share their footprint. Each
+# padded tap tries every count of its buffers in a faster or a slower twin
+# and keeps the one whose registers arrive nearest the middle of the window
+# below the latest tap. A delay buffer is a step of about 30 ps on ASAP7,
+# and a twin moves it by a few, so trimming narrows what the steps leave.
+if {[env_var_exists_and_non_empty CLOCK_PAD_TRIM_CELLS]} {
+  set aim [expr {$latest - $::env(CLOCK_TAP_SPREAD) / 2.0}]
+  set twins [lmap name $::env(CLOCK_PAD_TRIM_CELLS) {[ord::get_db] findMaster $name}]
+  set default [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)]
+  dict for {name count} $pads {
+    lassign [dict get $taps $name] input registers arrival
+    set chain {}
+    set pad [$input getInst]
+    while {$pad ne "" && [string match clock_pad_* [$pad getName]] && [llength $chain] < $count} {
+      lappend chain $pad
+      set next ""
+      foreach iterm [$pad getITerms] {
+        if {[$iterm isOutputSignal]} {
+          foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              set next [$load getInst]
+            }
+          }
+        }
+      }
+      set pad $next
+    }
+    foreach pad $chain {
+      $pad setDoNotTouch 0
+    }
+    set best [list [expr {abs($arrival - $aim)}] $default 0 $arrival]
+    foreach twin $twins {
+      if {$twin eq $default} {
+        continue
+      }
+      for {set used 1} {$used <= [llength $chain]} {incr used} {
+        foreach pad [lrange $chain 0 [expr {$used - 1}]] {
+          $pad swapMaster $twin
+        }
+        set trial [::clock_tap_arrival $registers $corner]
+        if {abs($trial - $aim) < [lindex $best 0]} {
+          set best [list [expr {abs($trial - $aim)}] $twin $used $trial]
+        }
+        foreach pad $chain {
+          $pad swapMaster $default
+        }
+      }
+    }
+    lassign $best gap twin used trimmed
+    foreach pad [lrange $chain 0 [expr {$used - 1}]] {
+      $pad swapMaster $twin
+    }
+    foreach pad $chain {
+      $pad setDoNotTouch 1
+    }
+    dict set taps $name [list $input $registers $trimmed]
+    utl::info FLW 947 [format "Tap %s: %d of %d delay buffers in %s, registers arrive at %.3f for %.3f." \
+      $name $used [llength $chain] [$twin getName] $trimmed $arrival]
+  }
+}
+
 dict for {name tap} $taps {
   lassign $tap input registers arrival
   utl::info FLW 946 [format "Tap %s: %d registers arrive at %.3f, %.3f after %d delay buffers, latest tap %.3f." \
