@@ -1,6 +1,7 @@
 # Worst setup slack and failing endpoints by class of path, in the functional mode at the slow corner, of a
 # stage's database: each engine's loop stages and weight products, the front end and the other units, the
-# ports and the crossings. PATH_CLASSES_ODB names the database, PATH_CLASSES_SDC its constraints,
+# ports and the crossings. The scan ports' functional budgets come from sign-off's configuration, not from the
+# constraints, so their class is timed without them. PATH_CLASSES_ODB names the database, PATH_CLASSES_SDC its constraints,
 # PATH_CLASSES_SPEF extracted wires (else the placement or global routes estimate them), PATH_CLASSES_FILE
 # the report.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -27,6 +28,8 @@ if {[env_var_exists_and_non_empty PATH_CLASSES_PROPAGATED]} {
 
 # Class of a path from its start and end: the first pattern that matches wins
 set classes {
+  {scan_port       {^scan_}                                                       {.}}
+  {scan_port       {.}                                                            {^scan_}}
   {engine_weight   {u_engine\.(luminance_q|weight|g_split\.)}                      {u_engine\.(g_split\.|weighted_q)}}
   {engine_loop     {u_engine\.}                                                   {u_engine\.}}
   {into_engine     {.}                                                            {u_engine\.}}

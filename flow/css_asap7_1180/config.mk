@@ -8,6 +8,7 @@ export DESIGN_NICKNAME = css_asap7_1180
 # netlist, in a die of 291.924 x 58.59 um, in place of an outline sized from the netlist's area
 export FIXED_CORE_SITES = 5206
 export FIXED_CORE_ROWS = 209
+export UTILIZATION_CEILING = 84
 
 # Taps and gated trees balanced to within 8 ps of the latest one: delay
 # buffers in LVT, trimmed with their RVT and SLVT twins (doc/plan.rst, Speed
