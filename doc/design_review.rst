@@ -164,3 +164,49 @@ Second review
      - ``scripts/check_tmr_spacing.py`` in ``make check-tmr`` on the placed layout and in ``make signoff`` on the
        final one. It fails on the final layout of run route-1, made without the step, with 3,055 pairs under
        10 um. Covered
+
+Speed grade review
+------------------
+
+The grade ``css_asap7_1180`` changes the plan, so its cases were read against the requirements in the same way before
+its layout was built. A later change to the step loop's stages gets a row here before its RTL is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, status
+   * - G1
+     - high
+     - The bench prints the workload's cycles per pixel to two decimals. At exactly 1 / 1.18 GHz a figure printed as
+       3.33 can stand for up to 3.335, which gives 353.8 Mpixel/s, under the 354 of the goal.
+     - The grade's period is 847.0 ps, 0.4 ps under 1 / 1.18 GHz, which gives 354.0 Mpixel/s at 3.335.
+     - goal ``pixel_rate_mpx_s`` judged in the grade's whole sign-off run of ``make signoff``
+   * - G2
+     - medium
+     - The outline is fixed by ``css_asap7``'s netlist at 58%. A netlist resized for a 10% shorter cycle starts higher
+       in it, and a check that holds it to 58% fails, or an outline grown to fit is no longer a drop-in.
+     - The grade keeps the core of 5,206 sites by 209 rows, and the floorplan check holds it to a ceiling of 84%,
+       derived in the plan (Speed grade, Starting utilization) from trials up to 93%.
+     - ``make css_asap7_1180-check-floorplan``: 59.48% against 84%, in CI; seen to fail with a ceiling of 55%
+       (grade-util-1)
+   * - G3
+     - medium
+     - If the grade misses 1.18 GHz, a release run with ``--release`` at every level cannot pass, and the two levels
+       that passed would not be released.
+     - A missed grade would stay in ``signoff/pending`` with its best slack, and ``--release`` would run at
+       ``css_asap7`` and ``css_ihp`` alone, with the grade listed as not signed off.
+     - Not exercised: the grade passed its slack check on the routed layout (grade-vt-1), and the release runs all
+       three levels
+   * - G4
+     - medium
+     - The SoC places the grade in the slot of ``css_asap7``. A pin that moves by one track, or a feed point that
+       differs, breaks the SoC's routing or its power analysis.
+     - The grade reuses the floorplan, pin, grid and feed point scripts in the same core. A check compares the two
+       levels' pins and outlines.
+     - ``make check-dropin`` on the placed layouts in CI, and on the abstracts in ``make signoff``; seen to fail on a
+       moved pin

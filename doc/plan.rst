@@ -929,3 +929,231 @@ There are eight chains: chains 0 to 6 hold the compute domain's flops and chain 
 crosses clocks and none needs a lockup latch. The flops are swapped for scan flops after the floorplan and stitched
 by location after the first global placement, and no chain ends on a synchronizer's first stage. ``scan_en`` gets its
 own buffer tree.
+
+Speed grade css_asap7_1180
+--------------------------
+
+At 1.0625 GHz and the workload's 3.33 cycles per pixel, ``css_asap7`` gives 319 Mpixel/s. The specification's
+354 Mpixel/s with three engines needs a compute clock of 1.18 GHz, and ``css_asap7_1180`` hardens the same RTL for it.
+Its period is 847.0 ps, 0.4 ps under 1 / 1.18 GHz. The bench prints the workload's figure to two decimals, so a figure
+printed as 3.33 can stand for up to 3.335 cycles per pixel, and 1000 / (0.847 x 3.335) is 354.02 Mpixel/s, where the
+exact period of 1.18 GHz would give 353.8.
+
+The grade is a drop-in for ``css_asap7``. It has the same die of 291.924 by 58.59 um, the same core of 5,206 sites by
+209 rows, the same pins by name, layer, side and position, the same power grid and feed points, and the same clocks,
+port budgets and exceptions. Only ``clk``'s period differs, and with it the bound on the crossings, which is the shorter
+of the two clock periods. It has three engines and the eight-cycle step loop, and the RTL is that of release 1.0.
+
+Budget
+~~~~~~
+
+The released netlist, timed at 847 ps on its own placement, misses by about 75 ps in every busy class of path, the
+step loop included. Synthesized for 847 ps, the grade's netlist has 60,683 cells against 57,133 (6.2% more) and
+8,563 um2 of cell area against 8,328 (2.8% more), with 10.8% of its cells in SLVT against 6.0%. Its placement then
+misses by 82 ps, mostly in the front end, the dispatcher and the decimator, while the loop's stages miss by 21 ps.
+
+.. list-table:: Worst setup slack by class of path, slow corner, ideal clocks, wires from the placement, in ps
+   (``scripts/path_classes.tcl``; classes within 100 ps of failing)
+   :header-rows: 1
+
+   * - Class
+     - ``css_asap7`` at 941.2 ps (closure-1)
+     - ``css_asap7`` at 847.0 ps (closure-1)
+     - ``css_asap7_1180`` at 847.0 ps (grade-place-1)
+     - ``css_asap7_1180`` routed, sign-off's wires (grade-vt-1)
+   * - Step loop, positions 0 to 3 and 6 to 7
+     - +19.4
+     - -74.8
+     - -21.1
+     - +10.0
+   * - Weight products, positions 4 and 5
+     - +19.9
+     - -74.3
+     - -44.3
+     - +10.0
+   * - Dispatcher into an engine
+     - over 100
+     - over 100
+     - -10.0
+     - over 100
+   * - Front end
+     - +15.4
+     - -78.8
+     - -72.2
+     - +10.0
+   * - Dispatcher
+     - +24.4
+     - -69.8
+     - -81.7
+     - +10.1
+   * - Decimator
+     - +75.5
+     - -18.7
+     - -75.4
+     - +10.8
+   * - Upsampler
+     - +56.6
+     - -37.6
+     - +5.4
+     - +11.7
+   * - Input ports
+     - over 100
+     - over 100
+     - +99.0
+     - over 100
+
+The last column comes from the routed layout after Vt recovery with sign-off's extraction and the propagated clock.
+Every register is a scan flop, so the scan multiplexer's cost is inside each figure. Shift runs at 100 MHz and is far
+from binding.
+
+.. list-table:: Levers for the 94 ps
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Lever
+     - What it can give
+     - What the grade took (grade-route-1, grade-vt-1)
+   * - Synthesis at the grade's period
+     - Faster mapping of the adders and products, for cells and area
+     - The loop from -74.8 to -21.1 ps at placement, for 2.8% more area
+   * - Vt, up to 25% SLVT by count
+     - About a fifth of a cell's delay from LVT to SLVT, on the paths that need it
+     - 8.3% SLVT and 19.4% LVT when routed, 2.4% and 12.8% after recovery
+   * - Sizing after the tree
+     - The repair on the propagated clock, with the cells that placement left small
+     - -81.7 ps at placement to +2.5 ps after the tree and +4.9 ps routed, in the flow
+   * - Placement of each engine's ring
+     - Each engine's region keeps its loop within about 90 um
+     - Unchanged from ``css_asap7``; the loop's worst path is inside one engine
+   * - Useful skew inside the loop
+     - Up to a few tens of ps between the loop's positions, traded against hold
+     - Not used
+   * - Clock spread
+     - The 41 ps between the earliest and latest register is paid only on paths between regions
+     - Balanced to 34 ps; the ten worst setup paths share 30 to 38 ps of their clock
+
+The loop's eight stages carry the shorter cycle as they stand. The grade's own synthesis and the repair after the tree
+close every class, and sign-off reads +9.7 ps of setup and +5.0 ps of hold on the routed layout (grade-route-1). No RTL
+change is needed, so the product package and the netlists of the two released levels are unchanged.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The outline is the one that 58% starting utilization gave the released netlist. In it the grade's netlist starts at
+59.5%, and each 1% of extra cell area adds about 0.6 points. The ceiling comes from trials that placed and routed the
+grade's netlist in narrower cores (run grade-util-1). The placed density rose 2 points over the starting utilization,
+and 4 to 5 points by global routing. No trial up to 90% overflowed at global routing or left a violation in detailed
+routing. At 90% the repair ran out of room, and at 93% the placement could not be legalized.
+
+.. list-table:: The grade's netlist in narrower cores of 209 rows (grade-util-1), flow's figures
+   :header-rows: 1
+
+   * - Starting utilization
+     - Sites
+     - Placed
+     - At global routing
+     - Detailed routing violations
+     - Setup, slow
+     - Hold, fast
+   * - 59.5% (the outline)
+     - 5,206
+     - 62%
+     - 64%
+     - 0
+     - +7.6 ps
+     - +6.9 ps
+   * - 63%
+     - 4,915
+     - 65%
+     - 67%
+     - 0
+     - +12.0 ps
+     - +9.4 ps
+   * - 69%
+     - 4,488
+     - 71%
+     - 73%
+     - 0
+     - +15.2 ps
+     - +9.4 ps
+   * - 75%
+     - 4,129
+     - 77%
+     - 80%
+     - 0
+     - +12.2 ps
+     - +8.9 ps
+   * - 81%
+     - 3,823
+     - 83%
+     - 86%
+     - 0
+     - +16.3 ps
+     - +9.8 ps
+   * - 87%
+     - 3,559
+     - 89%
+     - 92%
+     - 0
+     - +11.3 ps
+     - +10.0 ps
+   * - 90%
+     - 3,441
+     - 92%
+     - 95%
+     - 0
+     - -16.2 ps
+     - -1.8 ps
+   * - 93%
+     - 3,330
+     - not legal
+     -
+     -
+     -
+     -
+
+The trials shrink the core's width with the same netlist, so the pins along the edges have more room than a grown
+netlist would leave them. We therefore take one step of 3 points off the last trial that met timing. The ceiling is
+84%, and ``scripts/check_floorplan.tcl`` holds the grade to it in place of the 58% target. The grade starts at 59.48%
+and could grow by about 40% in cell area before it reached the ceiling.
+
+Clock balance
+~~~~~~~~~~~~~
+
+On ``css_asap7`` the trees behind the six clock gates set the latest taps, and each other tap is padded in steps of a
+whole delay buffer, about 30 ps at the slow corner, to within 20 ps of the latest. That leaves the tap means 21 ps apart
+and the registers 41 ps apart (grade-route-1, with the released settings). On the grade the window is 8 ps, the delay
+buffers are ``BUFx4_ASAP7_75t_L``, and after the padding each padded tap tries every count of its buffers in the RVT or
+the SLVT twin, which share the footprint, and keeps the one nearest the middle of the window. A twin moves a buffer by
+about 10 ps, so the tap means end 10 ps apart. The middle region holds two taps and three gated trees and keeps 27 ps of
+its own spread.
+
+.. list-table:: ``clk`` arrival at the registers, sign-off's extraction, in ps (``make clock-report``)
+   :header-rows: 1
+
+   * - Layout
+     - Slow, earliest to latest
+     - Slow spread
+     - Fast, earliest to latest
+     - Fast spread
+     - Common clock of the ten worst setup paths
+   * - ``css_asap7``, closure-1
+     - 304.3 to 346.5
+     - 42.2
+     - 167.3 to 208.2
+     - 40.9
+     -
+   * - ``css_asap7_1180``, released balance (grade-route-1)
+     - 280.2 to 320.9
+     - 40.7
+     - 151.4 to 202.8
+     - 51.4
+     - 28.4 to 35.1
+   * - ``css_asap7_1180``, trimmed (grade-vt-1)
+     - 298.3 to 332.3
+     - 34.0
+     - 170.8 to 206.2
+     - 35.4
+     - 29.5 to 38.2
+
+The insertion grows by about 12 ps at the slow corner, since every tap now comes nearer the latest gated tree.
