@@ -33,3 +33,8 @@ closure-1,8927244,css_asap7,GDS after Vt recovery,-0.0072,-0.0630,0.0080,-,0,982
 closure-1,8927244,css_ihp,GDS before the ECO,-0.3262,-10.6,0.0456,-,0,-,-,clock trunk and sign-off's corner factors; sign-off's slack check read -0.2598 setup on this layout
 closure-1,8927244,css_ihp,GDS after two ECO rounds,-0.0455,-,0.0709,-,0,1532206,93916,flow's figures; 207 then 696 cells new or resized; whole sign-off run SIGNOFF PASS at +0.0205 setup and +0.0801 hold
 release-1,25cc710,both,whole sign-off runs with --release on the closure-1 layouts,-,-,-,-,-,-,-,SIGNOFF PASS at both levels: css_asap7 28 passed and css_ihp 29 passed with the record check
+grade-place-1,d8a184b,css_asap7_1180,detailed placement,-0.0817,-4.23,-,-,-,-,63531,847.0 ps in the outline of css_asap7 at 59.48% starting utilization
+grade-route-1,d8a184b,css_asap7_1180,detailed routing,0.0049,0,0.0050,1,0,-,-,released clock balance; sign-off slack group +0.0097 setup and +0.0050 hold
+grade-trim-1,57ce808,css_asap7_1180,detailed routing,0.0076,0,0.0069,1,0,-,-,taps balanced to 8 ps with Vt-twin trim; first attempt stopped with ODB-0368
+grade-util-1,57ce808,css_asap7_1180,detailed routing,-,-,-,-,0,-,-,trials at 63 to 93% starting utilization in narrower cores; 90% missed timing and 93% did not legalize
+grade-vt-1,57ce808,css_asap7_1180,GDS after Vt recovery,-0.0053,-0.0502,0.0068,-,0,10060,66529,flow's own extraction; 9943 cells swapped and none moved; sign-off slack group +0.0101 setup and +0.0068 hold
