@@ -114,6 +114,7 @@ upset:
 # written from the routed DEF by scripts/power_sources.py --write, and the placed DEF has the same grid.
 POWER_DEF_css_asap7 ?= $(BUILD)/css_asap7/placed.def
 POWER_DEF_css_ihp ?= $(BUILD)/css_ihp/placed.def
+POWER_DEF_css_asap7_1180 ?= $(BUILD)/css_asap7_1180/placed.def
 
 .PHONY: check-power-sources $(addprefix check-power-sources-,$(LEVELS)) check-power-sources-fault
 check-power-sources: $(addprefix check-power-sources-,$(LEVELS)) check-power-sources-fault

@@ -27,11 +27,14 @@ class Feeds:
 
 
 # ASAP7: flip-chip bumps at a 40 um pitch with 25 um pads, two rows straddling the strip's centre line, and points
-# 1.6 um apart along each strap under a pad. IHP: the SoC's TopMetal2 straps, 10 um wide, VDD and VSS 50 um apart,
-# and one point at each crossing with a TopMetal1 strap of the same net.
+# 1.6 um apart along each strap under a pad. The speed grade sits in the slot of css_asap7, on the same bumps.
+# IHP: the SoC's TopMetal2 straps, 10 um wide, VDD and VSS 50 um apart, and one point at each crossing with a
+# TopMetal1 strap of the same net.
+ASAP7_BUMPS = Feeds(layer="M9", pitch_x=40.0, pitch_y=40.0, width=25.0, height=25.0, row_offset=-20.0,
+                    point_spacing=1.6, search_step=1.0, sample_step=2.0)
 PLANS = {
-    "css_asap7": Feeds(layer="M9", pitch_x=40.0, pitch_y=40.0, width=25.0, height=25.0, row_offset=-20.0,
-                       point_spacing=1.6, search_step=1.0, sample_step=2.0),
+    "css_asap7": ASAP7_BUMPS,
+    "css_asap7_1180": ASAP7_BUMPS,
     "css_ihp": Feeds(layer="TopMetal1", pitch_x=None, pitch_y=50.0, width=None, height=10.0, row_offset=None,
                      point_spacing=None, search_step=1.0, sample_step=20.0),
 }
