@@ -5,12 +5,13 @@
 include tools/owncheck.mk
 
 OWNCHECK := $(BUILD)/owncheck
-OWNCHECK_LEVELS := css_asap7 css_ihp
+OWNCHECK_LEVELS := css_asap7 css_ihp css_asap7_1180
 PDK_ROOT ?= /opt/pdk
 
 owncheck_results = $(BUILD)/$(1)/results/$(PLATFORM_$(1))/$(1)/base
 owncheck_reports = $(BUILD)/$(1)/reports/$(PLATFORM_$(1))/$(1)/base
-flow_setting = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
+# A setting of a level's flow, as make reads its config.mk with the files that this includes
+flow_setting = $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f flow/$(1)/config.mk --eval 'flow-setting: ; @echo $$($(2))' flow-setting)
 
 # Cell models for the netlist runs. The platform models only the RVT cells of ASAP7,
 # so the LVT and SLVT cells get copies with their names changed.
@@ -18,8 +19,10 @@ ASAP7_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 ASAP7_MODEL_COPIES := $(OWNCHECK)/models/asap7
 IHP_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 cell_models_css_asap7 = $(ASAP7_CELL_MODELS)/empty.v $(ASAP7_MODEL_COPIES)/*.v
+cell_models_css_asap7_1180 = $(cell_models_css_asap7)
 cell_models_css_ihp = $(IHP_CELL_MODELS)/sg13g2_udp.v $(IHP_CELL_MODELS)/sg13g2_stdcell.v
 model_stamp_css_asap7 := $(ASAP7_MODEL_COPIES)/stamp
+model_stamp_css_asap7_1180 := $(ASAP7_MODEL_COPIES)/stamp
 model_stamp_css_ihp :=
 
 $(ASAP7_MODEL_COPIES)/stamp:
@@ -116,17 +119,23 @@ targets-$(1):
 endef
 $(foreach level,$(OWNCHECK_LEVELS),$(eval $(call owncheck_level,$(level))))
 
-# The Vt mix check seen to fail, on the figures of the last targets-css_asap7 with a third of the cells in SLVT
+# The Vt mix check seen to fail, on the figures of the last targets-$(VT_FAULT_LEVEL) with a third of the cells
+# in SLVT. VT_FAULT_STAGE=placed takes the placement's figures, where no clock tree has been built.
+VT_FAULT_LEVEL ?= css_asap7
+VT_FAULT_STAGE ?= cts
+VT_FAULT_FIGURES := $(OWNCHECK)/$(VT_FAULT_LEVEL)/targets
+VT_FAULT := $(OWNCHECK)/$(VT_FAULT_LEVEL)/targets_fault
+
 .PHONY: targets-vt-fault
 targets-vt-fault:
-	@test -f $(OWNCHECK)/css_asap7/targets/cts.txt || { echo "FAIL: no figures, run make targets-css_asap7"; exit 1; }
-	rm -rf $(OWNCHECK)/css_asap7/targets_fault
-	cp -r $(OWNCHECK)/css_asap7/targets $(OWNCHECK)/css_asap7/targets_fault
+	@test -f $(VT_FAULT_FIGURES)/$(VT_FAULT_STAGE).txt || { echo "FAIL: no figures, run make targets-$(VT_FAULT_LEVEL)"; exit 1; }
+	rm -rf $(VT_FAULT)
+	cp -r $(VT_FAULT_FIGURES) $(VT_FAULT)
 	awk '$$1 == "cells" {cells = $$2} $$1 == "cells_SLVT" {$$2 = int(cells / 3)} {print}' \
-		$(OWNCHECK)/css_asap7/targets/cts.txt > $(OWNCHECK)/css_asap7/targets_fault/cts.txt
-	! python3 scripts/targets.py --limits signoff/css_asap7.limits.toml --design designs/css_asap7.json \
-		--figures $(OWNCHECK)/css_asap7/targets_fault > $(OWNCHECK)/css_asap7/targets_fault/result.txt
-	grep -E '^slvt_cells_\S+ .* FAIL$$' $(OWNCHECK)/css_asap7/targets_fault/result.txt
+		$(VT_FAULT_FIGURES)/$(VT_FAULT_STAGE).txt > $(VT_FAULT)/$(VT_FAULT_STAGE).txt
+	! python3 scripts/targets.py --limits signoff/$(VT_FAULT_LEVEL).limits.toml --design designs/$(VT_FAULT_LEVEL).json \
+		--figures $(VT_FAULT) > $(VT_FAULT)/result.txt
+	grep -E '^slvt_cells_\S+ .* FAIL$$' $(VT_FAULT)/result.txt
 
 scan-flush: $(addprefix scan-flush-,$(OWNCHECK_LEVELS))
 xcheck-rtl: $(addprefix xcheck-,$(OWNCHECK_LEVELS))
@@ -140,6 +149,10 @@ own-checks: scan-flush xcheck targets
 # IHP). A run passes only on its last line.
 BENCH_LONG_RUNS := +test=counters
 
+# The speed grade runs the RTL and bench of css_asap7 at a shorter clk period, which sign-off's own bench run
+# covers, so the four-state bench stays on the two released levels.
+BENCH_LEVELS := css_asap7 css_ihp
+
 bench_runs = failed=0; \
 	while read -r run; do \
 		name=$$(echo "$$run" | sed 's/ +period_ns=.*//; s/+//g; s/ /,/g'); \
@@ -149,19 +162,19 @@ bench_runs = failed=0; \
 	done < $(1)/runs.txt; \
 	[ $$failed -eq 0 ]
 
-$(addprefix bench-,$(OWNCHECK_LEVELS)): bench-%:
+$(addprefix bench-,$(BENCH_LEVELS)): bench-%:
 	rm -rf $(OWNCHECK)/$*/bench
 	python3 scripts/bench_sources.py --design designs/$*.json --out $(OWNCHECK)/$*/bench
 	@$(call bench_runs,$(OWNCHECK)/$*/bench,$*)
 
-$(addprefix bench-long-,$(OWNCHECK_LEVELS)): bench-long-%:
+$(addprefix bench-long-,$(BENCH_LEVELS)): bench-long-%:
 	rm -rf $(OWNCHECK)/$*/bench_long
 	python3 scripts/bench_sources.py --design designs/$*.json $(addprefix --run ,$(BENCH_LONG_RUNS)) \
 		--out $(OWNCHECK)/$*/bench_long
 	@$(call bench_runs,$(OWNCHECK)/$*/bench_long,$*)
 
-bench: $(addprefix bench-,$(OWNCHECK_LEVELS))
-bench-long: $(addprefix bench-long-,$(OWNCHECK_LEVELS))
+bench: $(addprefix bench-,$(BENCH_LEVELS))
+bench-long: $(addprefix bench-long-,$(BENCH_LEVELS))
 
 # The bench seen to fail, on a copy of the engine whose loop clock enable is held at 1, which only the idle clock
 # gate check can see
@@ -175,3 +188,4 @@ bench-fault:
 	@! { $(call bench_runs,$(OWNCHECK)/bench_fault,css_asap7 with the gate held open); }
 	grep -q "let [0-9]* clk edges through in [0-9]* idle cycles" $(OWNCHECK)/bench_fault/test=workload.log
 	@echo "bench-fault: the held-open clock gate failed the bench, as it must"
+
