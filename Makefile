@@ -146,8 +146,9 @@ check-unit-sizes-fault: $(SYNTH_NETLIST_css_asap7) $(SYNTH_NETLIST_css_ihp)
 		doc/plan.rst > $(BUILD)/unit_sizes/plan.rst
 	! $(UNIT_SIZES) --check --plan $(BUILD)/unit_sizes/plan.rst
 
-# The layout part of CI: both levels placed and checked, side by side
-checks: check-floorplan check-tmr check-power-sources check-unit-sizes check-layer-rc check-layer-rc-fault
+# The layout part of CI: every level placed and checked, two at a time
+checks: check-floorplan check-tmr check-power-sources check-dropin check-dropin-fault check-unit-sizes \
+	check-layer-rc check-layer-rc-fault
 
 # Continuous integration: model, bench, coverage and mutants, placement and its checks, equivalence of the
 # placed netlist and the early sign-off of each level. Each step leaves a mark in build/ci/passed,

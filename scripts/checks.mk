@@ -1,6 +1,7 @@
-# The project's own checks of each level: scan shift, four-state reset run and the targets that sign-off does not
-# measure. Included by the Makefile. None of them builds its inputs: a missing netlist or database fails the check,
-# and make place or the clock tree stage makes it.
+# The project's own checks of each level: scan shift, four-state reset run, the targets that sign-off does not
+# measure and the drop-in check of the speed grade. Included by the Makefile. Apart from the drop-in check, which
+# places both ASAP7 levels when their DEFs are missing, none of them builds its inputs: a missing netlist or
+# database fails the check, and make place or the clock tree stage makes it.
 
 include tools/owncheck.mk
 
@@ -189,3 +190,54 @@ bench-fault:
 	grep -q "let [0-9]* clk edges through in [0-9]* idle cycles" $(OWNCHECK)/bench_fault/test=workload.log
 	@echo "bench-fault: the held-open clock gate failed the bench, as it must"
 
+# The speed grade takes the slot of css_asap7, so its die, pins and supply grid must equal those of css_asap7.
+# DROPIN_DEF_<level> names another layout, such as the final DEF.
+DROPIN_REFERENCE := css_asap7
+DROPIN_LEVEL := css_asap7_1180
+DROPIN_DEF_$(DROPIN_REFERENCE) ?= $(BUILD)/$(DROPIN_REFERENCE)/placed.def
+DROPIN_DEF_$(DROPIN_LEVEL) ?= $(BUILD)/$(DROPIN_LEVEL)/placed.def
+DROPIN_LABELS := --labels $(DROPIN_REFERENCE) $(DROPIN_LEVEL)
+DROPIN_FAULT := $(OWNCHECK)/dropin_fault
+
+.PHONY: check-dropin check-dropin-fault
+check-dropin: $(DROPIN_DEF_$(DROPIN_REFERENCE)) $(DROPIN_DEF_$(DROPIN_LEVEL))
+	python3 scripts/check_dropin.py $^ $(DROPIN_LABELS)
+
+# The check seen to pass on the grade's DEF against itself, and to fail on copies of it: its first signal pin
+# moved by one track of its layer, the file cut off in its PINS section, a pin with a misspelt option, the PINS
+# section emptied, and a file that is missing. Each must fail with the line that names its fault.
+DROPIN_COPY := $(DROPIN_LEVEL) $(DROPIN_LEVEL)_copy
+dropin_fault = python3 scripts/check_dropin.py $(DROPIN_DEF_$(DROPIN_LEVEL)) $(DROPIN_FAULT)/$(1).def \
+		--labels $(DROPIN_COPY) > $(DROPIN_FAULT)/$(1).log \
+		&& { cat $(DROPIN_FAULT)/$(1).log; echo "the check passed on $(1).def"; exit 1; }; \
+	cat $(DROPIN_FAULT)/$(1).log; \
+	grep -qF "$(2)" $(DROPIN_FAULT)/$(1).log || { echo "the check did not fail with: $(2)"; exit 1; }
+
+check-dropin-fault: $(DROPIN_DEF_$(DROPIN_LEVEL))
+	rm -rf $(DROPIN_FAULT)
+	mkdir -p $(DROPIN_FAULT)
+	python3 scripts/check_dropin.py $(DROPIN_DEF_$(DROPIN_LEVEL)) $(DROPIN_DEF_$(DROPIN_LEVEL)) --labels $(DROPIN_COPY)
+
+	# Moved pin
+	awk 'NR == FNR {if ($$1 == "TRACKS" && $$2 == "Y") step[$$(NF - 1)] = $$(NF - 3); next} \
+		/^PINS / {pins = 1} /^END PINS/ {pins = 0} \
+		pins && !pin && /^    - / && !/ SPECIAL / {pin = $$2} \
+		pin && !moved && $$1 == "+" && $$2 == "LAYER" {layer = $$3} \
+		pin && !moved && $$1 == "+" && ($$2 == "PLACED" || $$2 == "FIXED") && step[layer] {$$5 += step[layer]; moved = 1} \
+		{print} END {print pin > "$(DROPIN_FAULT)/moved_pin.txt"; exit !moved}' \
+		$(DROPIN_DEF_$(DROPIN_LEVEL)) $(DROPIN_DEF_$(DROPIN_LEVEL)) > $(DROPIN_FAULT)/moved_pin.def
+	$(call dropin_fault,moved_pin,pin $$(cat $(DROPIN_FAULT)/moved_pin.txt): position)
+	grep -q "^FAIL .*: 1 difference " $(DROPIN_FAULT)/moved_pin.log
+
+	# Cut, empty and missing files
+	awk '{print} /^PINS / {pins = 1} pins && /^    - / && ++count == 10 {exit}' \
+		$(DROPIN_DEF_$(DROPIN_LEVEL)) > $(DROPIN_FAULT)/cut.def
+	$(call dropin_fault,cut,cut.def ends without END DESIGN)
+	awk '/^PINS / {pins = 1} pins && !done && /^        \+ LAYER / && !/ M9 / {sub(/\+ LAYER/, "+ LAYR"); done = 1} \
+		{print} END {exit !done}' $(DROPIN_DEF_$(DROPIN_LEVEL)) > $(DROPIN_FAULT)/unparsed.def
+	$(call dropin_fault,unparsed,unparsed option LAYR of pin)
+	awk '/^PINS / {print "PINS 0 ;"; skip = 1; next} /^END PINS/ {skip = 0} !skip' \
+		$(DROPIN_DEF_$(DROPIN_LEVEL)) > $(DROPIN_FAULT)/no_pins.def
+	$(call dropin_fault,no_pins,no_pins.def: no signal pin was read)
+	$(call dropin_fault,missing,missing.def is missing)
+	@echo "check-dropin-fault: the moved pin, the cut file, the misspelt option, the empty PINS section and the missing file each failed the check"
