@@ -4,28 +4,37 @@ VIEWS_CORNERS := slow fast
 VIEWS_MODES := func shift
 VIEWS_JOBS ?= 4
 
-# Final layout of each level: ASAP7's Vt recovery and IHP's second ECO round
+# Final layout of each level: ASAP7's Vt recovery, IHP's second ECO round, and the speed grade's Vt recovery
+# after its ECO
 VIEWS_LAYOUT_css_asap7 ?= $(css_asap7_WORK)/results/$(PLATFORM_css_asap7)/css_asap7/vt
 VIEWS_LAYOUT_css_ihp ?= $(css_ihp_ECO_RESULTS)
+VIEWS_LAYOUT_css_asap7_1180 ?= $(css_asap7_1180_VT_RESULTS)
 
 # Sign-off's names of the extraction corners
 VIEWS_RC_css_asap7_slow := SS
 VIEWS_RC_css_asap7_fast := FF
+VIEWS_RC_css_asap7_1180_slow := SS
+VIEWS_RC_css_asap7_1180_fast := FF
 VIEWS_RC_css_ihp_slow := slow_1p08V_125C
 VIEWS_RC_css_ihp_fast := fast_1p32V_m40C
 
 # Kit libraries of each corner, for the checks
 VIEWS_LIBS_css_asap7_slow := $(css_asap7_LIBS)
 VIEWS_LIBS_css_asap7_fast := $(subst _SS_,_FF_,$(css_asap7_LIBS))
+VIEWS_LIBS_css_asap7_1180_slow := $(css_asap7_1180_LIBS)
+VIEWS_LIBS_css_asap7_1180_fast := $(subst _SS_,_FF_,$(css_asap7_1180_LIBS))
 VIEWS_LIBS_css_ihp_slow := $(css_ihp_LIBS)
 VIEWS_LIBS_css_ihp_fast := $(subst slow_1p08V_125C,fast_1p32V_m40C,$(css_ihp_LIBS))
 
 # Top grid layer, which carries the supply pins
 VIEWS_TOP_LAYER_css_asap7 := M9
+VIEWS_TOP_LAYER_css_asap7_1180 := M9
 VIEWS_TOP_LAYER_css_ihp := TopMetal1
 
-# The Vt-mix report of the ASAP7 layout comes from the target vt-report, which writes VT_REPORT_FILE
-VT_REPORT_FILE ?= $(VT_REPORT)
+# The Vt-mix report of each ASAP7 layout comes from the target vt-report-<level>, which writes
+# VT_REPORT_FILE_<level>
+VT_REPORT_FILE_css_asap7 ?= $(VT_REPORT_css_asap7)
+VT_REPORT_FILE_css_asap7_1180 ?= $(VT_REPORT_css_asap7_1180)
 
 .PHONY: views check-views check-views-fault
 
@@ -94,7 +103,7 @@ views-$(1):
 			|| { tail -20 $$($(1)_VIEWS_WORK)/logs/model_$$$$corner.log; exit 1; }; \
 	done
 	$$(MAKE) --no-print-directory check-views-$(1)
-	$$(if $$(filter css_asap7,$(1)),$$(MAKE) --no-print-directory views-vt-report)
+	$$(if $$(filter $(ASAP7_LEVELS),$(1)),$$(MAKE) --no-print-directory views-vt-report-$(1))
 	ls -l $$($(1)_VIEWS)
 
 # Pins of the abstract against the DEF, the models against the routed design's own timing at each corner,
@@ -108,14 +117,49 @@ check-views-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call views_level,$(level))))
 
-# The Vt-mix report of the ASAP7 layout, from the target that writes it
+# The Vt-mix report of each ASAP7 layout, from the target that writes it
+define views_vt_report
+.PHONY: views-vt-report-$(1)
+views-vt-report-$(1): vt-report-$(1)
+	@test -f $$(VT_REPORT_FILE_$(1)) || { echo "FAIL: vt-report-$(1) left no $$(VT_REPORT_FILE_$(1))"; exit 1; }
+	cp $$(VT_REPORT_FILE_$(1)) $$($(1)_VIEWS)/$(1)_vt_mix.rpt
+endef
+$(foreach level,$(ASAP7_LEVELS),$(eval $(call views_vt_report,$(level))))
+
 .PHONY: views-vt-report
-views-vt-report: vt-report
-	@test -f $(VT_REPORT_FILE) || { echo "FAIL: vt-report left no $(VT_REPORT_FILE)"; exit 1; }
-	cp $(VT_REPORT_FILE) $(css_asap7_VIEWS)/css_asap7_vt_mix.rpt
+views-vt-report: views-vt-report-css_asap7
 
 views: $(addprefix views-,$(LEVELS))
 check-views: $(addprefix check-views-,$(LEVELS))
+
+# The speed grade's abstract against that of css_asap7, whose slot it takes: die, pins and supply pins
+DROPIN_LEF_$(DROPIN_REFERENCE) ?= $($(DROPIN_REFERENCE)_VIEWS)/$(DROPIN_REFERENCE).lef
+DROPIN_LEF_$(DROPIN_LEVEL) ?= $($(DROPIN_LEVEL)_VIEWS)/$(DROPIN_LEVEL).lef
+
+.PHONY: check-dropin-views check-dropin-views-fault
+check-dropin-views:
+	python3 scripts/check_dropin.py $(DROPIN_LEF_$(DROPIN_REFERENCE)) $(DROPIN_LEF_$(DROPIN_LEVEL)) $(DROPIN_LABELS)
+
+# The same check seen to pass on the grade's abstract against itself, and to fail on a copy with its first
+# signal pin moved by one track of its layer, the track taken from the grade's final DEF
+DROPIN_VIEWS_FAULT := $(BUILD)/dropin_views_fault
+
+check-dropin-views-fault:
+	rm -rf $(DROPIN_VIEWS_FAULT)
+	mkdir -p $(DROPIN_VIEWS_FAULT)
+	python3 scripts/check_dropin.py $(DROPIN_LEF_$(DROPIN_LEVEL)) $(DROPIN_LEF_$(DROPIN_LEVEL)) --labels $(DROPIN_COPY)
+	grep -E '^(UNITS DISTANCE|TRACKS Y) ' $(VIEWS_DEF_$(DROPIN_LEVEL)) > $(DROPIN_VIEWS_FAULT)/tracks.txt
+	awk 'NR == FNR {if ($$1 == "UNITS") units = $$4; else step[$$(NF - 1)] = $$(NF - 3) / units; next} \
+		/^  PIN / {pin = $$2} / USE (POWER|GROUND) / {pin = ""} \
+		pin && !moved && $$1 == "LAYER" {layer = $$2} \
+		pin && !moved && $$1 == "RECT" && step[layer] {$$3 += step[layer]; $$5 += step[layer]; moved = pin} \
+		{print} END {print moved > "$(DROPIN_VIEWS_FAULT)/moved_pin.txt"; exit !moved}' \
+		$(DROPIN_VIEWS_FAULT)/tracks.txt $(DROPIN_LEF_$(DROPIN_LEVEL)) > $(DROPIN_VIEWS_FAULT)/moved_pin.lef
+	! python3 scripts/check_dropin.py $(DROPIN_LEF_$(DROPIN_LEVEL)) $(DROPIN_VIEWS_FAULT)/moved_pin.lef \
+		--labels $(DROPIN_COPY) > $(DROPIN_VIEWS_FAULT)/moved_pin.log
+	cat $(DROPIN_VIEWS_FAULT)/moved_pin.log
+	grep -qF "pin $$(cat $(DROPIN_VIEWS_FAULT)/moved_pin.txt): position" $(DROPIN_VIEWS_FAULT)/moved_pin.log
+	grep -q "^FAIL .*: 1 difference " $(DROPIN_VIEWS_FAULT)/moved_pin.log
 
 # The checks seen to fail, each on a damaged copy of one level's views: a signal pin of the abstract moved to the
 # top layer, the first setup arc of the slow model moved by 3% of the fabric clock's period, a fast model written
@@ -123,6 +167,7 @@ check-views: $(addprefix check-views-,$(LEVELS))
 # with the line that names its fault.
 VIEWS_FAULT_LEVEL ?= css_ihp
 VIEWS_FAULT_SHIFT_css_asap7 := 75
+VIEWS_FAULT_SHIFT_css_asap7_1180 := 75
 VIEWS_FAULT_SHIFT_css_ihp := 0.4
 VIEWS_FAULT := $(BUILD)/views_fault
 fault_level := $(VIEWS_FAULT_LEVEL)
