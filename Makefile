@@ -426,24 +426,31 @@ gds: $(addsuffix -gds,$(LEVELS))
 # Hand-off views and their checks
 include scripts/views.mk
 
-# Sign-off of both levels from a clean checkout. Each level is synthesized and laid out to GDS with its last stage
-# (the ASAP7 Vt recovery, the IHP ECO), and then judged by a whole run of the sign-off command. The two levels are
-# laid out side by side, and a lock lets one whole run go at a time, since together they would not fit in memory. The project's own checks, the hand-off views with their checks and the clock report follow on the
-# final netlists and routed databases, with the whole runs' extraction. It takes about two hours and is not part of
-# CI. Each part runs even when another fails; a level's run counts as passed only on SIGNOFF PASS, and the summary
-# gives each verdict and counts the parts. The whole runs write their figures into runs/signoff.csv (--record),
-# and a release compares with that record: SIGNOFF_RUN_FLAGS=--release, after the recorded run's file is committed.
+# Sign-off of every level from a clean checkout. Each level is synthesized and laid out to GDS with its last stage
+# (the ASAP7 Vt recovery, the IHP ECO, the speed grade's ECO and then its Vt recovery), and then judged by a whole
+# run of the sign-off command. The three levels are laid out side by side, and a lock lets one whole run go at a
+# time, since together they would not fit in memory. The project's own checks, the hand-off views with their checks,
+# the drop-in checks of the speed grade and the clock report follow on the final netlists and routed databases,
+# with the whole runs' extraction. It takes hours and is not part of CI. Each part runs even when another fails; a
+# level's run counts as passed only on SIGNOFF PASS, and the summary gives each verdict and counts the parts. The
+# whole runs write their figures into runs/signoff.csv (--record), and a release compares with that record:
+# SIGNOFF_RUN_FLAGS=--release, after the recorded run's file is committed.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 6
 SIGNOFF_RUN_FLAGS ?= --record
 SIGNOFF_LAYOUT_css_asap7 := css_asap7-vt
 SIGNOFF_LAYOUT_css_ihp := css_ihp-eco
+SIGNOFF_LAYOUT_css_asap7_1180 := css_asap7_1180-vt
 SIGNOFF_OWN := upset check-tmr check-power-sources $(foreach level,$(LEVELS),scan-flush-$(level) xcheck-$(level) xcheck-netlist-$(level) \
-	targets-$(level)) targets-vt-fault views check-views-fault clock-report
+	targets-$(level)) targets-vt-fault views check-views-fault check-dropin check-dropin-views check-dropin-views-fault \
+	clock-report
 SIGNOFF_STEPS := $(addprefix run-,$(LEVELS)) $(SIGNOFF_OWN)
 FINAL_INPUTS := TMR_NETLIST=$(BUILD)/css_ihp/final.v TMR_LAYOUT=$(BUILD)/css_ihp/final.def TARGETS_CLOCKS=6_final \
 	TARGETS_ROUTED_css_ihp=$(css_ihp_ECO_RESULTS) TARGETS_ROUTED_css_asap7=$(css_asap7_VT_RESULTS) \
+	TARGETS_ROUTED_css_asap7_1180=$(css_asap7_1180_VT_RESULTS) \
 	CLOCK_REPORT_DB_css_asap7=$(css_asap7_VT_RESULTS)/6_final.odb CLOCK_REPORT_DB_css_ihp=$(css_ihp_ECO_RESULTS)/6_final.odb \
+	CLOCK_REPORT_DB_css_asap7_1180=$(css_asap7_1180_VT_RESULTS)/6_final.odb \
+	DROPIN_DEF_css_asap7=$(BUILD)/css_asap7/final.def DROPIN_DEF_css_asap7_1180=$(BUILD)/css_asap7_1180/final.def \
 	$(foreach level,$(LEVELS),SCAN_NETLIST_$(level)=$(BUILD)/$(level)/final.v XCHECK_NETLIST_$(level)=$(BUILD)/$(level)/final.v \
 	POWER_DEF_$(level)=$(BUILD)/$(level)/final.def VIEWS_PARASITICS_$(level)=$(SIGNOFF_OUT)/$(level)/parasitics)
 SIGNOFF_OWN_JOBS ?= 3
@@ -452,7 +459,7 @@ SIGNOFF_OWN_JOBS ?= 3
 signoff:
 	rm -rf $(SIGNOFF_OUT)
 	mkdir -p $(SIGNOFF_OUT)/passed
-	-$(MAKE) -k -j2 $(addprefix signoff-level-,$(LEVELS))
+	-$(MAKE) -k -j3 $(addprefix signoff-level-,$(LEVELS))
 	-$(MAKE) -k -j$(SIGNOFF_OWN_JOBS) $(addprefix signoff-,$(SIGNOFF_OWN))
 	$(MAKE) signoff-summary
 
@@ -476,12 +483,18 @@ $(addprefix signoff-,$(SIGNOFF_OWN)):
 	mkdir -p $(SIGNOFF_OUT)/passed
 	touch $(SIGNOFF_OUT)/passed/$(patsubst signoff-%,%,$@)
 
-# Fault demonstrations that read what another part wrote
+# Parts that read what another part wrote
 signoff-targets-vt-fault: signoff-targets-css_asap7
 signoff-check-views-fault: signoff-views
+signoff-check-dropin-views: signoff-views
+signoff-check-dropin-views-fault: signoff-views
 
 signoff-summary:
-	@for level in $(LEVELS); do echo "$$level: $$(tail -1 $(SIGNOFF_OUT)/$$level.log 2>/dev/null || echo 'no run')"; done; \
+	@for level in $(LEVELS); do \
+		if [ -f $(SIGNOFF_OUT)/$$level.log ]; then \
+			verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$$level.log | tail -1); echo "$$level: $${verdict:-no verdict}"; \
+		else echo "$$level: no run"; fi; \
+	done; \
 	passed=$$(ls $(SIGNOFF_OUT)/passed | wc -l); failed=$$(( $(words $(SIGNOFF_STEPS)) - passed )); \
 	for step in $(SIGNOFF_STEPS); do [ -e $(SIGNOFF_OUT)/passed/$$step ] || echo "failed part: $$step"; done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
