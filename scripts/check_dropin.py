@@ -130,7 +130,9 @@ def read_lef(path):
         raise Failure(f"{path} has no macro with a SIZE")
     if units is None:
         raise Failure(f"{path} has no DATABASE MICRONS")
-    for pin in pins.values():
+    for name, pin in pins.items():
+        if not pin.shapes:
+            raise Failure(f"{path}: pin {name} has no shape")
         pin.shapes = {(layer, tuple(value + origin[index % 2] for index, value in enumerate(box)))
                       for layer, box in pin.shapes}
     return Layout("LEF", cell, (Fraction(0), Fraction(0), size[0], size[1]), pins)
@@ -306,6 +308,8 @@ def read_grid(statements, path, units):
                 else:
                     raise Failure(f"{path}: a diagonal wire of net {name} on {layer}")
                 items[("wire", layer, shape, tuple(Fraction(value, units) for value in box))] += 1
+        if not any(item[0] == "wire" for item in items):
+            raise Failure(f"{path}: supply net {name} has no wires")
         grid[name] = items
     if not grid:
         raise Failure(f"{path} has no special net of USE POWER or GROUND")
