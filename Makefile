@@ -155,7 +155,7 @@ checks: check-floorplan check-tmr check-power-sources check-dropin check-dropin-
 # and the summary counts the marks, so one failing step does not hide the others.
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= 3
-CI_STEPS := model upset bench $(foreach level,$(LEVELS),function-$(level) equivalence-$(level) early-$(level)) flow
+CI_STEPS := model upset bench place $(foreach level,$(LEVELS),function-$(level) equivalence-$(level) early-$(level)) flow
 
 .PHONY: ci ci-steps ci-summary $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -186,7 +186,16 @@ ci-bench:
 	$(MAKE) bench bench-long bench-fault
 	touch $(CI_OUT)/passed/bench
 
-ci-flow:
+# Placement of every level, two at a time. The step itself always ends, so that equivalence and the early
+# sign-off of each level placed go on when another level or a layout check fails. Each of them fails on its own
+# where its level has no placed DEF.
+ci-place:
+	-$(MAKE) -k -j2 place
+	@missing=0; for level in $(LEVELS); do \
+		test -f $(BUILD)/$$level/placed.def || { echo "not placed: $$level"; missing=1; }; \
+	done; [ $$missing -eq 1 ] || touch $(CI_OUT)/passed/place
+
+ci-flow: ci-place
 	$(MAKE) -j2 checks
 	touch $(CI_OUT)/passed/flow
 
@@ -195,11 +204,11 @@ ci-function-$(1):
 	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_$(1)
 	touch $(CI_OUT)/passed/function-$(1)
 
-ci-equivalence-$(1): ci-flow
+ci-equivalence-$(1): ci-place
 	$(MAKE) equivalence-$(1) EQ_NETLIST_$(1)=$(BUILD)/$(1)/placed.v EQ_SCAN=1
 	touch $(CI_OUT)/passed/equivalence-$(1)
 
-ci-early-$(1): ci-flow
+ci-early-$(1): ci-place
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/placed.def --out $(CI_OUT)/early_$(1)
 	touch $(CI_OUT)/passed/early-$(1)
 endef
