@@ -1,16 +1,18 @@
-# The project's own checks of each level: scan shift, four-state reset run and the targets that sign-off does not
-# measure. Included by the Makefile. None of them builds its inputs: a missing netlist or database fails the check,
-# and make place or the clock tree stage makes it.
+# The project's own checks of each level: scan shift, four-state reset run, the targets that sign-off does not
+# measure and the drop-in check of the speed grade. Included by the Makefile. Apart from the drop-in check, which
+# places both ASAP7 levels when their DEFs are missing, none of them builds its inputs: a missing netlist or
+# database fails the check, and make place or the clock tree stage makes it.
 
 include tools/owncheck.mk
 
 OWNCHECK := $(BUILD)/owncheck
-OWNCHECK_LEVELS := css_asap7 css_ihp
+OWNCHECK_LEVELS := css_asap7 css_ihp css_asap7_1180
 PDK_ROOT ?= /opt/pdk
 
 owncheck_results = $(BUILD)/$(1)/results/$(PLATFORM_$(1))/$(1)/base
 owncheck_reports = $(BUILD)/$(1)/reports/$(PLATFORM_$(1))/$(1)/base
-flow_setting = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
+# A setting of a level's flow, as make reads its config.mk with the files that this includes
+flow_setting = $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f flow/$(1)/config.mk --eval 'flow-setting: ; @echo $$($(2))' flow-setting)
 
 # Cell models for the netlist runs. The platform models only the RVT cells of ASAP7,
 # so the LVT and SLVT cells get copies with their names changed.
@@ -18,8 +20,10 @@ ASAP7_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 ASAP7_MODEL_COPIES := $(OWNCHECK)/models/asap7
 IHP_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 cell_models_css_asap7 = $(ASAP7_CELL_MODELS)/empty.v $(ASAP7_MODEL_COPIES)/*.v
+cell_models_css_asap7_1180 = $(cell_models_css_asap7)
 cell_models_css_ihp = $(IHP_CELL_MODELS)/sg13g2_udp.v $(IHP_CELL_MODELS)/sg13g2_stdcell.v
 model_stamp_css_asap7 := $(ASAP7_MODEL_COPIES)/stamp
+model_stamp_css_asap7_1180 := $(ASAP7_MODEL_COPIES)/stamp
 model_stamp_css_ihp :=
 
 $(ASAP7_MODEL_COPIES)/stamp:
@@ -116,17 +120,23 @@ targets-$(1):
 endef
 $(foreach level,$(OWNCHECK_LEVELS),$(eval $(call owncheck_level,$(level))))
 
-# The Vt mix check seen to fail, on the figures of the last targets-css_asap7 with a third of the cells in SLVT
+# The Vt mix check seen to fail, on the figures of the last targets-$(VT_FAULT_LEVEL) with a third of the cells
+# in SLVT. VT_FAULT_STAGE=placed takes the placement's figures, where no clock tree has been built.
+VT_FAULT_LEVEL ?= css_asap7
+VT_FAULT_STAGE ?= cts
+VT_FAULT_FIGURES := $(OWNCHECK)/$(VT_FAULT_LEVEL)/targets
+VT_FAULT := $(OWNCHECK)/$(VT_FAULT_LEVEL)/targets_fault
+
 .PHONY: targets-vt-fault
 targets-vt-fault:
-	@test -f $(OWNCHECK)/css_asap7/targets/cts.txt || { echo "FAIL: no figures, run make targets-css_asap7"; exit 1; }
-	rm -rf $(OWNCHECK)/css_asap7/targets_fault
-	cp -r $(OWNCHECK)/css_asap7/targets $(OWNCHECK)/css_asap7/targets_fault
+	@test -f $(VT_FAULT_FIGURES)/$(VT_FAULT_STAGE).txt || { echo "FAIL: no figures, run make targets-$(VT_FAULT_LEVEL)"; exit 1; }
+	rm -rf $(VT_FAULT)
+	cp -r $(VT_FAULT_FIGURES) $(VT_FAULT)
 	awk '$$1 == "cells" {cells = $$2} $$1 == "cells_SLVT" {$$2 = int(cells / 3)} {print}' \
-		$(OWNCHECK)/css_asap7/targets/cts.txt > $(OWNCHECK)/css_asap7/targets_fault/cts.txt
-	! python3 scripts/targets.py --limits signoff/css_asap7.limits.toml --design designs/css_asap7.json \
-		--figures $(OWNCHECK)/css_asap7/targets_fault > $(OWNCHECK)/css_asap7/targets_fault/result.txt
-	grep -E '^slvt_cells_\S+ .* FAIL$$' $(OWNCHECK)/css_asap7/targets_fault/result.txt
+		$(VT_FAULT_FIGURES)/$(VT_FAULT_STAGE).txt > $(VT_FAULT)/$(VT_FAULT_STAGE).txt
+	! python3 scripts/targets.py --limits signoff/$(VT_FAULT_LEVEL).limits.toml --design designs/$(VT_FAULT_LEVEL).json \
+		--figures $(VT_FAULT) > $(VT_FAULT)/result.txt
+	grep -E '^slvt_cells_\S+ .* FAIL$$' $(VT_FAULT)/result.txt
 
 scan-flush: $(addprefix scan-flush-,$(OWNCHECK_LEVELS))
 xcheck-rtl: $(addprefix xcheck-,$(OWNCHECK_LEVELS))
@@ -140,6 +150,10 @@ own-checks: scan-flush xcheck targets
 # IHP). A run passes only on its last line.
 BENCH_LONG_RUNS := +test=counters
 
+# The speed grade runs the RTL and bench of css_asap7 at a shorter clk period, which sign-off's own bench run
+# covers, so the four-state bench stays on the two released levels.
+BENCH_LEVELS := css_asap7 css_ihp
+
 bench_runs = failed=0; \
 	while read -r run; do \
 		name=$$(echo "$$run" | sed 's/ +period_ns=.*//; s/+//g; s/ /,/g'); \
@@ -149,19 +163,19 @@ bench_runs = failed=0; \
 	done < $(1)/runs.txt; \
 	[ $$failed -eq 0 ]
 
-$(addprefix bench-,$(OWNCHECK_LEVELS)): bench-%:
+$(addprefix bench-,$(BENCH_LEVELS)): bench-%:
 	rm -rf $(OWNCHECK)/$*/bench
 	python3 scripts/bench_sources.py --design designs/$*.json --out $(OWNCHECK)/$*/bench
 	@$(call bench_runs,$(OWNCHECK)/$*/bench,$*)
 
-$(addprefix bench-long-,$(OWNCHECK_LEVELS)): bench-long-%:
+$(addprefix bench-long-,$(BENCH_LEVELS)): bench-long-%:
 	rm -rf $(OWNCHECK)/$*/bench_long
 	python3 scripts/bench_sources.py --design designs/$*.json $(addprefix --run ,$(BENCH_LONG_RUNS)) \
 		--out $(OWNCHECK)/$*/bench_long
 	@$(call bench_runs,$(OWNCHECK)/$*/bench_long,$*)
 
-bench: $(addprefix bench-,$(OWNCHECK_LEVELS))
-bench-long: $(addprefix bench-long-,$(OWNCHECK_LEVELS))
+bench: $(addprefix bench-,$(BENCH_LEVELS))
+bench-long: $(addprefix bench-long-,$(BENCH_LEVELS))
 
 # The bench seen to fail, on a copy of the engine whose loop clock enable is held at 1, which only the idle clock
 # gate check can see
@@ -175,3 +189,55 @@ bench-fault:
 	@! { $(call bench_runs,$(OWNCHECK)/bench_fault,css_asap7 with the gate held open); }
 	grep -q "let [0-9]* clk edges through in [0-9]* idle cycles" $(OWNCHECK)/bench_fault/test=workload.log
 	@echo "bench-fault: the held-open clock gate failed the bench, as it must"
+
+# The speed grade takes the slot of css_asap7, so its die, pins and supply grid must equal those of css_asap7.
+# DROPIN_DEF_<level> names another layout, such as the final DEF.
+DROPIN_REFERENCE := css_asap7
+DROPIN_LEVEL := css_asap7_1180
+DROPIN_DEF_$(DROPIN_REFERENCE) ?= $(BUILD)/$(DROPIN_REFERENCE)/placed.def
+DROPIN_DEF_$(DROPIN_LEVEL) ?= $(BUILD)/$(DROPIN_LEVEL)/placed.def
+DROPIN_LABELS := --labels $(DROPIN_REFERENCE) $(DROPIN_LEVEL)
+DROPIN_FAULT := $(OWNCHECK)/dropin_fault
+
+.PHONY: check-dropin check-dropin-fault
+check-dropin: $(DROPIN_DEF_$(DROPIN_REFERENCE)) $(DROPIN_DEF_$(DROPIN_LEVEL))
+	python3 scripts/check_dropin.py $^ $(DROPIN_LABELS)
+
+# The check seen to pass on the grade's DEF against itself, and to fail on copies of it: its first signal pin
+# moved by one track of its layer, the file cut off in its PINS section, a pin with a misspelt option, the PINS
+# section emptied, and a file that is missing. Each must fail with the line that names its fault.
+DROPIN_COPY := $(DROPIN_LEVEL) $(DROPIN_LEVEL)_copy
+dropin_fault = python3 scripts/check_dropin.py $(DROPIN_DEF_$(DROPIN_LEVEL)) $(DROPIN_FAULT)/$(1).def \
+		--labels $(DROPIN_COPY) > $(DROPIN_FAULT)/$(1).log \
+		&& { cat $(DROPIN_FAULT)/$(1).log; echo "the check passed on $(1).def"; exit 1; }; \
+	cat $(DROPIN_FAULT)/$(1).log; \
+	grep -qF "$(2)" $(DROPIN_FAULT)/$(1).log || { echo "the check did not fail with: $(2)"; exit 1; }
+
+check-dropin-fault: $(DROPIN_DEF_$(DROPIN_LEVEL))
+	rm -rf $(DROPIN_FAULT)
+	mkdir -p $(DROPIN_FAULT)
+	python3 scripts/check_dropin.py $(DROPIN_DEF_$(DROPIN_LEVEL)) $(DROPIN_DEF_$(DROPIN_LEVEL)) --labels $(DROPIN_COPY)
+
+	# Moved pin
+	awk 'NR == FNR {if ($$1 == "TRACKS" && $$2 == "Y") step[$$(NF - 1)] = $$(NF - 3); next} \
+		/^PINS / {pins = 1} /^END PINS/ {pins = 0} \
+		pins && !pin && /^    - / && !/ SPECIAL / {pin = $$2} \
+		pin && !moved && $$1 == "+" && $$2 == "LAYER" {layer = $$3} \
+		pin && !moved && $$1 == "+" && ($$2 == "PLACED" || $$2 == "FIXED") && step[layer] {$$5 += step[layer]; moved = 1} \
+		{print} END {print pin > "$(DROPIN_FAULT)/moved_pin.txt"; exit !moved}' \
+		$(DROPIN_DEF_$(DROPIN_LEVEL)) $(DROPIN_DEF_$(DROPIN_LEVEL)) > $(DROPIN_FAULT)/moved_pin.def
+	$(call dropin_fault,moved_pin,pin $$(cat $(DROPIN_FAULT)/moved_pin.txt): position)
+	grep -q "^FAIL .*: 1 difference " $(DROPIN_FAULT)/moved_pin.log
+
+	# Cut, empty and missing files
+	awk '{print} /^PINS / {pins = 1} pins && /^    - / && ++count == 10 {exit}' \
+		$(DROPIN_DEF_$(DROPIN_LEVEL)) > $(DROPIN_FAULT)/cut.def
+	$(call dropin_fault,cut,cut.def ends without END DESIGN)
+	awk '/^PINS / {pins = 1} pins && !done && /^        \+ LAYER / && !/ M9 / {sub(/\+ LAYER/, "+ LAYR"); done = 1} \
+		{print} END {exit !done}' $(DROPIN_DEF_$(DROPIN_LEVEL)) > $(DROPIN_FAULT)/unparsed.def
+	$(call dropin_fault,unparsed,unparsed option LAYR of pin)
+	awk '/^PINS / {print "PINS 0 ;"; skip = 1; next} /^END PINS/ {skip = 0} !skip' \
+		$(DROPIN_DEF_$(DROPIN_LEVEL)) > $(DROPIN_FAULT)/no_pins.def
+	$(call dropin_fault,no_pins,no_pins.def: no signal pin was read)
+	$(call dropin_fault,missing,missing.def is missing)
+	@echo "check-dropin-fault: the moved pin, the cut file, the misspelt option, the empty PINS section and the missing file each failed the check"
