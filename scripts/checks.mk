@@ -46,6 +46,7 @@ targets_run = $($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/targets.tcl LOG_DIR=
 .PHONY: own-checks scan-flush xcheck xcheck-rtl xcheck-netlist targets bench bench-long bench-fault
 
 define owncheck_level
+UTILIZATION_CEILING_$(1) := $$(call flow_setting,$(1),UTILIZATION_CEILING)
 # Scan shift through every chain of the placed netlist. SCAN_NETLIST_$(1) names another netlist,
 # and SCAN_EXPECT_$(1) the chains.txt of a good one to hold it to.
 SCAN_NETLIST_$(1) ?= $(BUILD)/$(1)/placed.v
@@ -116,7 +117,8 @@ targets-$(1):
 			TARGETS_SDC=$$(abspath $$(TARGETS_RESULTS_$(1)))/4_cts.sdc); \
 	fi
 	python3 scripts/targets.py --limits signoff/$(1).limits.toml --design $$(TARGETS_DESIGN_$(1)) \
-		--figures $(OWNCHECK)/$(1)/targets --stage $$(TARGETS_STAGE) $$(if $$(filter 6_final,$$(TARGETS_CLOCKS)),--mix-stage final)
+		--figures $(OWNCHECK)/$(1)/targets --stage $$(TARGETS_STAGE) $$(if $$(filter 6_final,$$(TARGETS_CLOCKS)),--mix-stage final) \
+		$$(if $$(UTILIZATION_CEILING_$(1)),--utilization-ceiling $$(UTILIZATION_CEILING_$(1)))
 endef
 $(foreach level,$(OWNCHECK_LEVELS),$(eval $(call owncheck_level,$(level))))
 

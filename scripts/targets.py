@@ -45,6 +45,8 @@ def main():
                         help="the last stage expected to exist; clock items are not applicable before cts")
     parser.add_argument("--mix-stage", help="the name of the stage that the clock figures come from, where it is "
                         "not the clock tree's, as for a routed database")
+    parser.add_argument("--utilization-ceiling", type=float,
+                        help="the starting utilization's ceiling of a level in a fixed outline, in place of the target")
     parser.add_argument("--max-skew-ps", type=float, help="a skew limit, where one is set")
     parser.add_argument("--max-insertion-ps", type=float, help="an insertion delay limit, where one is set")
     arguments = parser.parse_args()
@@ -63,8 +65,12 @@ def main():
     # Starting utilization, from the floorplan with scan flops
     if "utilization" in floorplan:
         value = floorplan["utilization"]
-        row("utilization_start", f"{value:.2f}%", f"{UTILIZATION:.0f}% within {UTILIZATION_TOLERANCE:.0f} point",
-            "PASS" if abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE else "FAIL")
+        if arguments.utilization_ceiling is not None:
+            row("utilization_start", f"{value:.2f}%", f"at most {arguments.utilization_ceiling:.1f}%",
+                "PASS" if value <= arguments.utilization_ceiling else "FAIL")
+        else:
+            row("utilization_start", f"{value:.2f}%", f"{UTILIZATION:.0f}% within {UTILIZATION_TOLERANCE:.0f} point",
+                "PASS" if abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE else "FAIL")
     else:
         row("utilization_start", "-", f"{UTILIZATION:.0f}%", "NOT RUN")
 

@@ -10,6 +10,9 @@ export FIXED_CORE_SITES = 5206
 export FIXED_CORE_ROWS = 209
 export UTILIZATION_CEILING = 84
 
+# Pins where css_asap7's pin placement put them; the Makefile names its file
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/pin_copy.tcl
+
 # Taps and gated trees balanced to within 8 ps of the latest one: delay
 # buffers in LVT, trimmed with their RVT and SLVT twins (doc/plan.rst, Speed
 # grade)
