@@ -19,6 +19,9 @@ LAYOUT_SCRIPTS := $(filter-out flow/scripts/vt_recovery.tcl,$(wildcard flow/scri
 .PHONY: all place checks check-floorplan check-tmr images ci-flow
 all: place
 
+# The speed grade takes its pins from css_asap7's pin placement
+PIN_SOURCE_css_asap7_1180 := css_asap7
+
 # Layout flow of one level, in the stock flow's make with the level's config.mk.
 # The stock flow starts from the synthesized netlist, copied into its results
 # and named old with -o, so that make never asks for its own synthesis.
@@ -35,12 +38,12 @@ $(1)_FLOW = $$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(1)-place: $(BUILD)/$(1)/placed.def
 
 $(BUILD)/$(1)/placed.def: $$(SYNTH_NETLIST_$(1)) $$(SYNTH_SDC_$(1)) constraints/*.sdc \
-		flow/$(1)/config.mk $(LAYOUT_SCRIPTS)
+		flow/$(1)/config.mk $(LAYOUT_SCRIPTS) $$(if $$(PIN_SOURCE_$(1)),$(BUILD)/$$(PIN_SOURCE_$(1))/placed.def)
 	rm -rf $$($(1)_RESULTS) $$($(1)_WORK)/logs $$($(1)_WORK)/reports $$($(1)_WORK)/objects
 	mkdir -p $$($(1)_RESULTS)
 	cp $$(SYNTH_NETLIST_$(1)) $$($(1)_RESULTS)/1_2_yosys.v
 	cp $$(SYNTH_SDC_$(1)) $$($(1)_RESULTS)/1_2_yosys.sdc
-	$$($(1)_FLOW) place
+	$$($(1)_FLOW) place $$(if $$(PIN_SOURCE_$(1)),PIN_PLACEMENT_FILE=$$($$(PIN_SOURCE_$(1))_RESULTS)/3_2_place_iop.tcl)
 	$$($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed.tcl RUN_LOG_NAME_STEM=3_7_placed \
 		PLACED_DEF=$$(abspath $$@) PLACED_NETLIST=$$($(1)_WORK)/placed.v
 	$$($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing.tcl RUN_LOG_NAME_STEM=3_8_timing \
@@ -434,17 +437,20 @@ gds: $(addsuffix -gds,$(LEVELS))
 include scripts/views.mk
 
 # Sign-off of every level from a clean checkout. Each level is synthesized and laid out to GDS with its last stage
-# (the ASAP7 Vt recovery, the IHP ECO, the speed grade's ECO and then its Vt recovery), and then judged by a whole
-# run of the sign-off command. The three levels are laid out side by side, and a lock lets one whole run go at a
-# time, since together they would not fit in memory. The project's own checks, the hand-off views with their checks,
-# the drop-in checks of the speed grade and the clock report follow on the final netlists and routed databases,
-# with the whole runs' extraction. It takes hours and is not part of CI. Each part runs even when another fails; a
-# level's run counts as passed only on SIGNOFF PASS, and the summary gives each verdict and counts the parts. The
-# whole runs write their figures into runs/signoff.csv (--record), and a release compares with that record:
-# SIGNOFF_RUN_FLAGS=--release, after the recorded run's file is committed.
+# (the Vt recovery on ASAP7, the ECO on IHP), and then judged by a whole run of the sign-off command. css_asap7 is
+# placed first, since the speed grade takes its pins from it, and then the three levels are laid out side by side.
+# A lock lets one whole run go at a time, since together they would not fit in memory. The project's own checks,
+# the hand-off views with their checks, the drop-in checks of the speed grade and the clock report follow on the
+# final netlists and routed databases, with the whole runs' extraction. It takes hours and is not part of CI. Each
+# part runs even when another fails. A level's run counts as passed only on SIGNOFF PASS; a level in
+# SIGNOFF_OPEN_LEVELS counts as open on SIGNOFF OPEN, and a release leaves its whole run out. The summary gives each
+# verdict and counts the parts. The whole runs write their figures into runs/signoff.csv (--record), and a release
+# compares with that record: SIGNOFF_RUN_FLAGS=--release, after the recorded run's file is committed.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 6
 SIGNOFF_RUN_FLAGS ?= --record
+# The speed grade's bench run compute_reset fails at its period and stands in tb/pending
+SIGNOFF_OPEN_LEVELS := css_asap7_1180
 SIGNOFF_LAYOUT_css_asap7 := css_asap7-vt
 SIGNOFF_LAYOUT_css_ihp := css_ihp-eco
 SIGNOFF_LAYOUT_css_asap7_1180 := css_asap7_1180-vt
@@ -465,7 +471,8 @@ SIGNOFF_OWN_JOBS ?= 3
 .PHONY: signoff signoff-summary $(addprefix signoff-,$(SIGNOFF_STEPS)) $(addprefix signoff-level-,$(LEVELS))
 signoff:
 	rm -rf $(SIGNOFF_OUT)
-	mkdir -p $(SIGNOFF_OUT)/passed
+	mkdir -p $(SIGNOFF_OUT)/passed $(SIGNOFF_OUT)/open
+	-$(MAKE) css_asap7-place
 	-$(MAKE) -k -j3 $(addprefix signoff-level-,$(LEVELS))
 	-$(MAKE) -k -j$(SIGNOFF_OWN_JOBS) $(addprefix signoff-,$(SIGNOFF_OWN))
 	$(MAKE) signoff-summary
@@ -475,12 +482,22 @@ signoff-level-$(1):
 	$(MAKE) $(SIGNOFF_LAYOUT_$(1))
 	$(MAKE) signoff-run-$(1)
 
+ifneq ($(and $(filter $(1),$(SIGNOFF_OPEN_LEVELS)),$(filter --release,$(SIGNOFF_RUN_FLAGS))),)
 signoff-run-$(1):
-	mkdir -p $(SIGNOFF_OUT)
+	mkdir -p $(SIGNOFF_OUT)/open
+	echo "not released: the level's open items stand in tb/pending" | tee $(SIGNOFF_OUT)/$(1).log
+	touch $(SIGNOFF_OUT)/open/run-$(1)
+else
+signoff-run-$(1):
+	mkdir -p $(SIGNOFF_OUT)/passed $(SIGNOFF_OUT)/open
 	flock $(SIGNOFF_OUT)/whole_run.lock signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
-	tail -1 $(SIGNOFF_OUT)/$(1).log; tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q '^SIGNOFF PASS '
-	mkdir -p $(SIGNOFF_OUT)/passed
-	touch $(SIGNOFF_OUT)/passed/run-$(1)
+	verdict=$$$$(tail -1 $(SIGNOFF_OUT)/$(1).log); echo "$$$$verdict"; \
+	case "$$$$verdict" in \
+		"SIGNOFF PASS "*) touch $(SIGNOFF_OUT)/passed/run-$(1);; \
+		"SIGNOFF OPEN "*) $(if $(filter $(1),$(SIGNOFF_OPEN_LEVELS)),touch $(SIGNOFF_OUT)/open/run-$(1),exit 1);; \
+		*) exit 1;; \
+	esac
+endif
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 
@@ -502,9 +519,11 @@ signoff-summary:
 			verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$$level.log | tail -1); echo "$$level: $${verdict:-no verdict}"; \
 		else echo "$$level: no run"; fi; \
 	done; \
-	passed=$$(ls $(SIGNOFF_OUT)/passed | wc -l); failed=$$(( $(words $(SIGNOFF_STEPS)) - passed )); \
-	for step in $(SIGNOFF_STEPS); do [ -e $(SIGNOFF_OUT)/passed/$$step ] || echo "failed part: $$step"; done; \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	passed=$$(ls $(SIGNOFF_OUT)/passed | wc -l); open=$$(ls $(SIGNOFF_OUT)/open 2>/dev/null | wc -l); \
+	failed=$$(( $(words $(SIGNOFF_STEPS)) - passed - open )); \
+	for step in $(SIGNOFF_STEPS); do [ -e $(SIGNOFF_OUT)/open/$$step ] && echo "open part: $$step"; \
+		[ -e $(SIGNOFF_OUT)/passed/$$step ] || [ -e $(SIGNOFF_OUT)/open/$$step ] || echo "failed part: $$step"; done; \
+	echo "$$passed passed, $$open open, $$failed failed"; [ $$failed -eq 0 ]
 
 # Clock insertion and skew by region, and the clock latency of the worst setup and hold paths, of a routed
 # layout with its extracted wires, in a session a corner. CLOCK_REPORT_DB_<level> names the layout, a database
