@@ -13,6 +13,21 @@ css_asap7,setup_slack_ns,0.010098
 css_asap7,synth_cells,57133
 css_asap7,timed_endpoints,47681
 css_asap7,wire_length_um,292075
+css_asap7_1180,bench_cycles_per_pixel,3.33
+css_asap7_1180,cell_area_um2,10043.8
+css_asap7_1180,core_area_um2,15863.8
+css_asap7_1180,die_area_um2,17103.8
+css_asap7_1180,excepted_endpoints,1120
+css_asap7_1180,exceptions,18
+css_asap7_1180,hold_slack_ns,0.009111
+css_asap7_1180,max_delays_ns,10.847
+css_asap7_1180,period_ns,0.847
+css_asap7_1180,pixel_rate_mpx_s,354.546
+css_asap7_1180,power_mw,32.8113
+css_asap7_1180,setup_slack_ns,0.006907
+css_asap7_1180,synth_cells,60683
+css_asap7_1180,timed_endpoints,47681
+css_asap7_1180,wire_length_um,300671
 css_ihp,bench_cycles_per_pixel,5
 css_ihp,cell_area_um2,1.53221e+06
 css_ihp,core_area_um2,2.60779e+06
