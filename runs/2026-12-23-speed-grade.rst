@@ -101,6 +101,68 @@ Sign-off's slack and electrical groups passed on the recovered layout::
 
     figures: period_ns=0.847 setup_slack_ns=0.010121 hold_slack_ns=0.006787
 
+grade-pins-1: pins where css_asap7 put them, at b0ddb3a
+-------------------------------------------------------
+
+Up to grade-vt-1 the grade placed its own pins with the same script, and ``make check-dropin`` found 208 of the 219
+signal pins away from those of ``css_asap7``: the pin placer follows the placed cells, and the grade's netlist differs.
+From b0ddb3a the grade reads ``css_asap7``'s pin placement (``flow/scripts/pin_copy.tcl``), and ``make check-dropin``
+passed on 219 signal pins and 2 supply pins. The layout then changed throughout, so every figure of grade-route-1 to
+grade-vt-1 was taken again on it, in the main build with 8 threads:
+
+- The flow read -0.27 ps of setup after detailed routing, with no router violation.
+- ``make css_asap7_1180-vt`` swapped 10,051 cells and moved none. By count the mix went from 71.6 / 20.0 / 8.3% RVT,
+  LVT and SLVT to 84.1 / 13.2 / 2.7%, and the leakage at the typical corner from 86.37 to 46.35 uW
+  (``make vt-report-css_asap7_1180``).
+- ``signoff run signoff/css_asap7_1180.toml --only slack,electrical -j 8`` passed both groups on the recovered layout
+  at +6.9 ps of setup and +9.1 ps of hold.
+
+grade-clock-1: released and trimmed clock balance with the copied pins, at b0ddb3a
+----------------------------------------------------------------------------------
+
+The same netlist and pins in a build of its own with the released balance (``CLOCK_TAP_SPREAD=20``,
+``CLOCK_PAD_BUFFER=BUFx4_ASAP7_75t_R`` and no trim cells on the command line), to GDS and sign-off's slack group,
+against the main build's trimmed layout of grade-pins-1. ``make clock-report-css_asap7_1180`` on both, with each
+layout's own extraction from sign-off, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Balance
+     - Slow, earliest to latest
+     - Slow spread
+     - Fast, earliest to latest
+     - Fast spread
+     - Common clock of the ten worst setup paths
+     - Sign-off setup and hold
+   * - released (window 20 ps, RVT buffers)
+     - 282.8 to 335.7
+     - 52.9
+     - 154.1 to 215.6
+     - 61.6
+     - 28.5 to 45.8
+     - +12.2 and +9.7
+   * - trimmed (window 8 ps, LVT buffers, Vt twins)
+     - 295.7 to 348.3
+     - 52.6
+     - 171.5 to 220.3
+     - 48.8
+     - 29.3 to 37.3
+     - +6.9 and +9.1
+
+The trim brought the taps together, but with the copied pins the spread at the slow corner is set inside the engines:
+the registers of one engine's taps spread over 24 to 33 ps, where the tree builder had left each tree within 1 to 3 ps.
+The trim took 13 ps off the fast corner's spread and nothing off the slow corner's, and raised the insertion by about
+13 ps at the slow corner.
+
+grade-skew-1: tree built with a skew bound, not adopted
+-------------------------------------------------------
+
+A build of its own with the tree builder given ``-max_skew 15`` (in ps; its default is a tenth of the period) by an
+uncommitted change to ``flow/scripts/clock_trunk.tcl``, to see whether the spread inside the engines comes from the
+trees. The flow read +0.81 ps of setup and +3.36 ps of fast hold after detailed routing. Its sign-off extraction and
+clock report were cut off when the machine stopped, so its spread was not measured, and the change was dropped.
+
 Not checked here
 ----------------
 

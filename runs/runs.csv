@@ -38,3 +38,6 @@ grade-route-1,d8a184b,css_asap7_1180,detailed routing,0.0049,0,0.0050,1,0,-,-,re
 grade-trim-1,57ce808,css_asap7_1180,detailed routing,0.0076,0,0.0069,1,0,-,-,taps balanced to 8 ps with Vt-twin trim; first attempt stopped with ODB-0368
 grade-util-1,57ce808,css_asap7_1180,detailed routing,-,-,-,-,0,-,-,trials at 63 to 93% starting utilization in narrower cores; 90% missed timing and 93% did not legalize
 grade-vt-1,57ce808,css_asap7_1180,GDS after Vt recovery,-0.0053,-0.0502,0.0068,-,0,10060,66529,flow's own extraction; 9943 cells swapped and none moved; sign-off slack group +0.0101 setup and +0.0068 hold
+grade-pins-1,b0ddb3a,css_asap7_1180,GDS after Vt recovery,-0.0003,-,-,-,0,-,-,pins copied from css_asap7; setup is the flow's after detailed routing; 10051 cells swapped and none moved; sign-off slack group +0.0069 setup and +0.0091 hold
+grade-clock-1,b0ddb3a,css_asap7_1180,GDS,-,-,-,-,0,-,-,released clock balance with the copied pins for comparison; clk spread 52.9 ps slow and 61.6 ps fast against 52.6 and 48.8 trimmed; sign-off slack group +0.0122 setup and +0.0097 hold
+grade-skew-1,b0ddb3a,css_asap7_1180,detailed routing,0.0008,-,0.0034,-,0,-,-,tree built with -max_skew 15 ps by an uncommitted change; sign-off and clock report cut off when the machine stopped; not adopted
