@@ -200,8 +200,9 @@ its layout was built. A later change to the step loop's stages gets a row here b
        that passed would not be released.
      - A missed grade would stay in ``signoff/pending`` with its best slack, and ``--release`` would run at
        ``css_asap7`` and ``css_ihp`` alone, with the grade listed as not signed off.
-     - Not exercised: the grade passed its slack check on the routed layout (grade-vt-1), and the release runs all
-       three levels
+     - Exercised for another cause: the grade met its timing, but the bench's ``test=compute_reset`` run fails at
+       its period (case G5), so its whole run ended ``SIGNOFF OPEN`` in ``make signoff`` (closure-3) and the release
+       run judged ``css_asap7`` and ``css_ihp`` alone (release-2)
    * - G4
      - medium
      - The SoC places the grade in the slot of ``css_asap7``. A pin that moves by one track, or a feed point that
@@ -210,3 +211,15 @@ its layout was built. A later change to the step loop's stages gets a row here b
        levels' pins and outlines.
      - ``make check-dropin`` on the placed layouts in CI, and on the abstracts in ``make signoff``; seen to fail on a
        moved pin
+   * - G5
+     - medium
+     - After a compute reset alone the fabric side resends its committed set, and while the resend is pending a
+       ``COEF`` write gets the ERROR response that *Powell-CSS interface* specifies. At 847 ps the compute side's
+       request crosses before the first ``hclk`` cycle after the reset, so the bench's write of ``COEF[0]`` in that
+       cycle, which expects OKAY, is refused. At 941.2 ps the run passes: the write comes before the resend.
+     - None in the design: the response is the specified one, and the bench is locked at its release 1.0 content.
+       The run stands as an open item of the grade in ``tb/pending``, with the coverage, mutant and netlist runs
+       that repeat it, and the grade is not signed off. Software that writes a coefficient just after a compute
+       reset waits for ``STATUS.COMMIT_PENDING`` to read 0 (*Powell-CSS integration notes*, Speed grade).
+     - bench run ``test=compute_reset`` in the grade's whole run: fails at 0.86 and 0.847 ns and passes at 0.90 and
+       0.9412 ns; open at closure-3

@@ -8,9 +8,11 @@ stream from the north, and the encoder's input buffer, which takes its output st
 clocks, resets and test enter on the west edge. What the ports and registers do is specified in *Powell-CSS
 interface*, and these notes cover what the SoC has to provide around the block.
 
-The figures come from the layouts of release 1.0, which ``make signoff`` built from a clean checkout of commit
-8927244 with the RTL frozen at commit 14279a1, and from their whole sign-off runs (run closure-1). The ``css_asap7``
-layout is the one after Vt recovery and the ``css_ihp`` layout the one after the ECO.
+The figures come from the layouts of release 1.1, which ``make signoff`` built from a clean checkout of commit
+a1a483e with the RTL frozen at commit 14279a1, and from their whole sign-off runs (run closure-3). The ``css_asap7``
+and ``css_ihp`` figures are those of release 1.0 (closure-1), which closure-3 gave again. The ASAP7 layouts are the
+ones after Vt recovery and the ``css_ihp`` layout the one after the ECO. The speed grade ``css_asap7_1180`` has a
+section of its own (`Speed grade css_asap7_1180`_), and is not signed off.
 
 Instances
 ---------
@@ -41,6 +43,84 @@ has the same ports. On IHP the triplicated registers need no SoC support, since 
      - 75 MHz
      - 1.2 V
      - 108.3 mW (closure-1)
+
+Speed grade css_asap7_1180
+--------------------------
+
+``css_asap7_1180`` is the ASAP7 part with ``clk`` at 847.0 ps (1.1806 GHz), for the specification's 354 Mpixel/s with
+three engines: at the workload's 3.33 cycles per pixel it gives 354.5 Mpixel/s, where ``css_asap7`` gives 319. It is
+built from the same RTL with the same three engines, ``hclk`` stays at 400 MHz, and it has the same registers,
+interrupts, resets, scan chains and shift rate. Its whole sign-off run met timing at 847 ps but ended ``SIGNOFF
+OPEN``, so the grade is not signed off (`What was not checked`_).
+
+It is a drop-in for ``css_asap7``: the same die of 291.924 by 58.59 um, every signal pin by name, layer, side and
+position, ``VDD`` and ``VSS`` on the same M9 straps, and the same power grid, so it sits on the same bumps in the same
+slot of the SoC's floorplan. ``make check-dropin`` compared the final DEFs and ``make check-dropin-views`` the
+abstracts of the two levels in closure-3, and both passed on 219 signal pins and 2 supply pins. Every section below
+holds for the grade too, except for what the table gives.
+
+.. list-table:: What differs for the SoC, from the grade's final layout and its whole run (closure-3)
+   :header-rows: 1
+
+   * - Figure
+     - ``css_asap7``
+     - ``css_asap7_1180``
+   * - ``clk`` period, and the neighbours' on ``clk``
+     - 941.2 ps
+     - 847.0 ps
+   * - Stream budgets in and out
+     - 375 ps
+     - 375 ps, now 44% of the period
+   * - ``scan_in[6:0]``, ``scan_out[6:0]`` in the functional mode
+     - 40% of ``clk``, 376 ps
+     - 40% of ``clk``, 339 ps
+   * - ``clk`` mean arrival at the port registers, slow and fast
+     - 306 and 176 ps
+     - 292 and 183 ps
+   * - ``clk`` Liberty clock tree path, slow
+     - 261 to 317 ps
+     - 261 to 319 ps
+   * - ``clk`` Liberty clock tree path, fast
+     - 146 to 193 ps
+     - 154 to 204 ps
+   * - ``hclk`` mean arrival at the port registers, slow and fast
+     - 103 and 58 ps
+     - 78 and 48 ps
+   * - ``hclk`` Liberty clock tree path, slow and fast
+     - 86 to 97 and 49 to 57 ps
+     - 64 to 71 and 41 to 46 ps
+   * - Power on the workload, typical corner
+     - 28.5 mW
+     - 32.8 mW
+   * - Leakage at the typical corner, after Vt recovery
+     - 23.1 uW
+     - 46.35 uW
+   * - Cells by Vt, RVT / LVT / SLVT by count
+     - 87.8 / 10.4 / 1.8%
+     - 84.1 / 13.2 / 2.7%
+   * - Static IR drop, VDD and VSS
+     - 0.95% and 0.76%
+     - 1.02% and 0.86%
+
+The SoC runs the colour pipeline and the encoder's input buffer at the grade's period too, since the stream ports are
+synchronous to ``clk``. The port budgets stay at 375 ps, as the specification sets them, so the block's own share of
+each port path shrinks with the cycle. The port registers lie within 21.6 ps of the mean at every corner (the
+specification's bound is 42.4 ps, 5% of the period). The SoC's clock tree takes the Liberty views' latency as it does
+for ``css_asap7``: the views are ``build/css_asap7_1180/views/css_asap7_1180_slow.lib`` and ``_fast.lib``.
+
+The grade's faster cells cost leakage. The specification bounds the Vt mix (at least 35% RVT and at most 25% SLVT
+cells) so that the leakage stays within the SoC's budget, and the grade keeps that mix, but at 46.35 uW its leakage is
+2.0 times that of ``css_asap7`` after the same recovery. Three instances in the encoder SoC draw 139.1 uW of leakage
+at the typical corner instead of 69.2 uW. A quarter of the grade's leakage, 12.0 uW, is its clock tree: the tree
+builder chose LVT and SLVT buffers, aiming at a slew of 33.1 ps at the registers against 37.5 ps on ``css_asap7``, and
+the Vt recovery leaves clock cells alone, where the tree of ``css_asap7`` is all RVT and leaks 0.2 uW
+(``css_asap7_1180_vt_mix.rpt``).
+
+After a compute reset alone the block resends its committed coefficient set, and a ``COEF`` write or a commit gets
+the ERROR response while the resend is pending (`Programming the coefficients`_). At the grade's period the resend is
+already pending in the first ``hclk`` cycle after the reset, where on ``css_asap7`` a write in that cycle still comes
+before it. Software that writes a coefficient just after a compute reset waits for ``STATUS.COMMIT_PENDING`` to read
+0, on either level.
 
 Outline and pins
 ----------------
@@ -473,6 +553,10 @@ block's metal leaves room for it. Sign-off did not check density at either level
 
 What was not checked
 --------------------
+
+- ``css_asap7_1180`` is not signed off. Its whole run ended ``SIGNOFF OPEN``: the bench's ``test=compute_reset`` run
+  fails at its period (`Speed grade css_asap7_1180`_), so the coverage and mutant runs, which start from the bench,
+  measured nothing at the grade, and its netlist runs of that test fail too. Every other check of the grade passed.
 
 - DRC on ASAP7 ran the flow's deck on 36 of the die's 180 windows of 10 um, as the sign-off command samples a die of
   this size. On the earlier route-3 layout a second draw passed on another 36, and the release layout had one draw.

@@ -949,62 +949,76 @@ Budget
 
 The released netlist, timed at 847 ps on its own placement, misses by about 75 ps in every busy class of path, the
 step loop included. Synthesized for 847 ps, the grade's netlist has 60,683 cells against 57,133 (6.2% more) and
-8,563 um2 of cell area against 8,328 (2.8% more), with 10.8% of its cells in SLVT against 6.0%. Its placement then
-misses by 82 ps, mostly in the front end, the dispatcher and the decimator, while the loop's stages miss by 21 ps.
+8,563 um2 of cell area against 8,328 (2.8% more), with 10.8% of its cells in SLVT against 6.0%. Placed with pins of its
+own it misses by 82 ps, mostly in the front end, the dispatcher and the decimator, while the loop's stages miss by
+21 ps. With the pins where ``css_asap7`` has them, as the drop-in needs, it misses by 65 ps in the front end and by 5 ps
+in the loop.
 
-.. list-table:: Worst setup slack by class of path, slow corner, ideal clocks, wires from the placement, in ps
-   (``scripts/path_classes.tcl``; classes within 100 ps of failing)
+.. list-table:: Worst setup slack by class of path, slow corner, in ps (``scripts/path_classes.tcl``; classes within
+   100 ps of failing). Placement: ideal clocks and wires from the placement. Routed: the propagated clock and
+   sign-off's extraction.
    :header-rows: 1
 
    * - Class
-     - ``css_asap7`` at 941.2 ps (closure-1)
-     - ``css_asap7`` at 847.0 ps (closure-1)
-     - ``css_asap7_1180`` at 847.0 ps (grade-place-1)
-     - ``css_asap7_1180`` routed, sign-off's wires (grade-vt-1)
+     - ``css_asap7`` at 941.2 ps, placed (closure-1)
+     - ``css_asap7`` at 847.0 ps, placed (closure-1)
+     - ``css_asap7_1180``, placed, own pins (grade-place-1)
+     - ``css_asap7_1180``, placed, pins of ``css_asap7`` (closure-3)
+     - ``css_asap7_1180``, routed after Vt recovery (closure-3)
    * - Step loop, positions 0 to 3 and 6 to 7
      - +19.4
      - -74.8
      - -21.1
+     - -5.0
      - +10.0
    * - Weight products, positions 4 and 5
      - +19.9
      - -74.3
      - -44.3
-     - +10.0
+     - +4.5
+     - +9.0
    * - Dispatcher into an engine
      - over 100
      - over 100
      - -10.0
+     - +4.8
      - over 100
    * - Front end
      - +15.4
      - -78.8
      - -72.2
+     - -65.2
      - +10.0
    * - Dispatcher
      - +24.4
      - -69.8
      - -81.7
-     - +10.1
+     - -39.5
+     - +6.7
    * - Decimator
      - +75.5
      - -18.7
      - -75.4
-     - +10.8
+     - +41.2
+     - +11.2
    * - Upsampler
      - +56.6
      - -37.6
      - +5.4
-     - +11.7
+     - +63.9
+     - +10.4
    * - Input ports
      - over 100
      - over 100
      - +99.0
+     - +97.1
      - over 100
 
-The last column comes from the routed layout after Vt recovery with sign-off's extraction and the propagated clock.
-Every register is a scan flop, so the scan multiplexer's cost is inside each figure. Shift runs at 100 MHz and is far
-from binding.
+The last column is read from the final layout of ``make signoff`` at a1a483e (closure-3). There the script also reads
+the output ports 180 ps short, because it reads the constraints without the built tree, so the outputs' budgets count
+from the ideal edge while their registers are clocked about 290 ps later. The port budgets count from the clock's mean
+arrival at the port registers, and sign-off's slack check, which reads them so, passed at every port. Every register
+is a scan flop, so the scan multiplexer's cost is inside each figure. Shift runs at 100 MHz and is far from binding.
 
 .. list-table:: Levers for the 94 ps
    :header-rows: 1
@@ -1012,16 +1026,17 @@ from binding.
 
    * - Lever
      - What it can give
-     - What the grade took (grade-route-1, grade-vt-1)
+     - What the grade took (closure-3)
    * - Synthesis at the grade's period
      - Faster mapping of the adders and products, for cells and area
-     - The loop from -74.8 to -21.1 ps at placement, for 2.8% more area
+     - The loop from -74.8 to -21.1 ps at placement with pins of its own, and to -5.0 ps with those of
+       ``css_asap7``, for 2.8% more area
    * - Vt, up to 25% SLVT by count
      - About a fifth of a cell's delay from LVT to SLVT, on the paths that need it
-     - 8.3% SLVT and 19.4% LVT when routed, 2.4% and 12.8% after recovery
+     - 8.3% SLVT and 20.0% LVT when routed, 2.7% and 13.2% after recovery
    * - Sizing after the tree
      - The repair on the propagated clock, with the cells that placement left small
-     - -81.7 ps at placement to +2.5 ps after the tree and +4.9 ps routed, in the flow
+     - -65.2 ps at placement to +2.7 ps after the tree and -0.3 ps routed, in the flow
    * - Placement of each engine's ring
      - Each engine's region keeps its loop within about 90 um
      - Unchanged from ``css_asap7``; the loop's worst path is inside one engine
@@ -1029,12 +1044,14 @@ from binding.
      - Up to a few tens of ps between the loop's positions, traded against hold
      - Not used
    * - Clock spread
-     - The 41 ps between the earliest and latest register is paid only on paths between regions
-     - Balanced to 34 ps; the ten worst setup paths share 30 to 38 ps of their clock
+     - The spread between the earliest and latest register is paid only on paths between regions
+     - Spread of 52.6 ps at the slow corner, set inside the engines' trees; the ten worst setup paths share 29 to
+       37 ps of their clock
 
 The loop's eight stages carry the shorter cycle as they stand. The grade's own synthesis and the repair after the tree
-close every class, and sign-off reads +9.7 ps of setup and +5.0 ps of hold on the routed layout (grade-route-1). No RTL
-change is needed, so the product package and the netlists of the two released levels are unchanged.
+close every class, and the grade's whole sign-off run reads +6.9 ps of setup and +9.1 ps of hold on the final layout
+(closure-3). No RTL change is needed, so the product package and the netlists of the two released levels are
+unchanged.
 
 Starting utilization
 ~~~~~~~~~~~~~~~~~~~~
@@ -1121,12 +1138,15 @@ Clock balance
 ~~~~~~~~~~~~~
 
 On ``css_asap7`` the trees behind the six clock gates set the latest taps, and each other tap is padded in steps of a
-whole delay buffer, about 30 ps at the slow corner, to within 20 ps of the latest. That leaves the tap means 21 ps apart
-and the registers 41 ps apart (grade-route-1, with the released settings). On the grade the window is 8 ps, the delay
-buffers are ``BUFx4_ASAP7_75t_L``, and after the padding each padded tap tries every count of its buffers in the RVT or
-the SLVT twin, which share the footprint, and keeps the one nearest the middle of the window. A twin moves a buffer by
-about 10 ps, so the tap means end 10 ps apart. The middle region holds two taps and three gated trees and keeps 27 ps of
-its own spread.
+whole delay buffer, about 30 ps at the slow corner, to within 20 ps of the latest. On the grade the window is 8 ps, the
+delay buffers are ``BUFx4_ASAP7_75t_L``, and after the padding each padded tap tries every count of its buffers in the
+RVT or the SLVT twin, which share the footprint, and keeps the one nearest the middle of the window. A twin moves a
+buffer by about 10 ps, so the tap means end about 10 ps apart.
+
+With the grade's own pins that took the spread from 40.7 to 34.0 ps at the slow corner and from 51.4 to 35.4 ps at the
+fast one. With the pins of ``css_asap7``, as the drop-in needs, the registers of one engine spread over 32 to 33 ps
+at the slow corner in engines 0 and 1, where the tree builder had left each tree within 1 to 3 ps. The trim then took
+13 ps off the fast corner's spread and nothing off the slow corner's, and moved the insertion about 13 ps later.
 
 .. list-table:: ``clk`` arrival at the registers, sign-off's extraction, in ps (``make clock-report``)
    :header-rows: 1
@@ -1137,23 +1157,38 @@ its own spread.
      - Fast, earliest to latest
      - Fast spread
      - Common clock of the ten worst setup paths
-   * - ``css_asap7``, closure-1
+   * - ``css_asap7``, closure-3
      - 304.3 to 346.5
      - 42.2
      - 167.3 to 208.2
      - 40.9
      -
-   * - ``css_asap7_1180``, released balance (grade-route-1)
+   * - ``css_asap7_1180``, own pins, released balance (grade-route-1)
      - 280.2 to 320.9
      - 40.7
      - 151.4 to 202.8
      - 51.4
      - 28.4 to 35.1
-   * - ``css_asap7_1180``, trimmed (grade-vt-1)
+   * - ``css_asap7_1180``, own pins, trimmed (grade-vt-1)
      - 298.3 to 332.3
      - 34.0
      - 170.8 to 206.2
      - 35.4
      - 29.5 to 38.2
+   * - ``css_asap7_1180``, pins of ``css_asap7``, released balance (grade-clock-1)
+     - 282.8 to 335.7
+     - 52.9
+     - 154.1 to 215.6
+     - 61.6
+     - 28.5 to 45.8
+   * - ``css_asap7_1180``, pins of ``css_asap7``, trimmed (closure-3, the final layout)
+     - 295.7 to 348.3
+     - 52.6
+     - 171.5 to 220.3
+     - 48.8
+     - 29.3 to 37.3
 
-The insertion grows by about 12 ps at the slow corner, since every tap now comes nearer the latest gated tree.
+By region at the slow corner in closure-3, the west region spreads over 1.9 ps, the middle region over 17.2 ps, and
+engines 0, 1 and 2 over 31.7, 32.7 and 13.9 ps. The setup paths that bind lie inside one region, the dispatcher's and
+the engines' own, so the spread between regions costs them little, and the common clock of the ten worst is 29 to 37
+ps. Inside the engines the spread is not reduced, which stays open.

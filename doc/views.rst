@@ -1,9 +1,8 @@
 Hand-off views
 ==============
 
-Each level is handed to chip integration as a set of views of its final layout. ``make views`` builds them for both
-levels into ``build/LEVEL/views/`` and checks them there, and ``make views-css_asap7`` or ``make views-css_ihp``
-builds one level. The views are generated files and are never committed. ``make signoff`` builds them after the
+Each level is handed to chip integration as a set of views of its final layout. ``make views`` builds them for the
+three levels into ``build/LEVEL/views/`` and checks them there, and ``make views-LEVEL`` builds one level. The views are generated files and are never committed. ``make signoff`` builds them after the
 whole sign-off runs, and CI does not.
 
 Views
@@ -30,11 +29,11 @@ Views
      - sign-off's extraction of the final layout at the slow and fast corner
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each mode as the final timing reads them, written out flat
-   * - ``css_asap7_vt_mix.rpt``
-     - the threshold voltage mix of the ASAP7 layout, from ``make vt-report``
+   * - ``css_asap7_vt_mix.rpt``, ``css_asap7_1180_vt_mix.rpt``
+     - the threshold voltage mix of an ASAP7 layout, from ``make vt-report``
 
-The final layout of ``css_asap7`` is the Vt recovery variant in ``results/asap7/css_asap7/vt/``, and that of
-``css_ihp`` the second ECO round in ``results/ihp-sg13g2/css_ihp/eco/``. ``VIEWS_LAYOUT_LEVEL`` names another
+The final layout of ``css_asap7`` is the Vt recovery variant in ``results/asap7/css_asap7/vt/``, that of
+``css_asap7_1180`` the same variant in ``results/asap7/css_asap7_1180/vt/``, and that of ``css_ihp`` the second ECO round in ``results/ihp-sg13g2/css_ihp/eco/``. ``VIEWS_LAYOUT_LEVEL`` names another
 folder of ``6_final`` files, and ``VIEWS_DB_LEVEL``, ``VIEWS_DEF_LEVEL`` and ``VIEWS_GDS_LEVEL`` name the files one
 by one. With ``VIEWS_DB_LEVEL`` empty the views are read from the DEF and the kit's LEF files. A missing file fails
 the target, which builds no layout itself.
@@ -86,44 +85,52 @@ Checks
   edge, and the minimum period of each clock. Every model arc must agree within 1% of its clock's period, read with
   no transition at the ports and the port's own load, and every figure must have its arc.
 
-``make check-views-fault`` damages copies of one level's views (IHP by default, ``VIEWS_FAULT_LEVEL`` names the
-other). It moves a signal pin of the abstract to the top layer, moves the first setup arc of the slow model by 3% of
+``make check-dropin-views`` holds the abstract of ``css_asap7_1180`` to that of ``css_asap7``: the same macro size,
+every pin by name, direction, layer and shape, the supply pins included (``scripts/check_dropin.py``).
+``make check-dropin-views-fault`` moves one pin of a copy and must see the check fail.
+
+``make check-views-fault`` damages copies of one level's views (IHP by default, ``VIEWS_FAULT_LEVEL`` names
+another). It moves a signal pin of the abstract to the top layer, moves the first setup arc of the slow model by 3% of
 the fabric clock's period, writes the fast model in a session with both corners loaded, and gives one instance of
 the netlist a cell that no kit library holds. Each check must fail on its copy with the line that names the fault.
 
 Results
 -------
 
-The figures come from ``make views-css_ihp`` on the IHP layout after the ECO, with the extraction of run signoff-3,
-and from ``make views-css_asap7`` on the ASAP7 route-3 layout read from its DEF, whose own extraction equalled that
-of run signoff-2. That is not the Vt recovery layout that ``make signoff`` hands off on ASAP7. The ASAP7 run built
-and checked every view but the Vt-mix report, and then failed, since no ``vt-report`` target exists yet.
+The figures come from ``make views`` in ``make signoff`` at a1a483e (run closure-3), on the final layouts of the
+three levels with the extraction of their whole runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 37 21 21 21
 
    * - Figure
      - ``css_asap7``
      - ``css_ihp``
+     - ``css_asap7_1180``
    * - Signal and supply pins equal to the DEF's
      - 219 and 2
      - 219 and 2
+     - 219 and 2
    * - Instances linked against the kit at each corner
-     - 62,567
-     - 92,254
+     - 63,857
+     - 93,915
+     - 66,561
    * - Arcs compared at each corner: setup, hold, clock-to-output, minimum period
      - 206, 204, 352, 4
      - 206, 204, 352, 4
+     - 206, 204, 352, 4
    * - Largest difference at the slow corner, share of the period
-     - 0.340% (setup of ``s_axis_tvalid``)
-     - 0.097% (clock-to-output of ``scan_out[3]``)
+     - 0.112% (minimum period of ``clk``)
+     - 0.067% (setup of ``haddr[0]``)
+     - 0.098% (clock-to-output of ``m_axis_tdata[19]``)
    * - Largest difference at the fast corner, share of the period
-     - 0.208% (setup of ``s_axis_tvalid``)
-     - 0.061% (clock-to-output of ``scan_out[4]``)
-   * - Time of ``make views-LEVEL``
-     - 14.2 min: 5.5 extraction, 0.4 views, 8.3 checks
-     - 4.6 min with run signoff-3's extraction: 1.0 views, 3.6 checks
+     - 0.038% (clock-to-output of ``m_axis_tdata[1]``)
+     - 0.048% (setup of ``haddr[2]``)
+     - 0.046% (clock-to-output of ``m_axis_tdata[18]``)
+
+``make check-dropin-views`` found the grade's abstract equal to that of ``css_asap7`` in closure-3, and
+``make check-dropin-views-fault`` saw it fail on the moved pin.
 
 ``make check-views-fault`` on the IHP views failed each check as it should, in 4.7 minutes.
 
