@@ -41,3 +41,8 @@ grade-vt-1,57ce808,css_asap7_1180,GDS after Vt recovery,-0.0053,-0.0502,0.0068,-
 grade-pins-1,b0ddb3a,css_asap7_1180,GDS after Vt recovery,-0.0003,-,-,-,0,-,-,pins copied from css_asap7; setup is the flow's after detailed routing; 10051 cells swapped and none moved; sign-off slack group +0.0069 setup and +0.0091 hold
 grade-clock-1,b0ddb3a,css_asap7_1180,GDS,-,-,-,-,0,-,-,released clock balance with the copied pins for comparison; clk spread 52.9 ps slow and 61.6 ps fast against 52.6 and 48.8 trimmed; sign-off slack group +0.0122 setup and +0.0097 hold
 grade-skew-1,b0ddb3a,css_asap7_1180,detailed routing,0.0008,-,0.0034,-,0,-,-,tree built with -max_skew 15 ps by an uncommitted change; sign-off and clock report cut off when the machine stopped; not adopted
+closure-2,a1a483e,all,cut off,-,-,-,-,-,-,-,clean clone and empty build with make signoff; cut off when the machine stopped during the IHP whole run; no verdict
+closure-3,a1a483e,css_asap7,GDS after Vt recovery,-0.0072,-0.0630,0.0080,-,0,9823,63857,clean clone and empty build with make signoff; whole sign-off run SIGNOFF PASS at +0.0101 setup and +0.0066 hold; figures equal to closure-1
+closure-3,a1a483e,css_ihp,GDS after two ECO rounds,-0.0455,-,0.0709,-,0,1532206,93916,flow's figures; 207 then 696 cells new or resized; whole sign-off run SIGNOFF PASS at +0.0205 setup and +0.0801 hold; figures equal to closure-1
+closure-3,a1a483e,css_asap7_1180,GDS after Vt recovery,-0.0087,-0.1146,0.0093,-,0,10044,66561,flow's own extraction; 10051 cells swapped and none moved; whole sign-off run SIGNOFF OPEN at +0.0069 setup and +0.0091 hold with the bench run compute_reset open
+release-2,00fa192,css_asap7 and css_ihp,whole sign-off runs with --release on the closure-3 layouts,-,-,-,-,-,-,-,SIGNOFF PASS at both levels: css_asap7 28 passed and css_ihp 29 passed with the record check; the grade left out, not signed off
