@@ -106,6 +106,13 @@ row pairs go on until ``STRIPES`` has read 65,535 and then 65,537, across the ca
 half, and a compute reset then clears both. ``make bench-fault`` runs the workload on a copy of the engine whose loop
 clock enable is held at 1, and passes only if the bench fails it at the clock gate check. CI runs all three.
 
+The speed grade ``css_asap7_1180`` runs the RTL and bench of ``css_asap7`` with ``clk`` at 847.0 ps, in sign-off's
+bench run alone, since the four-state runs above would repeat ``css_asap7``'s. There eleven of the twelve runs pass and
+``test=compute_reset`` fails: its write of ``COEF[0]`` in the first ``hclk`` cycle after a compute reset meets the
+block's resend, which is already pending at that period, and gets the ERROR response that the interface specifies
+(closure-3; ``doc/design_review.rst``, case G5). The coverage and mutant runs start from that bench and so measured
+nothing at the grade. The item stands in ``tb/pending``.
+
 The upset interrupt
 ~~~~~~~~~~~~~~~~~~~
 

@@ -262,10 +262,11 @@ Both passed, and their record checks found every recorded figure equal (16 of 16
 They took 36 and 50 minutes. At a release of over 10,000 cells the command leaves out the kit's extra DRC rules on
 IHP, which closure-3 ran and passed.
 
-ci-dry-3: CI at 40f0bf2
------------------------
+ci-dry-3 and ci-dry-4: CI at 40f0bf2 and fc6e853
+-------------------------------------------------
 
-``bash .ci/run`` as above on a clean clone of 40f0bf2, beside the IHP release run: ``14 passed, 0 failed`` in 1,241 s.
+``bash .ci/run`` as above on a clean clone of 40f0bf2, beside the IHP release run: ``14 passed, 0 failed`` in 1,241 s (ci-dry-3). On a clean clone of fc6e853, which
+changes only documents and records, with nothing else running: ``14 passed, 0 failed`` in 1,009 s (ci-dry-4).
 
 Not checked here
 ----------------
