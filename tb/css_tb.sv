@@ -1020,6 +1020,134 @@ module css_tb;
     wait_compute_flush();
   endtask
 
+  // Resend length (doc/plan.rst, Resets): rst_n low at least this long makes the resend of a valid committed set
+  // start by the first hclk edge after the release. Five clk edges after the fall the compute state's first edge in
+  // reset sets the missing flag (its launch flop takes the same value at that edge); the fabric sees it two hclk
+  // edges later, six with the four-sample filter; one hclk cycle more where a commit or resend finishes as the reset
+  // arrives; and with CONFIG_TMR four more for one upset in the handshake synchronizer or its launch flop. The bench
+  // adds a quarter clk cycle, as for the minimum length. +resend_short=N makes it N hclk cycles shorter, to see the
+  // checks fail.
+  int resend_short_cycles;
+
+  function automatic int missing_seen_edges();
+    return CONFIG_TMR ? 6 : 2;
+  endfunction
+
+  function automatic real compute_reset_resend_ns();
+    int hclk_cycles;
+    hclk_cycles = missing_seen_edges() + 1 + (CONFIG_TMR ? 4 : 0) - resend_short_cycles;
+    return 5.0 * clk_period_ns + hclk_cycles * hclk_period_ns + 0.25 * clk_period_ns;
+  endfunction
+
+  // Time of the hclk edge at which the fabric sees the missing flag that a compute reset falling now sets
+  realtime missing_seen_time;
+  bit missing_seen_known;
+
+  task automatic watch_missing_flag();
+    missing_seen_known = 1'b0;
+    repeat (5) @(posedge clk);
+    repeat (missing_seen_edges()) @(posedge hclk);
+    missing_seen_time = $realtime;
+    missing_seen_known = 1'b1;
+  endtask
+
+  // After a compute reset with a valid committed set, the resend starts one hclk edge after the fabric sees the
+  // missing flag, which may be well after the release; COMMIT_PENDING reads 0 until then
+  task automatic wait_resend_done();
+    wait (missing_seen_known);
+    hclk_wait(2);
+    wait_commit_done();
+  endtask
+
+  // What a first-cycle write met
+  typedef enum int {EXPECT_OKAY, EXPECT_ERROR, EXPECT_EITHER, EXPECT_DERIVED} reset_write_expect_t;
+
+  int first_write_okay;
+  bit last_write_derived;
+  real last_write_margin_ns;
+  int first_write_error;
+  int first_write_derived;
+  int first_write_boundary;
+
+  // rst_n falls now and rises low_ns later. In the first hclk cycle after the release the bench writes COEF[0] (or
+  // CTRL with COMMIT set) with a value that differs from the staging set, then reads the register back and STATUS.
+  // An OKAY write is taken and an ERROR one changes nothing, with COMMIT_PENDING reading 1. EXPECT_DERIVED holds the
+  // outcome to the plan's derivation for an idle handshake with a valid committed set: ERROR exactly when the fabric
+  // sees the missing flag before the release. refused returns the response.
+  task automatic compute_reset_first_write(real low_ns, reset_write_expect_t expected, string what, bit write_ctrl,
+                                           output bit refused);
+    ahb_request_t requests [$];
+    ahb_response_t responses [$];
+    logic [15:0] value;
+    logic [31:0] status;
+    realtime release_time;
+    bit derived;
+    value = staging[0] ^ (16'h0001 + 16'(random_below(65535)));
+    reset_flush_done = 1'b0;
+    rst_n = 1'b0;
+    fork
+      watch_missing_flag();
+    join_none
+    #(low_ns);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    hclk_step();
+    if (write_ctrl) requests.push_back(write_request(ADDR_CTRL, 32'h1));
+    else requests.push_back(write_request(ADDR_COEF, {16'h0000, value}));
+    requests.push_back(read_request(write_ctrl ? ADDR_CTRL : ADDR_COEF));
+    requests.push_back(read_request(ADDR_STATUS));
+    ahb_run(requests, responses);
+    refused = responses[0].error;
+    status = responses[2].data;
+    if (responses[1].error || responses[2].error) fail($sformatf("%s: read in the first cycles after the release refused", what));
+    if (refused) begin
+      first_write_error++;
+      if (!write_ctrl && responses[1].data !== {16'h0000, staging[0]}) begin
+        fail($sformatf("%s: refused COEF[0] write changed it: reads 0x%08h, held 0x%04h", what, responses[1].data,
+                       staging[0]));
+      end
+      if (status[0] !== 1'b1) fail($sformatf("%s: write refused with COMMIT_PENDING reading 0 (STATUS 0x%08h)", what, status));
+    end else begin
+      first_write_okay++;
+      if (write_ctrl) begin
+        sets.push_back(staging);
+        committed_valid = 1'b1;
+        commit_outstanding = 1'b1;
+        commit_issued_time = $realtime;
+      end else begin
+        if (responses[1].data !== {16'h0000, value}) begin
+          fail($sformatf("%s: COEF[0] write taken but reads 0x%08h, wrote 0x%04h", what, responses[1].data, value));
+        end
+        staging[0] = value;
+      end
+    end
+    wait (missing_seen_known);
+    derived = committed_valid && missing_seen_time < release_time;
+    last_write_derived = derived;
+    last_write_margin_ns = release_time - missing_seen_time;
+    if (debug_trace) begin
+      $display("trace %0.3f %s: %s, fabric sees the missing flag %0.3f ns before the release", $realtime, what,
+               refused ? "ERROR" : "OKAY", release_time - missing_seen_time);
+    end
+    case (expected)
+      EXPECT_OKAY: if (refused) fail($sformatf("%s: first-cycle write got ERROR, expected OKAY", what));
+      EXPECT_ERROR: if (!refused) fail($sformatf("%s: first-cycle write got OKAY, expected ERROR", what));
+      EXPECT_DERIVED: begin
+        if (last_write_margin_ns < 0.005 && last_write_margin_ns > -0.005) begin
+          // Within 5 ps of the edge either order may show in simulation
+          first_write_boundary++;
+        end else if (refused != derived) begin
+          fail($sformatf("%s: first-cycle write got %s, the derivation gives %s (missing flag seen %0.3f ns before the release)",
+                         what, refused ? "ERROR" : "OKAY", derived ? "ERROR" : "OKAY", release_time - missing_seen_time));
+        end else begin
+          first_write_derived++;
+        end
+      end
+      default: ;
+    endcase
+    wait_compute_flush();
+  endtask
+
   // Run start: both resets, then the bench trusts outputs
   task automatic power_on();
     rst_n = 1'b0;
@@ -1130,11 +1258,17 @@ module css_tb;
     scan_in = '0;
     fabric_reset_edges = 0;
     aligned_time = -1.0;
+    first_write_okay = 0;
+    first_write_error = 0;
+    first_write_derived = 0;
+    first_write_boundary = 0;
+    missing_seen_known = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     debug_trace = $test$plusargs("trace");
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 1.0;
+    if (!$value$plusargs("resend_short=%d", resend_short_cycles)) resend_short_cycles = 0;
     hclk_period_ns = `HCLK_PERIOD_NS;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
     repeat (4) void'(next_random());

@@ -217,6 +217,36 @@
     rst_n = 1'b1;
   endtask
 
+  // The fall of rst_n at 16 offsets across one hclk period, not tied to clk, at the minimum and at the resend
+  // length, each with the first-cycle COEF[0] write; the stream is idle and a valid set is committed. Prints each
+  // outcome with the derivation's and the counts.
+  function automatic string outcome_name(bit refused);
+    return refused ? "ERROR" : "OKAY";
+  endfunction
+
+  task automatic compute_reset_phase_sweep(reset_write_expect_t expect_minimum, reset_write_expect_t expect_resend);
+    int counts [2][2];
+    string length_names [2] = '{"minimum", "resend"};
+    counts = '{'{0, 0}, '{0, 0}};
+    for (int length = 0; length < 2; length++) begin
+      for (int offset = 0; offset < 16; offset++) begin
+        bit refused;
+        hclk_align();
+        #((offset + 0.5) / 16.0 * hclk_period_ns - DRIVE_DELAY);
+        compute_reset_first_write(length == 0 ? compute_reset_minimum_ns() : compute_reset_resend_ns(),
+                                  length == 0 ? expect_minimum : expect_resend,
+                                  $sformatf("%s length, fall at %0d.5/16 hclk", length_names[length], offset), 1'b0, refused);
+        counts[length][refused]++;
+        $display("phase sweep: %s length %0.3f ns, fall at %0d.5/16 of hclk: %s, derivation %s, missing flag seen %0.3f ns before the release",
+                 length_names[length], length == 0 ? compute_reset_minimum_ns() : compute_reset_resend_ns(), offset,
+                 outcome_name(refused), outcome_name(last_write_derived), last_write_margin_ns);
+        wait_resend_done();
+      end
+    end
+    $display("phase sweep counts: minimum length %0d OKAY %0d ERROR, resend length %0d OKAY %0d ERROR", counts[0][0],
+             counts[0][1], counts[1][0], counts[1][1]);
+  endtask
+
   // Run 3: compute reset alone in mid-traffic, and accesses in the first cycle after it
   task automatic test_compute_reset();
     case_data_t work;
@@ -227,6 +257,7 @@
     split_stripes(work, starts);
     power_on();
     commit_set(work.coef);
+    compute_reset_phase_sweep(EXPECT_OKAY, EXPECT_OKAY);
     write_register(ADDR_IRQ_ENABLE, 32'h7);
     clear_interrupts();
 
