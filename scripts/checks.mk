@@ -43,7 +43,7 @@ targets_run = $($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/targets.tcl LOG_DIR=
 	RUN_LOG_NAME_STEM=$(2) TARGETS_FIGURES=$(abspath $(OWNCHECK)/$(1)/targets)/$(2).txt $(3) > /dev/null \
 	|| { tail -20 $(OWNCHECK)/$(1)/targets/$(2).log; exit 1; }
 
-.PHONY: own-checks scan-flush xcheck xcheck-rtl xcheck-netlist targets bench bench-long bench-fault
+.PHONY: own-checks scan-flush xcheck xcheck-rtl xcheck-netlist targets bench bench-long bench-fault bench-reset-fault
 
 define owncheck_level
 UTILIZATION_CEILING_$(1) := $$(call flow_setting,$(1),UTILIZATION_CEILING)
@@ -191,6 +191,28 @@ bench-fault:
 	@! { $(call bench_runs,$(OWNCHECK)/bench_fault,css_asap7 with the gate held open); }
 	grep -q "let [0-9]* clk edges through in [0-9]* idle cycles" $(OWNCHECK)/bench_fault/test=workload.log
 	@echo "bench-fault: the held-open clock gate failed the bench, as it must"
+
+# The compute reset run seen to fail: on a copy of the register file that takes a coefficient write while a commit
+# is pending, and on the bench with the resend length one hclk cycle short, where a reset that clears the acknowledge
+# of a finishing commit leaves the first cycle after the release between the commit's end and the resend's start
+BENCH_RESET_FAULT := $(OWNCHECK)/bench_reset_fault
+
+bench-reset-fault:
+	rm -rf $(BENCH_RESET_FAULT)
+	mkdir -p $(BENCH_RESET_FAULT)
+	sed "s/^  assign refused = hwrite & (index\[4\] | (index == INDEX_CTRL)) & busy;/  assign refused = hwrite \& (index == INDEX_CTRL) \& busy;/" \
+		rtl/css_regs.sv > $(BENCH_RESET_FAULT)/css_regs.sv
+	grep -q "^  assign refused = hwrite & (index == INDEX_CTRL) & busy;" $(BENCH_RESET_FAULT)/css_regs.sv
+	python3 scripts/bench_sources.py --design designs/css_asap7.json --run +test=compute_reset \
+		--replace rtl/css_regs.sv=$(BENCH_RESET_FAULT)/css_regs.sv --out $(BENCH_RESET_FAULT)/regs
+	@! { $(call bench_runs,$(BENCH_RESET_FAULT)/regs,css_asap7 with coefficient writes taken while a commit is pending); }
+	grep -q "first-cycle write got OKAY, expected ERROR" $(BENCH_RESET_FAULT)/regs/test=compute_reset.log
+	python3 scripts/bench_sources.py --design designs/css_asap7.json --run "+test=compute_reset +resend_short=1" \
+		--out $(BENCH_RESET_FAULT)/short
+	@! { $(call bench_runs,$(BENCH_RESET_FAULT)/short,css_asap7 with the resend length one hclk cycle short); }
+	grep -q "resend length, [0-9]* clk cycles into a commit: first-cycle write got OKAY, expected ERROR" \
+		$(BENCH_RESET_FAULT)/short/test=compute_reset,resend_short=1.log
+	@echo "bench-reset-fault: the compute reset run failed on both faults, as it must"
 
 # The speed grade takes the slot of css_asap7, so its die, pins and supply grid must equal those of css_asap7.
 # DROPIN_DEF_<level> names another layout, such as the final DEF.

@@ -1106,7 +1106,11 @@ module css_tb;
         fail($sformatf("%s: refused COEF[0] write changed it: reads 0x%08h, held 0x%04h", what, responses[1].data,
                        staging[0]));
       end
-      if (status[0] !== 1'b1) fail($sformatf("%s: write refused with COMMIT_PENDING reading 0 (STATUS 0x%08h)", what, status));
+      // A commit in flight may finish between the write and the STATUS read; a resend cannot
+      if (status[0] !== 1'b1 && !commit_outstanding) begin
+        fail($sformatf("%s: write refused with COMMIT_PENDING reading 0 and no commit in flight (STATUS 0x%08h)", what,
+                       status));
+      end
     end else begin
       first_write_okay++;
       if (write_ctrl) begin

@@ -252,18 +252,90 @@
     case_data_t work;
     int starts [$];
     logic [31:0] status;
-    watchdog_cycles = 120000;
+    int handshake_cycles;
+    int handshake_clk_cycles;
+    bit refused;
+    longint accepted_before;
+    watchdog_cycles = 400000;
     load_case("workload", work);
     split_stripes(work, starts);
     power_on();
     commit_set(work.coef);
-    compute_reset_phase_sweep(EXPECT_OKAY, EXPECT_OKAY);
+    compute_reset_phase_sweep(EXPECT_DERIVED, EXPECT_ERROR);
+
+    // A commit in the first cycle after a reset of the resend length is refused and starts nothing
+    write_set(bt709_coef);
+    if (staging == sets[sets.size() - 1]) fail("the staging set equals the committed one, so a wrong commit would not show");
+    clear_interrupts();
+    hclk_align();
+    #(0.3 * hclk_period_ns);
+    compute_reset_first_write(compute_reset_resend_ns(), EXPECT_ERROR, "CTRL commit after a reset of the resend length",
+                              1'b1, refused);
+    wait_resend_done();
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'h1, "after a refused commit and the resend");
+    queue_stripe(work, 0, 2);
+    wait_output_drained();
+    if (stripes_done != 1 || last_matched_set != sets.size() - 1) fail("the resend did not load the committed set");
+
+    // Resend length in each clk cycle of a commit's handshake, rst_n falling just after a clk edge
+    measure_commit_cycles(work.coef, handshake_cycles);
+    handshake_clk_cycles = int'((handshake_cycles + 2) * hclk_period_ns / clk_period_ns) + 1;
+    for (int cycle = 0; cycle <= handshake_clk_cycles; cycle++) begin
+      write_set(cycle % 2 == 0 ? bt709_coef : work.coef);
+      issue_commit();
+      repeat (cycle + 1) @(posedge clk);
+      #(0.05 * clk_period_ns);
+      compute_reset_first_write(compute_reset_resend_ns(), EXPECT_ERROR,
+                                $sformatf("resend length, %0d clk cycles into a commit", cycle), 1'b0, refused);
+      wait_resend_done();
+    end
+    $display("resend length over a commit: %0d resets in %0d clk cycles of a %0d hclk cycle handshake", handshake_clk_cycles + 1,
+             handshake_clk_cycles + 1, handshake_cycles);
+    queue_stripe(work, 64, 2);
+    wait_output_drained();
+    if (last_matched_set != sets.size() - 1) fail("the last set committed across the resets was not applied");
+
+    // rst_n alone at its minimum length from random start states
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      int action;
+      stall_pattern_running = 1'b1;
+      fork
+        run_stall_pattern();
+      join_none
+      queue_stripe(work, random_below(768), 2 * (1 + random_below(4)));
+      if (random_below(2) == 1) queue_stripe(work, random_below(768), 2);
+      hclk_wait(random_below(120));
+      action = random_below(3);
+      if (action == 0) begin
+        write_set(random_below(2) == 1 ? bt709_coef : work.coef, 0, random_below(16));
+      end else if (action == 1) begin
+        write_set(random_below(2) == 1 ? bt709_coef : work.coef);
+        issue_commit();
+      end
+      hclk_wait(random_below(150));
+      stall_pattern_running = 1'b0;
+      input_drop = 1'b1;
+      @(posedge clk);
+      #((0.05 + 0.9 * random_below(1000) / 1000.0) * clk_period_ns);
+      compute_reset_first_write(compute_reset_minimum_ns(), EXPECT_EITHER,
+                                $sformatf("random start %0d, minimum length", iteration), random_below(3) == 0, refused);
+      wait_resend_done();
+      expect_status(3'b100, $sformatf("random start %0d, after the resend", iteration), 400);
+      queue_stripe(work, random_below(768), 2);
+      wait_output_drained();
+      if (stripes_done != 1) fail($sformatf("random start %0d: %0d stripes after the reset", iteration, stripes_done));
+      if (last_matched_set != sets.size() - 1) fail($sformatf("random start %0d: the committed set was not applied", iteration));
+    end
+    $display("first-cycle writes after a compute reset: %0d OKAY, %0d ERROR, %0d as derived, %0d within 5 ps of the edge",
+             first_write_okay, first_write_error, first_write_derived, first_write_boundary);
+
     write_register(ADDR_IRQ_ENABLE, 32'h7);
     clear_interrupts();
 
     // Reset in the middle of stripe 1
+    accepted_before = accepted_beats;
     queue_beats(work, 0, work.inputs.size());
-    wait_accepted(starts[1] + 200);
+    wait_accepted(accepted_before + starts[1] + 200);
     compute_reset_with_beat_taken();
     hclk_step();
     write_then_read(ADDR_IRQ_ENABLE, 32'h3, "the compute reset");
@@ -284,15 +356,18 @@
     latest_ready_edge = -1;
     first_ready_edge = -1;
     fork
-      compute_reset_pulse(compute_reset_minimum_ns(), 0.61);
+      begin
+        @(posedge clk);
+        #(0.61 * clk_period_ns);
+        compute_reset_first_write(compute_reset_minimum_ns(), EXPECT_EITHER, "minimum length with the input waiting",
+                                  1'b0, refused);
+      end
       begin
         wait (edges_low > RESET_EDGES);
         first_ready_edge = -1;
         input_hold = 1'b0;
       end
     join
-    hclk_step();
-    write_then_read(ADDR_COEF, {16'h0000, staging[0]}, "the compute reset");
     read_register(ADDR_STATUS, status);
     wait_compute_flush();
     wait_output_drained();
@@ -310,6 +385,7 @@
     int starts [$];
     int fabric_cycles;
     logic [31:0] value;
+    bit refused;
     watchdog_cycles = 150000;
     load_case("workload", work);
     split_stripes(work, starts);
@@ -335,8 +411,10 @@
     if (stripes_done != 4) fail($sformatf("%0d stripes out of 4 across the fabric reset", stripes_done));
     expect_status_counts(4, 0);
 
-    // Compute reset with no committed copy left: the block waits for software
-    compute_reset_now();
+    // Compute reset with no committed copy left: no resend, a first-cycle write is taken, the block waits for software
+    hclk_align();
+    #(0.45 * hclk_period_ns);
+    compute_reset_first_write(compute_reset_resend_ns(), EXPECT_OKAY, "resend length with no committed set", 1'b0, refused);
     expect_status(3'b010, "compute reset after the fabric reset");
     value = 32'(output_beats);
     queue_stripe(work, 0, 4);
@@ -656,10 +734,11 @@
     case_data_t data_a;
     case_data_t data_b;
     int handshake_cycles;
+    int handshake_clk_cycles;
     int fabric_cycles;
     int status_cycles;
     int total_refusals;
-    watchdog_cycles = 300000;
+    watchdog_cycles = 600000;
     load_case("commit_a", data_a);
     load_case("commit_b", data_b);
     power_on();
@@ -759,20 +838,26 @@
 
     $display("reset sweep: %0d commits refused while a resend was pending", total_refusals);
 
-    // Compute reset in each clk cycle of a commit
-    for (int cycle = 0; cycle <= status_cycles; cycle++) begin
+    // Compute reset in each clk cycle of a commit's whole handshake, with a first-cycle write
+    first_write_okay = 0;
+    first_write_error = 0;
+    handshake_clk_cycles = int'((handshake_cycles + 2) * hclk_period_ns / clk_period_ns) + 1;
+    for (int cycle = 0; cycle <= handshake_clk_cycles; cycle++) begin
+      bit refused;
       write_set(cycle % 2 == 0 ? data_b.coef : data_a.coef);
       issue_commit();
-      reset_flush_done = 1'b0;
-      repeat (cycle) @(posedge clk);
-      compute_reset_pulse(compute_reset_minimum_ns(), 0.5);
-      wait_compute_flush();
-      wait_commit_done();
+      repeat (cycle + 1) @(posedge clk);
+      #(0.5 * clk_period_ns);
+      compute_reset_first_write(compute_reset_minimum_ns(), EXPECT_EITHER,
+                                $sformatf("minimum length, %0d clk cycles into a commit", cycle), cycle % 3 == 2, refused);
+      wait_resend_done();
       expect_status(3'b100, "after a compute reset over a commit");
       queue_stripe(data_a, 32 * cycle, 2);
       wait_output_drained();
       if (last_matched_set != sets.size() - 1) fail("the set committed across a compute reset was not applied");
     end
+    $display("minimum length over a commit: %0d resets in %0d clk cycles of a %0d hclk cycle handshake, first-cycle writes %0d OKAY %0d ERROR",
+             handshake_clk_cycles + 1, handshake_clk_cycles + 1, handshake_cycles, first_write_okay, first_write_error);
     finish_checks();
   endtask
 
