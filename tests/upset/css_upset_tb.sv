@@ -1114,6 +1114,341 @@ module css_upset_tb;
     $display("s4: later stripes checked against commit_b from beat %0d", out_limit_other);
   endtask
 
+  // Test resend: compute resets of the resend length, each with one flip on the missing flag's way to the fabric
+  // side, and a COEF[0] write in the first hclk cycle after the release, which the pending resend must refuse
+  int resend_short;
+  realtime clk_rise;
+  realtime clk_rise_before;
+  realtime hclk_rise;
+  realtime hclk_rise_before;
+
+  always @(posedge clk) begin
+    clk_rise_before = clk_rise;
+    clk_rise = $realtime;
+  end
+
+  always @(posedge hclk) begin
+    hclk_rise_before = hclk_rise;
+    hclk_rise = $realtime;
+  end
+
+  // Resend length: 5 clk cycles to the flag, then 2 + 4 hclk cycles through the synchronizer and its filter, 1 for a
+  // handshake that ends as the reset arrives and 4 for one upset, with a quarter clk cycle of margin.
+  // +resend_short=N takes N hclk cycles off.
+  function automatic realtime resend_length();
+    return 5.0 * CLK_PERIOD_NS + (11 - resend_short) * HCLK_PERIOD_NS + 0.25 * CLK_PERIOD_NS;
+  endfunction
+
+  function automatic string response_name(bit error);
+    if (error) return "ERROR";
+    return "OKAY";
+  endfunction
+
+  function automatic realtime next_hclk_edge(realtime after, realtime period);
+    realtime edge_time;
+    edge_time = hclk_rise;
+    while (edge_time <= after) edge_time += period;
+    return edge_time;
+  endfunction
+
+  // Edges are counted from the first hclk edge after the clk edge that sets the flag. The flag reaches the second
+  // stage at edge 2 and the filter's level at edge 6. A second stage flipped after edge k (2 to 5) restarts the
+  // four-sample window, so the level comes at edge k + 5, and flipped after edge 1 it shows the flag a cycle early.
+  function automatic int level_edge_after_second(int k);
+    if (k == 1) return 5;
+    if (k >= 2 && k <= 5) return k + 5;
+    return 6;
+  endfunction
+
+  // Set at the fall, by the flip and by the watcher of each reset
+  realtime crossing_flag_edge;
+  realtime crossing_first_edge;
+  realtime crossing_clk_period;
+  realtime crossing_hclk_period;
+  int crossing_flag_clk;
+  int crossing_launch_clk;
+  int crossing_level_edge;
+  int crossing_start_edge;
+  int flip_level_edge;
+  string flip_timing;
+
+  task automatic watch_crossing();
+    crossing_flag_clk = -1;
+    crossing_launch_clk = -1;
+    crossing_level_edge = -1;
+    crossing_start_edge = -1;
+    fork
+      for (int i = 1; i <= 8 && (crossing_flag_clk < 0 || crossing_launch_clk < 0); i++) begin
+        @(posedge clk);
+        #(2 * DRIVE_DELAY);
+        if (crossing_flag_clk < 0 && dut.u_config_sync.missing === 1'b1) crossing_flag_clk = i;
+        if (crossing_launch_clk < 0 && dut.u_config_sync.launch.missing_launch === 1'b1) crossing_launch_clk = i;
+      end
+      begin
+        #(crossing_first_edge - $realtime - 0.1);
+        for (int i = 1; i <= 24 && crossing_start_edge < 0; i++) begin
+          @(posedge hclk);
+          #(2 * DRIVE_DELAY);
+          if (crossing_level_edge < 0 && dut.u_config_sync.missing_seen === 1'b1) crossing_level_edge = i;
+          if (dut.u_config_sync.active === 1'b1 && dut.u_config_sync.resend === 1'b1) crossing_start_edge = i;
+        end
+      end
+    join
+  endtask
+
+  // One flip of the flag's bit, held for one cycle of the flop's clock. A stage flips after hclk edge timing (edge 0
+  // comes before the flag's clk edge). The launch flop flips after clk edge timing (5 is the flag's edge) while the
+  // reset reloads it, and the first stage takes the flipped value if an hclk edge falls in that clk cycle.
+  task automatic resend_flip(string site, int timing);
+    realtime target;
+    logic old_value;
+    int covered;
+    flip_level_edge = 6;
+    flip_timing = "none";
+    case (site)
+      "first", "second": begin
+        target = crossing_first_edge + (timing - 1) * crossing_hclk_period;
+        #(target - $realtime - 0.1);
+        @(posedge hclk);
+        #(DRIVE_DELAY);
+        if (site == "first") begin
+          old_value = dut.u_config_sync.u_fabric_sync.first_stage[1];
+          flip_value[1:0] = dut.u_config_sync.u_fabric_sync.first_stage ^ 2'b10;
+          force dut.u_config_sync.u_fabric_sync.first_stage = flip_value[1:0];
+          #(FLIP_HOLD);
+          release dut.u_config_sync.u_fabric_sync.first_stage;
+          flip_level_edge = level_edge_after_second(timing + 1);
+        end else begin
+          old_value = dut.u_config_sync.u_fabric_sync.second_stage[1];
+          flip_value[1:0] = dut.u_config_sync.u_fabric_sync.second_stage ^ 2'b10;
+          force dut.u_config_sync.u_fabric_sync.second_stage = flip_value[1:0];
+          #(FLIP_HOLD);
+          release dut.u_config_sync.u_fabric_sync.second_stage;
+          flip_level_edge = level_edge_after_second(timing);
+        end
+        flip_timing = $sformatf("after hclk edge %0d, %0b to %0b", timing, old_value, ~old_value);
+      end
+      "launch": begin
+        target = crossing_flag_edge + (timing - 5) * crossing_clk_period;
+        #(target - $realtime - 0.1);
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        old_value = dut.u_config_sync.launch.missing_launch;
+        if (dut.core_reset !== 1'b1 || old_value !== 1'b1) begin
+          fail($sformatf("launch flop not held at 1 by the reset at clk edge %0d (core_reset %b, flop %b)", timing,
+                         dut.core_reset, old_value));
+        end
+        flip_value[0] = ~old_value;
+        force dut.u_config_sync.launch.missing_launch = flip_value[0];
+        #(FLIP_HOLD);
+        release dut.u_config_sync.launch.missing_launch;
+        covered = 0;
+        for (int j = 1; j <= 24; j++) begin
+          target = crossing_first_edge + (j - 1) * crossing_hclk_period;
+          if (target > clk_rise && target < clk_rise + crossing_clk_period) covered = j;
+        end
+        if (covered > 0) flip_level_edge = level_edge_after_second(covered + 1);
+        if (covered > 0) flip_timing = $sformatf("after clk edge %0d, over hclk edge %0d", timing, covered);
+        else flip_timing = $sformatf("after clk edge %0d, no hclk edge", timing);
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Flip sites of the test, by number
+  string resend_sites [4];
+  int resend_flips [4];
+  int resend_worst [4];
+  int resend_resets;
+  int resend_refused;
+  int resend_taken;
+  int resend_delay_low;
+  int resend_delay_high;
+
+  initial begin
+    resend_sites[0] = "none";
+    resend_sites[1] = "first";
+    resend_sites[2] = "second";
+    resend_sites[3] = "launch";
+  end
+
+  // One compute reset with its flip and the write after the release
+  task automatic resend_reset(int site_number, int timing);
+    string site;
+    realtime fall_time;
+    realtime release_time;
+    realtime gap;
+    realtime best_gap;
+    int best;
+    int release_edge;
+    int waited;
+    logic [15:0] value;
+    logic [31:0] coef_read;
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit write_error;
+    bit read_error;
+    bit status_error;
+    bit good;
+    bit derived_error;
+    string label;
+
+    site = resend_sites[site_number];
+    if (dut.u_config_sync.active !== 1'b0 || dut.u_config_sync.missing_seen !== 1'b0
+        || dut.u_config_sync.valid !== 1'b1) begin
+      fail("a reset began without an idle handshake and a valid committed set");
+    end
+
+    // rst_n falls 1 ps after the clk edge whose fifth successor leads the next hclk edge most, the phase in which the
+    // flag reaches the fabric side latest
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    crossing_clk_period = clk_rise - clk_rise_before;
+    crossing_hclk_period = hclk_rise - hclk_rise_before;
+    best = 0;
+    best_gap = -1.0;
+    for (int i = 0; i < 7; i++) begin
+      realtime flag_edge;
+      flag_edge = clk_rise + (i + 5) * crossing_clk_period;
+      gap = next_hclk_edge(flag_edge, crossing_hclk_period) - flag_edge;
+      if (gap > best_gap) begin
+        best = i;
+        best_gap = gap;
+      end
+    end
+    repeat (best) @(posedge clk);
+    if (best > 0) #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    fall_time = $realtime;
+    crossing_flag_edge = clk_rise + 5 * crossing_clk_period;
+    crossing_first_edge = next_hclk_edge(crossing_flag_edge, crossing_hclk_period);
+    value = coef_main[0] ^ 16'(1 + random_below(65535));
+    fork
+      watch_crossing();
+      resend_flip(site, timing);
+      begin
+        #(resend_length());
+        rst_n = 1'b1;
+        release_time = $realtime;
+
+        // First hclk cycle after the release
+        ahb_transfer(1'b1, ADDR_COEF, {16'd0, value}, unused, write_error);
+        ahb_transfer(1'b0, ADDR_COEF, 32'd0, coef_read, read_error);
+        ahb_transfer(1'b0, ADDR_STATUS, 32'd0, status, status_error);
+      end
+    join
+    release_edge = 1;
+    while (crossing_first_edge + (release_edge - 1) * crossing_hclk_period <= release_time) release_edge++;
+
+    resend_resets++;
+    if (write_error) resend_refused++;
+    else resend_taken++;
+    label = site == "none" ? "no flip" : $sformatf("%s %s", site, flip_timing);
+    good = 1'b1;
+    if (!write_error) begin
+      fail($sformatf("%s: COEF[0] write in the first cycle after the release answered OKAY", label));
+      good = 1'b0;
+    end
+    if (read_error || status_error) begin
+      fail($sformatf("%s: a read after the release answered ERROR", label));
+      good = 1'b0;
+    end
+    if (coef_read[15:0] !== (write_error ? coef_main[0] : value)) begin
+      fail($sformatf("%s: COEF[0] reads %04h after a write of %04h that answered %s", label, coef_read[15:0], value,
+                     response_name(write_error)));
+      good = 1'b0;
+    end
+    if (status[0] !== 1'b1 || status[2] !== 1'b1) begin
+      fail($sformatf("%s: STATUS reads 0x%0h after the release, COMMIT_PENDING and COMMITTED_VALID must read 1",
+                     label, status));
+      good = 1'b0;
+    end
+
+    // The edges against the derivation
+    if (crossing_flag_clk != 5 || crossing_launch_clk != (site == "launch" && timing == 5 ? 6 : 5)) begin
+      fail($sformatf("%s: flag set at clk edge %0d and launched at %0d, derived 5", label, crossing_flag_clk,
+                     crossing_launch_clk));
+      good = 1'b0;
+    end
+    if (crossing_level_edge != flip_level_edge || crossing_start_edge != crossing_level_edge + 1) begin
+      fail($sformatf("%s: fabric sees the flag at hclk edge %0d and starts the resend at %0d, derived %0d and %0d",
+                     label, crossing_level_edge, crossing_start_edge, flip_level_edge, flip_level_edge + 1));
+      good = 1'b0;
+    end
+    derived_error = crossing_start_edge > 0 && crossing_start_edge <= release_edge;
+    if (write_error != derived_error) begin
+      fail($sformatf("%s: write answered %s, the derivation gives %s for a resend from hclk edge %0d", label,
+                     response_name(write_error), response_name(derived_error), crossing_start_edge));
+      good = 1'b0;
+    end
+    resend_flips[site_number]++;
+    if (crossing_level_edge - 6 < resend_delay_low) resend_delay_low = crossing_level_edge - 6;
+    if (crossing_level_edge - 6 > resend_delay_high) resend_delay_high = crossing_level_edge - 6;
+    if (crossing_level_edge - 6 > resend_worst[site_number]) resend_worst[site_number] = crossing_level_edge - 6;
+    $display("resend %s: flag at clk edge %0d, hclk edge 1 %0.3f ns later, level at hclk edge %0d, resend from %0d, release before %0d: write %s, COEF[0] %04h, STATUS %0h, %s",
+             label, crossing_flag_clk, crossing_first_edge - crossing_flag_edge, crossing_level_edge,
+             crossing_start_edge, release_edge, response_name(write_error), coef_read[15:0], status[2:0],
+             good ? "pass" : "FAIL");
+
+    // The resend starts, ends with the set loaded, and raises no interrupt
+    waited = 0;
+    while (dut.u_config_sync.active !== 1'b1 && waited < 100) begin
+      @(negedge hclk);
+      waited++;
+    end
+    if (dut.u_config_sync.active !== 1'b1) fail($sformatf("%s: the resend never started", label));
+    while ((dut.u_config_sync.active !== 1'b0 || dut.u_config_sync.missing_seen !== 1'b0) && waited < 400) begin
+      @(negedge hclk);
+      waited++;
+    end
+    if (dut.u_config_sync.active !== 1'b0) fail($sformatf("%s: the resend did not end", label));
+    if (dut.u_config_sync.missing !== 1'b0) fail($sformatf("%s: the compute side still misses its set", label));
+    for (int i = 0; i < 16; i++) begin
+      if (dut.u_config_sync.shadow[16*i +: 16] !== coef_main[i]) fail($sformatf("%s: shadow COEF[%0d] differs", label, i));
+    end
+    if (!write_error) write_register(ADDR_COEF, {16'd0, coef_main[0]});
+    read_register(ADDR_STATUS, status);
+    if (status[2:0] !== 3'b100) fail($sformatf("%s: STATUS reads 0x%0h after the resend", label, status));
+    read_register(ADDR_IRQ_STATUS, status);
+    if (status[0] !== 1'b0) fail($sformatf("%s: the resend set COMMIT_DONE", label));
+    repeat (8) @(posedge hclk);
+  endtask
+
+  task automatic test_resend();
+    logic [31:0] value;
+
+    load_case("workload");
+    write_set(coef_main);
+    commit_and_wait(400);
+    read_register(ADDR_IRQ_STATUS, value);
+    if (value[0] !== 1'b0) fail("COMMIT_DONE still set after its clear");
+    $display("resend: rst_n low %0.3f ns (5 clk + %0d hclk cycles + 1/4 clk cycle), clocks at %0.3f and %0.3f ns",
+             resend_length(), 11 - resend_short, clk_rise - clk_rise_before, hclk_rise - hclk_rise_before);
+
+    resend_resets = 0;
+    resend_refused = 0;
+    resend_taken = 0;
+    resend_delay_low = 0;
+    resend_delay_high = 0;
+    for (int site = 0; site < 4; site++) begin
+      resend_flips[site] = 0;
+      resend_worst[site] = -10;
+    end
+
+    // A reset without a flip, then each stage over hclk edges 0 to 6 and the launch flop over clk edges 5 to 21
+    resend_reset(0, 0);
+    for (int site = 1; site < 4; site++) begin
+      for (int timing = site == 3 ? 5 : 0; timing <= (site == 3 ? 21 : 6); timing++) resend_reset(site, timing);
+      if (resend_worst[site] != 4) fail($sformatf("no %s flip delayed the level by 4 hclk cycles", resend_sites[site]));
+    end
+
+    read_upsets(value);
+    if (value !== 32'd0) fail($sformatf("UPSETS reads 0x%08h after synchronizer flips alone", value));
+    $display("resend: %0d resets, %0d without a flip, flips first %0d, second %0d, launch %0d, level delay %0d to %0d hclk cycles, writes %0d ERROR %0d OKAY",
+             resend_resets, resend_flips[0], resend_flips[1], resend_flips[2], resend_flips[3], resend_delay_low,
+             resend_delay_high, resend_refused, resend_taken);
+  endtask
+
   // Test s3: single copies of the stream's valid, occupancy, pointer and marker bits flip while they are live, from
   // the input skid to the output skid, and every beat must still be exact
   localparam int S3_SITES = 25;
@@ -1283,6 +1618,7 @@ module css_upset_tb;
     if (!$value$plusargs("output_stall=%d", output_stall_percent)) output_stall_percent = 10;
     double_flip = $test$plusargs("double");
     if (!$value$plusargs("s3_site=%s", s3_site)) s3_site = "all";
+    if (!$value$plusargs("resend_short=%d", resend_short)) resend_short = 0;
     trace = $test$plusargs("trace");
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
     error_count = 0;
@@ -1314,6 +1650,7 @@ module css_upset_tb;
       "inject": test_inject("workload");
       "s4": test_s4();
       "s3": test_s3();
+      "resend": test_resend();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -16,9 +16,11 @@ while [ $# -gt 0 ]; do
     --seed) seed=$2; shift 2 ;;
     --double) plusargs+=(+double); shift ;;
     --s3-site) plusargs+=("+s3_site=$2"); shift 2 ;;
+    --resend-short) plusargs+=("+resend_short=$2"); shift 2 ;;
     --four-state-only) verilator_run=0; shift ;;
     *)
-      echo "usage: $0 [--test inject|s4|s3]... [--seed N] [--double] [--s3-site all|SITE] [--four-state-only]"
+      echo "usage: $0 [--test inject|s4|s3|resend]... [--seed N] [--double] [--s3-site all|SITE] [--resend-short N]" \
+        "[--four-state-only]"
       echo "s3 sites: input-skid-last front-end decimator-end input-skid-first input-first decimator-first" \
         "packer-last packer-sent input-ready input-valid input-grant front-valid decimator-filtered decimator-odd" \
         "upsampler-source upsampler target-delay target-place target-select dispatch-difference dispatch packer" \
@@ -29,7 +31,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-[ ${#tests[@]} -eq 0 ] && tests=(inject s4 s3)
+[ ${#tests[@]} -eq 0 ] && tests=(inject s4 s3 resend)
 
 verdict() {
   echo "$1"
@@ -59,7 +61,7 @@ check_log() {
   local log=$1 name=$2 label=$3
   local last
   last=$(grep -E "^TEST $name (PASS|FAIL)" "$log" | tail -1)
-  grep -E "^(ERROR|UPSETS|flips made|s3:|s4:|irq rose|[0-9]+ css_tmr_reg|[0-9]+ wrong output beats)" "$log" \
+  grep -E "^(ERROR|UPSETS|flips made|s3:|s4:|resend:|irq rose|[0-9]+ css_tmr_reg|[0-9]+ wrong output beats)" "$log" \
     | head -20 | sed "s/^/  /"
   if [ "$last" = "TEST $name PASS" ]; then
     echo "$label $name: pass"
