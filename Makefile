@@ -113,6 +113,14 @@ check-layer-rc-fault:
 upset:
 	tests/upset/run.sh
 
+# The resend test seen to fail with a compute reset two hclk cycles shorter than the IHP resend length
+.PHONY: upset-resend-fault
+upset-resend-fault:
+	! UPSET_BUILD=$(BUILD)/upset_resend_fault tests/upset/run.sh --test resend --resend-short 2 \
+		> $(BUILD)/upset_resend_fault.log 2>&1
+	grep -q "COEF\[0\] write in the first cycle after the release answered OKAY" $(BUILD)/upset_resend_fault.log
+	@echo "upset-resend-fault: the resend test failed with the shorter reset, as it must"
+
 # Feed points of the SoC's supply in each level's [power] table, held to a layout's top straps. The table is
 # written from the routed DEF by scripts/power_sources.py --write, and the placed DEF has the same grid.
 POWER_DEF_css_asap7 ?= $(BUILD)/css_asap7/placed.def
@@ -449,8 +457,7 @@ include scripts/views.mk
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 6
 SIGNOFF_RUN_FLAGS ?= --record
-# The speed grade's bench run compute_reset fails at its period and stands in tb/pending
-SIGNOFF_OPEN_LEVELS := css_asap7_1180
+SIGNOFF_OPEN_LEVELS :=
 SIGNOFF_LAYOUT_css_asap7 := css_asap7-vt
 SIGNOFF_LAYOUT_css_ihp := css_ihp-eco
 SIGNOFF_LAYOUT_css_asap7_1180 := css_asap7_1180-vt

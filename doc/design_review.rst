@@ -214,12 +214,84 @@ its layout was built. A later change to the step loop's stages gets a row here b
    * - G5
      - medium
      - After a compute reset alone the fabric side resends its committed set, and while the resend is pending a
-       ``COEF`` write gets the ERROR response that *Powell-CSS interface* specifies. At 847 ps the compute side's
-       request crosses before the first ``hclk`` cycle after the reset, so the bench's write of ``COEF[0]`` in that
-       cycle, which expects OKAY, is refused. At 941.2 ps the run passes: the write comes before the resend.
-     - None in the design: the response is the specified one, and the bench is locked at its release 1.0 content.
-       The run stands as an open item of the grade in ``tb/pending``, with the coverage, mutant and netlist runs
-       that repeat it, and the grade is not signed off. Software that writes a coefficient just after a compute
-       reset waits for ``STATUS.COMMIT_PENDING`` to read 0 (*Powell-CSS integration notes*, Speed grade).
-     - bench run ``test=compute_reset`` in the grade's whole run: fails at 0.86 and 0.847 ns and passes at 0.90 and
-       0.9412 ns; open at closure-3
+       ``COEF`` write gets the ERROR response that ``doc/interface.rst`` specifies. The compute side's reset sets the
+       set-missing flag at its first edge in reset, the flag crosses to ``hclk`` during the reset, and the fabric side
+       starts the resend as soon as it sees it. Whether the bench's write of ``COEF[0]`` in the first ``hclk`` cycle
+       after a reset of the minimum length meets the resend therefore depends on the phase of the two clocks when
+       ``rst_n`` falls, not on the grade's period alone. The bench ran one phase, which passed at 941.2 ps and failed
+       at 847 ps. Swept over 16 phases, the write is refused at 9 of them at 847 ps, 6 at 941.2 ps and none on IHP.
+     - None in the design: the response is the specified one. The interface now gives a resend length beside the
+       minimum length, and the bench accepts either outcome at the minimum length and holds each to the derivation
+       (cases C1 to C6 below).
+     - the phase sweep of ``test=compute_reset`` against the released expectation, which fails at all three levels
+       (reset-cause-1); the grade's bench run passes with the new expectations (reset-bench-1)
+
+Compute reset review
+--------------------
+
+The grade's failing bench run (G5) led to a reading of the handshake RTL against the interface for every write that
+can meet a compute reset. The cases below came out of it. Their fixes change the specification and the bench, and
+leave the RTL and the layouts as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, status
+   * - C1
+     - high
+     - The response to a write in the first ``hclk`` cycle after a compute reset is set by the reset's length and the
+       phase of both clocks, and the bench tested one phase, so a pass said nothing about the others.
+     - The interface gives the minimum length and a resend length, with either outcome allowed between them. The bench
+       sweeps the fall of ``rst_n`` over 16 points of an ``hclk`` period at both lengths, at each level's period, and
+       holds each outcome at the minimum length to the plan's edge count.
+     - ``test=compute_reset``, phase sweep, at all three levels: at the minimum length 9, 6 and 0 of 16 refused at
+       ``css_asap7_1180``, ``css_asap7`` and ``css_ihp``, all as derived, and 16 of 16 refused at the resend length
+       (reset-bench-1), covered
+   * - C2
+     - high
+     - A reset that meets the end of a commit or resend clears the acknowledge that the handshake waits for. The
+       handshake then ends at the edge after the one that sees the flag, and the resend starts one ``hclk`` cycle
+       later than after an idle handshake.
+     - The resend length counts one ``hclk`` cycle for it.
+     - ``test=compute_reset``: a reset of the resend length in each ``clk`` cycle of a commit's handshake, every
+       first-cycle write refused (37, 37 and 65 resets). With the length one ``hclk`` cycle short the run fails at
+       resets 3 to 5 ``clk`` cycles into the commit on ``css_asap7`` (``make bench-reset-fault``, reset-fault-1),
+       covered
+   * - C3
+     - high
+     - On IHP one upset in the set-missing flag's synchronizer stages or its launch flop restarts the four-sample
+       filter and delays the resend by up to 4 ``hclk`` cycles.
+     - The IHP resend length counts 4 ``hclk`` cycles for it.
+     - ``make upset``, test ``resend``: 32 resets of the resend length, 31 of them with one flip of either
+       synchronizer stage or the launch flop, delaying the fabric's view by up to 4 ``hclk`` cycles, every
+       first-cycle write refused. Two cycles short, the three latest flips get OKAY (``make upset-resend-fault``).
+       Covered (reset-upset-1)
+   * - C4
+     - medium
+     - A longer minimum length would fix the response but tighten the contract of release 1.0, and SoCs built to it
+       would fall outside.
+     - The minimum length stays at 4 ``clk`` and 3 ``hclk`` cycles, and the resend length is a second figure that
+       matters only to software writing coefficients right after the reset.
+     - No run: the bench's minimum length is unchanged, and every run that resets at it passes (reset-bench-1)
+   * - C5
+     - medium
+     - A first-cycle write of the value already held cannot tell a refused write from a taken one, and the case with
+       no committed set, where no resend starts, was not tested.
+     - The bench writes a value that differs from the staging set and reads it back with ``STATUS``. The fabric
+       reset run writes in the first cycle after a compute reset with no committed set and expects OKAY and the new
+       value.
+     - ``test=compute_reset`` and ``test=fabric_reset`` (reset-bench-1). A register file that takes a ``COEF`` write
+       while a commit is pending fails ``test=compute_reset`` (``make bench-reset-fault``, reset-fault-1), covered
+   * - C6
+     - medium
+     - The bench reset ``rst_n`` alone from a few fixed states only, and its sweep over a commit stopped after about
+       7 ``hclk`` cycles, while a commit takes about 10 on ASAP7 and 25 on IHP.
+     - ``rst_n`` alone at its minimum length from six random start states, and a compute reset in every ``clk`` cycle
+       of a commit's whole handshake, each with the first-cycle write.
+     - ``test=compute_reset`` (random starts) and ``test=reset_sweep`` (37, 37 and 65 resets), at all three levels
+       (reset-bench-1), covered

@@ -116,11 +116,10 @@ builder chose LVT and SLVT buffers, aiming at a slew of 33.1 ps at the registers
 the Vt recovery leaves clock cells alone, where the tree of ``css_asap7`` is all RVT and leaks 0.2 uW
 (``css_asap7_1180_vt_mix.rpt``).
 
-After a compute reset alone the block resends its committed coefficient set, and a ``COEF`` write or a commit gets
-the ERROR response while the resend is pending (`Programming the coefficients`_). At the grade's period the resend is
-already pending in the first ``hclk`` cycle after the reset, where on ``css_asap7`` a write in that cycle still comes
-before it. Software that writes a coefficient just after a compute reset waits for ``STATUS.COMMIT_PENDING`` to read
-0, on either level.
+After a compute reset alone the block resends its committed coefficient set, and a ``COEF`` or ``CTRL`` write gets
+the ERROR response while the resend is pending (`Resets`_). At the grade's shorter ``clk`` period the resend starts
+earlier, so a write in the first ``hclk`` cycle after a reset of the minimum length is refused at more phases of the
+two clocks than on ``css_asap7`` (9 and 6 of the bench's 16), but the rule for software is the same on both levels.
 
 Outline and pins
 ----------------
@@ -327,27 +326,56 @@ Resets
 ``rst_n`` resets the compute domain. It may be asserted at any time, since it has no timing to either clock, and the
 block synchronizes both of its edges. ``hresetn`` resets the fabric domain and follows AMBA, so it is released
 synchronously to ``hclk`` and meets the AHB-Lite input budget. Both clocks must run during either reset. Each
-minimum length counts cycles of both clocks, since the other domain's synchronizers must see the handshake drop.
+minimum length counts cycles of both clocks, since the other domain's synchronizers must see the handshake drop. The
+figures in nanoseconds are at the periods of the level (``hclk`` at 2.5 ns on ASAP7 and 13.3333 ns on IHP).
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
-     - Minimum length
+     - Length
      - ``css_asap7``
+     - ``css_asap7_1180``
      - ``css_ihp``
-   * - ``rst_n`` alone
+   * - ``rst_n`` alone, minimum
      - 4 ``clk`` and 3 ``hclk`` cycles
      - 7.5 ns
+     - 7.5 ns
      - 40 ns
+   * - ``rst_n`` alone, resend length
+     - 5 ``clk`` plus 3 ``hclk`` cycles on ASAP7, 5 ``clk`` plus 11 ``hclk`` cycles on
+       IHP
+     - 12.21 ns
+     - 11.74 ns
+     - 175.24 ns
    * - ``hresetn`` alone
      - 2 ``hclk`` and 3 ``clk`` cycles
+     - 5.0 ns
      - 5.0 ns
      - 26.7 ns
    * - both
      - the longer of the two
      - 7.5 ns
+     - 7.5 ns
      - 40 ns
+
+The minimum lengths are those of release 1.0, so an SoC built to them stays within the contract. The resend length
+matters only to software that writes coefficients right after a compute reset. While the fabric side holds a committed
+set, ``rst_n`` starts a resend of it, and a ``COEF`` or ``CTRL`` write gets the ERROR response, changing nothing, from
+the cycle in which the fabric side sees the compute side's set-missing flag until the resend ends. After ``rst_n`` held
+for at least the resend length that is already so in the first ``hclk`` cycle after the release, so a reset controller
+that holds it that long gets a fixed response there. After a shorter reset a write in the first cycles may be taken or
+refused, depending on the phase of the two clocks, and ``STATUS.COMMIT_PENDING`` may read 0 after the release until the
+resend starts, for up to the resend length less the reset's own length (on IHP up to 135 ns after a reset of the minimum
+length). The design of the released levels is unchanged by these figures. The notes of release 1.0 and 1.1 said that a
+resend counts as a pending commit, but not when it starts, and so left out that a write just after the release can meet
+either outcome.
+
+Software after a compute reset therefore waits for ``STATUS.COMMIT_PENDING`` to read 0 before it writes coefficients
+or commits, and, unless the reset lasted the resend length, first lets the resend length less the reset's own length
+pass after the release. Any ``COEF`` or ``CTRL`` write that still gets an ERROR response is retried once
+``COMMIT_PENDING`` reads 0. A refused write changes nothing, and the resend loads the committed set, not the staging
+registers, so the retry needs no other repair.
 
 The two resets may be asserted and released in any order, alone or together. After a release of both the block
 holds no coefficient set, ``STATUS.SET_MISSING`` reads 1 and the input holds ``s_axis_tready`` low at the first beat
@@ -377,9 +405,9 @@ no new ``s_axis_tuser``, holds the commit until it ends. A commit that the compu
 applies to that stripe, so software that needs a set to apply from a known stripe waits for ``COMMIT_DONE`` before the
 stripe is sent.
 
-While a commit is pending, a write to any ``COEF`` register or to ``CTRL.COMMIT`` gets the two-cycle ERROR response
-and changes nothing. The block's own resend after a compute reset counts as a pending commit, so software retries
-once ``STATUS.COMMIT_PENDING`` reads 0.
+While a commit is pending, a write to any ``COEF`` register or to ``CTRL`` (a write of 0 included) gets the
+two-cycle ERROR response and changes nothing. The block's own resend after a compute reset counts as a pending commit,
+so software retries once ``STATUS.COMMIT_PENDING`` reads 0, with the timing given under `Resets`_.
 
 Interrupts and status
 ---------------------

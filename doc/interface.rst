@@ -288,7 +288,8 @@ Error responses
 ~~~~~~~~~~~~~~~
 
 The slave answers with the two-cycle ERROR response, and changes nothing, for an access to an unmapped offset, an
-access whose ``hsize`` is not a word, and a write to ``COEF[i]`` or to ``CTRL.COMMIT`` while a commit is pending.
+access whose ``hsize`` is not a word, and a write to ``COEF[i]`` or to ``CTRL`` while a commit is pending. A write
+of 0 to ``CTRL`` is refused then too.
 Writes to read-only registers are ignored with an OKAY response.
 
 Coefficient sets
@@ -308,8 +309,12 @@ waiting at most 337 cycles on ASAP7 and 455 on IHP, and only when a commit is pe
 completes in about 10 ``hclk`` cycles on ASAP7 and 25 on IHP, where every handshake level is filtered over four
 samples.
 
-The resend after a compute reset uses the same handshake, so ``COMMIT_PENDING`` reads 1 while it runs and a commit
-written then gets an ERROR response. Software retries the commit once ``COMMIT_PENDING`` reads 0.
+The resend after a compute reset uses the same handshake, so ``COMMIT_PENDING`` reads 1 while it runs and a
+coefficient write or a commit gets an ERROR response. The resend starts when the fabric side sees the compute side's
+set-missing flag, which it does a fixed number of cycles of both clocks after ``rst_n`` falls (see `Resets`_). After
+a reset shorter than the resend length the resend can start after the release, so ``COMMIT_PENDING`` may read 0 in the
+first ``hclk`` cycles after the release and 1 a few cycles later. Software retries a refused write once
+``COMMIT_PENDING`` reads 0.
 
 Commits and stripes may meet in any order. A commit that the compute side sees before a stripe starts inside the
 block applies to that stripe, and one that is seen later applies from the next stripe on. A stripe starts inside the
@@ -349,6 +354,31 @@ Resets
 shorter than its minimum length may be missed by the other clock's synchronizers. ``hresetn`` is used directly as a
 synchronous reset, since AMBA releases it synchronously to ``hclk``.
 
+The response to a coefficient or ``CTRL`` write just after ``rst_n`` depends on whether the resend has started, so
+each product has a second figure for ``rst_n``, the resend length. When the fabric side holds a valid committed set
+and ``rst_n`` has been low for at least the resend length, the resend is pending by the first ``hclk`` edge after the
+release. A write whose address phase lies in the first ``hclk`` cycle after that edge, or in any cycle after it until
+``COMMIT_PENDING`` reads 0, then gets the ERROR response. Between the minimum and the resend length either outcome can
+occur, and it depends on the phase of the two clocks when ``rst_n`` falls. ``doc/plan.rst`` (Reset lengths) derives
+both figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - ``rst_n``
+     - ``css_asap7``
+     - ``css_asap7_1180``
+     - ``css_ihp``
+   * - Minimum length
+     - 4 ``clk`` and 3 ``hclk`` cycles
+     - 4 ``clk`` and 3 ``hclk`` cycles
+     - 4 ``clk`` and 3 ``hclk`` cycles
+   * - Resend length
+     - 5 ``clk`` plus 3 ``hclk`` cycles
+     - 5 ``clk`` plus 3 ``hclk`` cycles
+     - 5 ``clk`` plus 11 ``hclk`` cycles
+
 Interrupt
 ---------
 
@@ -377,6 +407,17 @@ Requests that meet
      - The reset wins, and the commit is abandoned unless the compute side has already loaded the set
    * - ``rst_n`` and a commit
      - The compute side loses its set and loads the committed copy again once out of reset
+   * - ``rst_n`` held for at least the resend length, with a valid committed set, and a ``COEF`` or ``CTRL`` write in
+       the first ``hclk`` cycle after the release
+     - ERROR response, nothing changes, and ``COMMIT_PENDING`` reads 1
+   * - ``rst_n`` held between the minimum and the resend length, with a valid committed set, and the same write
+     - Either OKAY and the write is taken, or ERROR and nothing changes, as ``COMMIT_PENDING`` reads in that cycle
+   * - ``rst_n`` with no valid committed set, and the same write
+     - No resend starts, and the write is taken unless a commit of its own is pending
+   * - ``rst_n`` and an access to any other register
+     - Taken, with an OKAY response
+   * - ``rst_n`` and a write while it is still low
+     - As after the release: ERROR while the resend or a commit is pending, and taken otherwise
 
 Test
 ----

@@ -524,6 +524,92 @@ gate (``ICGx1_ASAP7_75t_R`` or ``sg13g2_slgcp_1``), wrapped as ``css_clock_gate`
 context is busy, a pixel arrives, a reset is applied or, on IHP, a triplicated register disagrees. The buffers are
 clocked when they are written. ``test_mode`` opens every gate.
 
+Reset lengths
+~~~~~~~~~~~~~
+
+The minimum length of ``rst_n`` is the longer of 4 ``clk`` cycles, for the compute domain's own reset steps, and
+3 ``hclk`` cycles, so that the fabric side's synchronizers see the acknowledge drop. The resend length is how long
+``rst_n`` must stay low for the resend of a valid committed set to be pending by the first ``hclk`` edge after the
+release, so that a coefficient or ``CTRL`` write in the next cycle is refused. We count it edge by edge from the fall
+of ``rst_n``, taking the worst phase at each crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - ASAP7
+     - IHP
+     - Where
+   * - The first ``clk`` edge that samples ``rst_n`` low, up to a whole cycle after the fall
+     - 1 ``clk``
+     - 1 ``clk``
+     - ``css_reset_sync``
+   * - Second synchronizer stage, port reset, core reset
+     - 3 ``clk``
+     - 3 ``clk``
+     - ``css_reset_sync``
+   * - First edge in reset of the compute handshake state, which sets the set-missing flag. On IHP its launch flop is
+       reset to 1 at the same edge, so it adds nothing.
+     - 1 ``clk``
+     - 1 ``clk``
+     - ``css_config_sync``
+   * - The first ``hclk`` edge that samples the flag, up to a whole cycle later, and the second stage
+     - 2 ``hclk``
+     - 2 ``hclk``
+     - ``css_sync``
+   * - The four-sample filter (three samples and the level)
+     - none
+     - 4 ``hclk``
+     - ``css_sync``
+   * - A commit or resend that finishes as the reset arrives. The reset clears the acknowledge, which is seen low at
+       the same edge as the flag, so the handshake ends one edge later and the resend starts one edge after that.
+     - 1 ``hclk``
+     - 1 ``hclk``
+     - ``css_config_sync``
+   * - One upset in the flag's synchronizer stages or its launch flop restarts the filter's four samples
+     - none
+     - 4 ``hclk``
+     - ``css_sync``
+   * - Resend length
+     - 5 ``clk`` + 3 ``hclk``
+     - 5 ``clk`` + 11 ``hclk``
+     -
+
+The resend starts at the ``hclk`` edge after the one at which the fabric side sees the flag, and an address phase
+sampled at the second ``hclk`` edge after the release is refused only if that start edge is no later than the first
+edge after the release. The sum above therefore ends at the edge that sees the flag, which must come before the release.
+At the periods of the three levels the two figures are as follows. The bench holds ``rst_n`` a quarter ``clk`` cycle
+longer than each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - ``clk`` and ``hclk``
+     - Minimum length
+     - Resend length
+   * - ``css_asap7``
+     - 0.9412 and 2.5 ns
+     - 7.50 ns
+     - 12.21 ns
+   * - ``css_asap7_1180``
+     - 0.847 and 2.5 ns
+     - 7.50 ns
+     - 11.74 ns
+   * - ``css_ihp``
+     - 5.7143 and 13.3333 ns
+     - 40.00 ns
+     - 175.24 ns
+
+Between the two lengths the outcome is set by the phase of both clocks. At the minimum length on ASAP7 the flag is
+seen before the release when it is set early in its ``clk`` cycle and arrives early in an ``hclk`` cycle. On IHP the
+flag is seen at least 4 ``clk`` and 5 ``hclk`` cycles after the fall (89.5 ns), far beyond the minimum of 40 ns, so
+the write is always taken there. The bench sweeps the fall over 16 points of an ``hclk`` period at each length, and
+the outcome at every point equals the one this count gives for that point's edges (``doc/verification.rst``,
+Compute reset).
+
 Radiation tolerance
 -------------------
 

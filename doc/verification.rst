@@ -24,10 +24,13 @@ Runs
    * - ``test=compute_reset``
      - ``rst_n`` alone in mid-stripe with both handshakes high, no transfer while the logic is in reset, handshake
        outputs changing only at ``clk`` edges, discard until ``s_axis_tuser``, the resend, and a beat and an AHB
-       write and read in the first cycle after release
+       write and read in the first cycle after release; the phase sweep, a commit refused after a reset of the
+       resend length, a reset of the resend length in each ``clk`` cycle of a commit's handshake, and ``rst_n``
+       alone at its minimum length from six random start states, each with a first-cycle write (see Compute reset)
    * - ``test=fabric_reset``
      - ``hresetn`` alone in mid-traffic, the stream running on, registers back to their reset values, an AHB write
-       and read in the first ``hclk`` cycle after release, then a compute reset with no committed copy
+       and read in the first ``hclk`` cycle after release, then a compute reset of the resend length with no
+       committed copy, after which a first-cycle ``COEF[0]`` write is taken
    * - ``test=both_resets``
      - both resets at their minimum lengths from random states and in every ``hclk`` cycle of a commit
    * - ``test=commits``
@@ -36,8 +39,9 @@ Runs
    * - ``test=half_written``
      - a compute reset with a staging set half written
    * - ``test=reset_sweep``
-     - a fabric reset in each ``hclk`` cycle of a commit and a compute reset in each ``clk`` cycle of a status
-       transfer and of a commit
+     - a fabric reset in each ``hclk`` cycle of a commit, a compute reset in each ``clk`` cycle of a status
+       transfer, and a compute reset of the minimum length in each ``clk`` cycle of a commit's whole handshake with
+       a first-cycle write
    * - ``test=framing``
      - the framing case and its error count and interrupt, with stalls, and four restarts without
        ``s_axis_tlast`` while a commit is pending
@@ -92,6 +96,70 @@ Copies of the RTL with either entry fixed fail the run at the start hold check o
 bench that does not stall the output fails the cover (``the full input buffer with the last beat in each entry was
 not reached``).
 
+Compute reset
+~~~~~~~~~~~~~
+
+After each compute reset that the bench times, it writes ``COEF[0]`` (or ``CTRL`` with ``COMMIT`` set) with an
+address phase in the first ``hclk`` cycle after the release, then reads the register back and reads ``STATUS``. The
+value written differs from the staging set, so a taken write and a refused one read back differently. A refused write
+must leave the old value, and ``COMMIT_PENDING`` must read 1 unless a commit of the bench's own was in flight, which
+may end between the two transfers. A taken commit counts as a commit in the bench's model, and a refused one as
+none. Where the interface fixes the outcome the bench requires it: ERROR after a reset of the resend length with a
+committed set, and OKAY with none.
+
+The phase sweep in ``test=compute_reset`` lets ``rst_n`` fall at 16 points of an ``hclk`` period, half a step
+apart from its edges and not tied to ``clk``, with the stream idle and a committed set, first at the minimum length
+and then at the resend length, and waits for each resend to end. At the minimum length the bench counts the edges
+itself: the fifth ``clk`` edge after the fall, then two ``hclk`` edges on ASAP7 or six on IHP. It requires ERROR
+exactly when that edge comes before the release, as ``doc/plan.rst`` (Reset lengths) derives, and leaves a point
+within 5 ps of the release free, since a simulator without delays may order the two either way. Each point prints
+its outcome, the derived one and the time between that edge and the release.
+
+.. list-table:: First-cycle ``COEF[0]`` write in the phase sweep, 16 points at each length (reset-bench-1)
+   :header-rows: 1
+
+   * - Level
+     - Minimum length, refused
+     - Resend length, refused
+     - As derived
+   * - ``css_asap7_1180``
+     - 9 of 16 (7.712 ns)
+     - 16 of 16 (11.947 ns)
+     - 16 of 16
+   * - ``css_asap7``
+     - 6 of 16 (7.735 ns)
+     - 16 of 16 (12.441 ns)
+     - 15 of 16, one within 5 ps
+   * - ``css_ihp``
+     - 0 of 16 (41.428 ns)
+     - 16 of 16 (176.666 ns)
+     - 16 of 16
+
+The same sweep with the released bench's expectation, OKAY at both lengths, fails at all three levels with these
+counts (reset-cause-1). The sweep over a commit resets ``rst_n`` for the resend length in each ``clk`` cycle of a
+commit's handshake (37 resets on each ASAP7 level and 65 on IHP), just after a ``clk`` edge, and requires ERROR each
+time. ``test=reset_sweep`` does the same at the minimum length, where either outcome is allowed.
+
+``make bench-reset-fault`` runs ``test=compute_reset`` of ``css_asap7`` in the four-state simulator twice and
+passes only if both fail: on a copy of the register file that takes a ``COEF`` write while a commit is pending, and
+with the bench's resend length one ``hclk`` cycle short (``+resend_short=1``). The second fails at the resets 3 to
+5 ``clk`` cycles into a commit, where the reset clears the acknowledge of the finishing commit and the resend starts
+one cycle after the handshake ends. On IHP a resend length one cycle short passes the bench, because 4 of its
+``hclk`` cycles allow for an upset, which only ``make upset`` makes (test ``resend``).
+
+The resend test of ``make upset`` makes 32 compute resets of the IHP resend length after a committed set, with
+``rst_n`` falling in the phase where the set-missing flag reaches the fabric side latest. One reset has no flip. The
+others flip bit 1 of the fabric synchronizer's first or second stage for one ``hclk`` cycle after each of the edges 0
+to 6 that follow the flag, or the launch flop for one ``clk`` cycle after each of the ``clk`` edges 5 to 21 while the
+reset holds it. Each checks the flag's ``clk`` edge, the edge at which the filter's level rises and the resend's start
+against ``doc/plan.rst`` (Reset lengths), then writes ``COEF[0]`` in the first ``hclk`` cycle after the release and
+requires ERROR, the old value and ``COMMIT_PENDING``. The latest flips that still count (the first stage after edge
+4, the second after edge 5 and the launch flop over edge 4) delay the level by 4 cycles, to edge 10, and the resend
+starts at edge 11, one before the first edge after the release. All 32 writes are refused in both simulators
+(reset-upset-1). ``make upset-resend-fault`` runs the test with the reset 2 ``hclk`` cycles shorter and passes only
+if it fails; those three flips then get OKAY. One cycle short still passes, since the spare edge is the one allowed
+for a handshake that finishes as the reset arrives, which this test does not make.
+
 Longer runs
 ~~~~~~~~~~~
 
@@ -107,11 +175,9 @@ half, and a compute reset then clears both. ``make bench-fault`` runs the worklo
 clock enable is held at 1, and passes only if the bench fails it at the clock gate check. CI runs all three.
 
 The speed grade ``css_asap7_1180`` runs the RTL and bench of ``css_asap7`` with ``clk`` at 847.0 ps, in sign-off's
-bench run alone, since the four-state runs above would repeat ``css_asap7``'s. There eleven of the twelve runs pass and
-``test=compute_reset`` fails: its write of ``COEF[0]`` in the first ``hclk`` cycle after a compute reset meets the
-block's resend, which is already pending at that period, and gets the ERROR response that the interface specifies
-(closure-3; ``doc/design_review.rst``, case G5). The coverage and mutant runs start from that bench and so measured
-nothing at the grade. The item stands in ``tb/pending``.
+bench run alone, since the four-state runs above would repeat ``css_asap7``'s. Release 1.1's bench failed its
+``test=compute_reset`` there, on a first-cycle write that met the resend (``doc/design_review.rst``, case G5). With
+the expectations above all twelve runs pass at the grade, and coverage and mutants are measured there too.
 
 The upset interrupt
 ~~~~~~~~~~~~~~~~~~~
@@ -125,6 +191,12 @@ register file whose ``irq`` ignores the ``UPSET`` enable failed the inject run a
 
 Not covered
 ~~~~~~~~~~~
+
+No run makes an upset during a compute reset that also meets the end of a commit, the case for which the IHP resend
+length counts its last ``hclk`` cycle and its 4 upset cycles together. The bench's sweep over a commit has no upsets,
+and the resend test of ``make upset`` has an idle handshake. Metastability is not simulated either. The reset lengths
+count up to a whole cycle to the first edge of each crossing, which also covers a first stage that resolves the old
+way at the edge the change meets.
 
 The wrap of ``STRIPES`` is not covered. The counter has 32 bits and no port presets it, and the shortest stripe is one
 row pair of 64 pixels, so the wrap needs 2^32 stripes, about 9 x 10^11 ``clk`` cycles on ASAP7 at 10 / 3 cycles per
