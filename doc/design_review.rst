@@ -260,8 +260,8 @@ leave the RTL and the layouts as released.
      - The resend length counts one ``hclk`` cycle for it.
      - ``test=compute_reset``: a reset of the resend length in each ``clk`` cycle of a commit's handshake, every
        first-cycle write refused (37, 37 and 65 resets). With the length one ``hclk`` cycle short the run fails at
-       resets 3 to 5 ``clk`` cycles into the commit on ``css_asap7`` (``make bench-reset-fault``, reset-fault-1),
-       covered
+       the eight resets 3 to 10 ``clk`` cycles into the commit on ``css_asap7`` (``make bench-reset-fault``,
+       reset-fault-1), covered
    * - C3
      - high
      - On IHP one upset in the set-missing flag's synchronizer stages or its launch flop restarts the four-sample

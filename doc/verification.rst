@@ -55,8 +55,9 @@ Runs
        compute reset in mid-stripe, and ``s_axis_tready`` falling at the first ``clk`` edge of a compute reset, since
        the synchronizer is bypassed, then the gates closed again with ``test_mode`` low
 
-The twelve runs took 1.0 s of simulation on ASAP7 and 1.5 s on IHP together, by the wall times that
-Verilator reported in the bench check of the function runs below.
+The twelve runs took 3.3 s of simulation on ``css_asap7``, 2.4 s on the grade and 4.9 s on IHP together, by the
+figure ``rtl_simulation_s`` of the function runs reset-function-1, made beside three layouts. Before the compute
+reset runs grew they took 1.0 and 1.5 s on a quiet machine.
 
 Clock gates
 ~~~~~~~~~~~
@@ -140,12 +141,13 @@ counts (reset-cause-1). The sweep over a commit resets ``rst_n`` for the resend 
 commit's handshake (37 resets on each ASAP7 level and 65 on IHP), just after a ``clk`` edge, and requires ERROR each
 time. ``test=reset_sweep`` does the same at the minimum length, where either outcome is allowed.
 
-``make bench-reset-fault`` runs ``test=compute_reset`` of ``css_asap7`` in the four-state simulator twice and
-passes only if both fail: on a copy of the register file that takes a ``COEF`` write while a commit is pending, and
-with the bench's resend length one ``hclk`` cycle short (``+resend_short=1``). The second fails at the resets 3 to
-5 ``clk`` cycles into a commit, where the reset clears the acknowledge of the finishing commit and the resend starts
-one cycle after the handshake ends. On IHP a resend length one cycle short passes the bench, because 4 of its
-``hclk`` cycles allow for an upset, which only ``make upset`` makes (test ``resend``).
+``make bench-reset-fault`` runs ``test=compute_reset`` of ``css_asap7`` in the four-state simulator twice and passes
+only if both fail: on a copy of the register file that takes a ``COEF`` write while a commit is pending, and with the
+bench's resend length one ``hclk`` cycle short (``+resend_short=1``). The second fails at the eight resets 3 to 10
+``clk`` cycles into a commit, where the compute side has loaded the set and raised its acknowledge. The reset clears it,
+the commit's handshake ends as the fabric side sees the flag, and the resend starts one cycle later. On IHP a resend
+length one cycle short passes the bench, because 4 of its ``hclk`` cycles allow for an upset, which only ``make upset``
+makes (test ``resend``).
 
 The resend test of ``make upset`` makes 32 compute resets of the IHP resend length after a committed set, with
 ``rst_n`` falling in the phase where the set-missing flag reaches the fabric side latest. One reset has no flip. The
@@ -213,6 +215,20 @@ on netlists, as described above.
 
 Mutants
 -------
+
+``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`` at commit 41ba923 (reset-function-1)
+caught 28 of 30 mutants over all modules and 20 of 20 in control logic at all three levels (one more proved
+equivalent on each ASAP7 level, two on IHP). Coverage reached 99.58% of lines and 98.28% of branches on both ASAP7
+levels and 99.62% and 98.36% on IHP, as before. The grade draws the same mutants as ``css_asap7``, since the RTL is the
+same. The IHP survivors are the two listed below. On both ASAP7 levels the engine's product bit below survives, and a
+second one that the earlier runs caught: bit 0 inverted after the wrap of the dispatcher's round-robin candidate
+(``css_dispatch.sv``, line 153). With three engines it swaps engines 0 and 1 as the next choice when the pointer's
+engine is busy, and the choice stays among engines with a free slot, so every beat is still bit-exact. The release
+1.1 bench failed it only in ``test=compute_reset``, where the changed timing moved its one first-cycle write onto the
+resend (rebuilding that bench against the mutated netlist, the other eleven runs pass). No run observes which engine
+takes a pixel, so this survivor stands without a better test.
+
+The figures of earlier commits follow.
 
 ``signoff run signoff/LEVEL.toml --only design,bench,coverage,mutants -j 4`` at commit 27c2a2d (runs so_fn_asap7 and
 so_fn_ihp) caught 29 of 30 mutants over all modules and 20 of 20 in control logic (one more proved equivalent) on
