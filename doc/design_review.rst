@@ -202,7 +202,8 @@ its layout was built. A later change to the step loop's stages gets a row here b
        ``css_asap7`` and ``css_ihp`` alone, with the grade listed as not signed off.
      - Exercised for another cause: the grade met its timing, but the bench's ``test=compute_reset`` run fails at
        its period (case G5), so its whole run ended ``SIGNOFF OPEN`` in ``make signoff`` (closure-3) and the release
-       run judged ``css_asap7`` and ``css_ihp`` alone (release-2)
+       run judged ``css_asap7`` and ``css_ihp`` alone (release-2). With the bench of release 1.2 the grade passed
+       (closure-4, release-3)
    * - G4
      - medium
      - The SoC places the grade in the slot of ``css_asap7``. A pin that moves by one track, or a feed point that

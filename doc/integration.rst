@@ -10,9 +10,11 @@ interface*, and these notes cover what the SoC has to provide around the block.
 
 The figures come from the layouts of release 1.1, which ``make signoff`` built from a clean checkout of commit
 a1a483e with the RTL frozen at commit 14279a1, and from their whole sign-off runs (run closure-3). The ``css_asap7``
-and ``css_ihp`` figures are those of release 1.0 (closure-1), which closure-3 gave again. The ASAP7 layouts are the
-ones after Vt recovery and the ``css_ihp`` layout the one after the ECO. The speed grade ``css_asap7_1180`` has a
-section of its own (`Speed grade css_asap7_1180`_), and is not signed off.
+and ``css_ihp`` figures are those of release 1.0 (closure-1), which closure-3 gave again. Release 1.2 changed the
+specification and the bench, not the layouts, and its ``make signoff`` (closure-4) gave the same recorded figures at
+all three levels. The ASAP7 layouts are the ones after Vt recovery and the ``css_ihp`` layout the one after the ECO.
+The speed grade ``css_asap7_1180`` has a section of its own (`Speed grade css_asap7_1180`_), and is signed off from
+release 1.2 on.
 
 Instances
 ---------
@@ -50,8 +52,8 @@ Speed grade css_asap7_1180
 ``css_asap7_1180`` is the ASAP7 part with ``clk`` at 847.0 ps (1.1806 GHz), for the specification's 354 Mpixel/s with
 three engines: at the workload's 3.33 cycles per pixel it gives 354.5 Mpixel/s, where ``css_asap7`` gives 319. It is
 built from the same RTL with the same three engines, ``hclk`` stays at 400 MHz, and it has the same registers,
-interrupts, resets, scan chains and shift rate. Its whole sign-off run met timing at 847 ps but ended ``SIGNOFF
-OPEN``, so the grade is not signed off (`What was not checked`_).
+interrupts, resets, scan chains and shift rate. Its whole sign-off run of release 1.1 met timing at 847 ps but ended
+``SIGNOFF OPEN`` on a bench run that release 1.2 corrected, and in release 1.2 it ended ``SIGNOFF PASS`` (closure-4).
 
 It is a drop-in for ``css_asap7``: the same die of 291.924 by 58.59 um, every signal pin by name, layer, side and
 position, ``VDD`` and ``VSS`` on the same M9 straps, and the same power grid, so it sits on the same bumps in the same
@@ -581,10 +583,6 @@ block's metal leaves room for it. Sign-off did not check density at either level
 
 What was not checked
 --------------------
-
-- ``css_asap7_1180`` is not signed off. Its whole run ended ``SIGNOFF OPEN``: the bench's ``test=compute_reset`` run
-  fails at its period (`Speed grade css_asap7_1180`_), so the coverage and mutant runs, which start from the bench,
-  measured nothing at the grade, and its netlist runs of that test fail too. Every other check of the grade passed.
 
 - DRC on ASAP7 ran the flow's deck on 36 of the die's 180 windows of 10 um, as the sign-off command samples a die of
   this size. On the earlier route-3 layout a second draw passed on another 36, and the release layout had one draw.

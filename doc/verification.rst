@@ -226,7 +226,13 @@ second one that the earlier runs caught: bit 0 inverted after the wrap of the di
 engine is busy, and the choice stays among engines with a free slot, so every beat is still bit-exact. The release
 1.1 bench failed it only in ``test=compute_reset``, where the changed timing moved its one first-cycle write onto the
 resend (rebuilding that bench against the mutated netlist, the other eleven runs pass). No run observes which engine
-takes a pixel, so this survivor stands without a better test.
+takes a pixel, so this survivor stands without a better test. A check through the bench's gate probes was tried
+(dispatch-probe-1): a pixel holds its engine's gate open for ten step-loop rounds, 81 cycles on ASAP7, so a gate that
+opens or closes marks a hand-over, and no idle engine may come before the taker in round-robin order. It passed the
+unchanged design, but caught the mutant in none of 90 sparse stripes (seeds 1 to 30 at 2, 4 and 8% input valid). The
+mutant shows at the probes only when engine 2's entering slot is busy while engine 0 is idle and engine 1 is free,
+and pixels reach the dispatcher in pairs, so only single pixels at exact offsets of the design's own input delay
+would reach that state. That delay is not specified, and the check was not added.
 
 The figures of earlier commits follow.
 

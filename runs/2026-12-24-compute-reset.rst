@@ -137,3 +137,73 @@ We rebuilt the bench of e7257f7 against sign-off's mutated netlist of ``css_asap
 refused``. The mutant changes which of two ready engines takes a pixel after a wrap, which moves the timing of the
 old bench's one first-cycle write onto the resend. The catch rested on the expectation that this work removed, and
 no run observes the engine order, so the survivor stands (``doc/verification.rst``, Mutants).
+
+dispatch-probe-1: a check of the engine order through the gate probes
+--------------------------------------------------------------------
+
+To answer survivor 3, a check was drafted on c6355c2 that reads only the bench's clock gate probes once a ``clk``
+cycle. A pixel keeps its engine's gate open for ten step-loop rounds (81 cycles on ASAP7, as measured), so an opening
+gate marks a pixel given to an idle engine and a closing one that engine's last pixel, and since pixels leave in the
+order they entered, no idle engine may come before the taker in round-robin order from the pointer. The unchanged
+design passed it in ``test=stalls`` with a sparse stripe at 2, 3 and 5% input valid (41, 32 and 27 hand-overs
+judged), and the existing runs judged nothing, since there the engines never go idle. The mutant was caught in none
+of 90 sparse stripes (seeds 1 to 30, 8 rows, input valid 2, 4 and 8%). A build that read the dispatcher, for the
+diagnosis alone, showed the mutant's wrong choice being made while engine 0 was still busy, so nothing differed at
+the probes, because pixels reach the dispatcher in pairs on consecutive cycles. A model of the specified behaviour
+caught it in 0 to 2% of random 64-pixel schedules and with a hand-built schedule of five single pixels at set
+offsets modulo 8 cycles, which would copy the design's unspecified input delay into the bench. The check was not
+committed. The mutant run at c6355c2 in this attempt (``-j 3``) gave the figures of reset-function-1: 28 of 30 and
+20 of 20, survivors 3 and 5.
+
+reset-gatesim-1: netlist runs of the new bench
+----------------------------------------------
+
+Before ``make signoff``, ``signoff run signoff/LEVEL.toml --only gatesim`` ran the bench of 41ba923 on the
+synthesized and final netlists of layouts built from the unchanged layout inputs (commit e7257f7) in
+``/var/cache``: 24 of 24 items passed at each level (960 s on the grade, 982 s on ``css_asap7`` and 987 s on
+``css_ihp``, each at ``-j 3`` or ``-j 4`` beside other runs). The final DEFs and netlists of those layouts are the
+same files as closure-4's.
+
+ci-dry-5: CI from a clean clone
+-------------------------------
+
+``bash .ci/run`` on a clean clone of c6355c2 beside the lock, with ``CI=true`` and an empty ``HOME``, beside
+closure-4's layouts and its first whole run: ``14 passed, 0 failed`` in 1,793 s. The three function steps took the
+most, their mutant checks 900 to 970 s each and their bench checks 320 to 400 s on the loaded machine, where the
+bench runs of ``test=compute_reset`` and ``test=reset_sweep`` are now about three times as long as in release 1.1. CI
+on a quiet machine was not measured at this commit; at e7257f7 it took 1,009 s (ci-dry-4).
+
+closure-4: make signoff at c6355c2
+----------------------------------
+
+``make signoff`` rebuilt all three levels from a clean clone of commit c6355c2 with an empty build folder, as for
+closure-3. The whole runs ended::
+
+    css_asap7: SIGNOFF PASS css_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    css_asap7_1180: SIGNOFF PASS css_asap7_1180: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    css_ihp: SIGNOFF PASS css_ihp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    25 passed, 0 open, 0 failed
+
+``make signoff`` took 4 hours 10 minutes (04:32 to 08:42) on the 15-core machine, with the CI run ci-dry-5 beside
+its layouts and the release runs below beside its later parts. Up to 33 GB of the 47 GB were in use, with the IHP
+whole run and the grade's release run together. The whole runs gave setup and hold slack of +10.1 and +6.6 ps on
+``css_asap7``, +6.9 and +9.1 ps on the grade (354.55 Mpixel/s) and +20.5 and +80.1 ps on ``css_ihp``, as in
+closure-3. The record ``runs/signoff.csv`` came out byte for byte equal to closure-3's at all three levels, so the
+clone's tree stayed that of c6355c2. The final DEFs and netlists are the same files as those of the layouts built
+earlier that day from the same inputs at e7257f7 (reset-gatesim-1), so the pictures of release 1.1 stand. In the
+whole runs the grade's and ``css_asap7``'s mutants were 28 of 30 and 20 of 20, with the survivors of
+reset-function-1, and coverage as there.
+
+release-3: the release runs at c6355c2
+--------------------------------------
+
+``signoff run signoff/LEVEL.toml --release`` in the same clone on closure-4's layouts, each level's run started as
+soon as its whole run had passed and memory allowed (``-j 5``, ``-j 4`` and ``-j 6``)::
+
+    SIGNOFF PASS css_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS css_asap7_1180: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS css_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+They took 46, 55 and 40 minutes, the grade's beside the IHP whole run. With ``--release`` the command leaves out the
+kit's extra DRC rules on ``css_ihp``, as in release-2. The record check passed at each level, so release 1.2 is commit
+c6355c2 itself, with all three levels signed off.

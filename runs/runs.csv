@@ -46,3 +46,7 @@ closure-3,a1a483e,css_asap7,GDS after Vt recovery,-0.0072,-0.0630,0.0080,-,0,982
 closure-3,a1a483e,css_ihp,GDS after two ECO rounds,-0.0455,-,0.0709,-,0,1532206,93916,flow's figures; 207 then 696 cells new or resized; whole sign-off run SIGNOFF PASS at +0.0205 setup and +0.0801 hold; figures equal to closure-1
 closure-3,a1a483e,css_asap7_1180,GDS after Vt recovery,-0.0087,-0.1146,0.0093,-,0,10044,66561,flow's own extraction; 10051 cells swapped and none moved; whole sign-off run SIGNOFF OPEN at +0.0069 setup and +0.0091 hold with the bench run compute_reset open
 release-2,00fa192,css_asap7 and css_ihp,whole sign-off runs with --release on the closure-3 layouts,-,-,-,-,-,-,-,SIGNOFF PASS at both levels: css_asap7 28 passed and css_ihp 29 passed with the record check; the grade left out, not signed off
+closure-4,c6355c2,css_asap7,GDS after Vt recovery,0.0101,-,0.0066,-,-,9823,-,clean clone and empty build with make signoff; whole sign-off run SIGNOFF PASS; setup and hold from sign-off; the flow's own figures not read; final DEF and netlist the same files as a build from the inputs of e7257f7; recorded figures equal to closure-3
+closure-4,c6355c2,css_ihp,GDS after two ECO rounds,0.0205,-,0.0801,-,-,1532206,-,clean clone and empty build with make signoff; whole sign-off run SIGNOFF PASS; setup and hold from sign-off; the flow's own figures not read; final DEF and netlist the same files as a build from the inputs of e7257f7; recorded figures equal to closure-3
+closure-4,c6355c2,css_asap7_1180,GDS after Vt recovery,0.0069,-,0.0091,-,-,10044,-,clean clone and empty build with make signoff; whole sign-off run SIGNOFF PASS; setup and hold from sign-off; the flow's own figures not read; final DEF and netlist the same files as a build from the inputs of e7257f7; recorded figures equal to closure-3
+release-3,c6355c2,all three levels,whole sign-off runs with --release on the closure-4 layouts,-,-,-,-,-,-,-,"SIGNOFF PASS at all three: css_asap7 28 passed, css_asap7_1180 28 passed, css_ihp 29 passed"
