@@ -121,6 +121,20 @@ upset-resend-fault:
 	grep -q "COEF\[0\] write in the first cycle after the release answered OKAY" $(BUILD)/upset_resend_fault.log
 	@echo "upset-resend-fault: the resend test failed with the shorter reset, as it must"
 
+# The stages test seen to fail on IHP's product package with the coefficient stages' reload turned off, as on
+# ASAP7, where a flipped stage then holds its wrong value
+UPSET_RELOAD_FAULT := $(BUILD)/upset_reload_fault
+
+.PHONY: upset-reload-fault
+upset-reload-fault:
+	mkdir -p $(UPSET_RELOAD_FAULT)
+	sed "s/COEFFICIENT_RELOAD = 1'b1;/COEFFICIENT_RELOAD = 1'b0;/" rtl/product/ihp_pkg.sv > $(UPSET_RELOAD_FAULT)/ihp_pkg.sv
+	grep -q "COEFFICIENT_RELOAD = 1'b0;" $(UPSET_RELOAD_FAULT)/ihp_pkg.sv
+	! UPSET_BUILD=$(UPSET_RELOAD_FAULT) tests/upset/run.sh --test stages --package $(UPSET_RELOAD_FAULT)/ihp_pkg.sv \
+		> $(UPSET_RELOAD_FAULT).log 2>&1
+	grep -q "still differs from the shadow set" $(UPSET_RELOAD_FAULT).log
+	@echo "upset-reload-fault: the stages test failed without the reload, as it must"
+
 # Feed points of the SoC's supply in each level's [power] table, held to a layout's top straps. The table is
 # written from the routed DEF by scripts/power_sources.py --write, and the placed DEF has the same grid.
 POWER_DEF_css_asap7 ?= $(BUILD)/css_asap7/placed.def
@@ -444,6 +458,34 @@ gds: $(addsuffix -gds,$(LEVELS))
 # Hand-off views and their checks
 include scripts/views.mk
 
+# Power by class, unit and register group, from each level's power run on the bench's workload: by default the
+# level's last whole sign-off run, or any run of the power check named by POWER_RUN_<level>
+define power_breakdown_level
+POWER_RUN_$(1) ?= $$(SIGNOFF_OUT)/$(1)
+
+.PHONY: power-breakdown-$(1)
+power-breakdown-$(1):
+	python3 scripts/power_breakdown.py $$(POWER_RUN_$(1)) $(BUILD)/$(1)/power_breakdown
+endef
+$(foreach level,$(LEVELS),$(eval $(call power_breakdown_level,$(level))))
+
+# The breakdown seen to fail on a copy of css_ihp's run whose instance table lost its second half, so that the
+# units no longer add up to the run's power
+POWER_BREAKDOWN_FAULT := $(BUILD)/power_breakdown_fault
+
+.PHONY: power-breakdown power-breakdown-fault
+power-breakdown: $(addprefix power-breakdown-,$(LEVELS))
+
+power-breakdown-fault:
+	rm -rf $(POWER_BREAKDOWN_FAULT)
+	mkdir -p $(POWER_BREAKDOWN_FAULT)/run/power
+	for item in report.json layout activity; do ln -s $(abspath $(POWER_RUN_css_ihp))/$$item $(POWER_BREAKDOWN_FAULT)/run/$$item; done
+	lines=$$(wc -l < $(POWER_RUN_css_ihp)/power/instances.tsv); \
+		head -n $$((lines / 2)) $(POWER_RUN_css_ihp)/power/instances.tsv > $(POWER_BREAKDOWN_FAULT)/run/power/instances.tsv
+	! python3 scripts/power_breakdown.py $(POWER_BREAKDOWN_FAULT)/run $(POWER_BREAKDOWN_FAULT)/out > $(POWER_BREAKDOWN_FAULT)/fault.log
+	grep -q "^FAIL: instances sum to" $(POWER_BREAKDOWN_FAULT)/fault.log
+	@echo "power-breakdown-fault: the half table failed the breakdown, as it must"
+
 # Sign-off of every level from a clean checkout. Each level is synthesized and laid out to GDS with its last stage
 # (the Vt recovery on ASAP7, the ECO on IHP), and then judged by a whole run of the sign-off command. css_asap7 is
 # placed first, since the speed grade takes its pins from it, and then the three levels are laid out side by side.
@@ -463,7 +505,7 @@ SIGNOFF_LAYOUT_css_ihp := css_ihp-eco
 SIGNOFF_LAYOUT_css_asap7_1180 := css_asap7_1180-vt
 SIGNOFF_OWN := upset check-tmr check-power-sources $(foreach level,$(LEVELS),scan-flush-$(level) xcheck-$(level) xcheck-netlist-$(level) \
 	targets-$(level)) targets-vt-fault views check-views-fault check-dropin check-dropin-views check-dropin-views-fault \
-	clock-report
+	clock-report power-breakdown power-breakdown-fault upset-reload-fault
 SIGNOFF_STEPS := $(addprefix run-,$(LEVELS)) $(SIGNOFF_OWN)
 FINAL_INPUTS := TMR_NETLIST=$(BUILD)/css_ihp/final.v TMR_LAYOUT=$(BUILD)/css_ihp/final.def TARGETS_CLOCKS=6_final \
 	TARGETS_ROUTED_css_ihp=$(css_ihp_ECO_RESULTS) TARGETS_ROUTED_css_asap7=$(css_asap7_VT_RESULTS) \

@@ -1016,6 +1016,71 @@ crosses clocks and none needs a lockup latch. The flops are swapped for scan flo
 by location after the first global placement, and no chain ends on a synchronizer's first stage. ``scan_en`` gets its
 own buffer tree.
 
+Power
+-----
+
+Power is measured by the sign-off power check on the final netlist with extracted wires, on the bench's workload
+run (``test=workload``, the whole run) at the typical corner. ``make power-breakdown`` (scripts/power_breakdown.py)
+sums its per-instance table by unit and register group, and reads the workload's activity for each register: the
+share of the root clock's cycles that reach its clock pin, and the share of those clocked cycles in which its output
+changes, that is, loads a new value. Cells that the layout added without a hierarchical name (repair, hold and port
+buffers) count with the unit that most of their loads belong to. The clock distribution (tree buffers, trunk, taps,
+tap-balancing pads and clock gates) stands on its own.
+
+Release 1.2 (run power-1, on the layouts of closure-4):
+
+=========================  ==========  ===============  =========
+Figure                     css_asap7   css_asap7_1180   css_ihp
+=========================  ==========  ===============  =========
+power_mw                   28.49       32.81            108.26
+clock network (mW)         5.26        6.70             22.56
+sequential (mW)            14.69       16.55            68.15
+combinational (mW)         8.53        9.56             17.55
+leakage (mW)               0.025       0.048            0.019
+workload (ns)              9965        8985             89962
+energy (nJ)                283.9       294.8            9739
+=========================  ==========  ===============  =========
+
+=============================  ===========  ===============  ============
+Unit (mW, share)               css_asap7    css_asap7_1180   css_ihp
+=============================  ===========  ===============  ============
+engines, together              15.54 (55%)  17.54 (53%)      36.87 (34%)
+clock tree buffers             5.09 (18%)   6.48 (20%)       21.79 (20%)
+front end                      2.65 (9%)    3.00 (9%)        11.43 (11%)
+configuration crossing         0.38         0.41             8.62 (8%)
+dispatcher                     1.20         1.36             5.28
+target buffer                  0.96         1.04             5.04
+packer                         0.66         0.73             3.99
+register file                  0.16         0.16             2.90
+input and upsampler            0.73         0.83             4.62
+decimator                      0.30         0.33             1.54
+=============================  ===========  ===============  ============
+
+A register is clocked in 78% of the cycles on average (the unit gates rest only the row buffers and idle engines),
+but on the workload its output changes in 17% of its clocked cycles on ASAP7 and 8% on IHP, because
+a pixel enters only every 3.33 or 5 cycles and the coefficients change only at a commit. The three largest causes are
+these.
+
+- ASAP7, both levels: (1) the engines' bisection loop, busy in 97% of cycles, whose context ring copies each
+  pixel's 78 bits of target and offsets from position to position in every cycle although only its 10-bit code
+  changes (4.0 mW on ``css_asap7``, 4.5 mW on the grade); (2) the clock tree, 18 to 20%, which drives 11,880 clock
+  pins; (3) registers clocked in every cycle whose bits change in under a fifth of them: 4,131 bits and 5.1 mW
+  (5.7 mW on the grade), mostly the front end's pipeline, the dispatcher's queue and products, the packer's luma ring
+  and the coefficient stages.
+- IHP: (1) registers clocked in every cycle whose bits change in under 2% of them: 4,090 bits and 22.1 mW, of which
+  the triplicated coefficient sets and status snapshots (which must reload their vote in every cycle) and the single
+  coefficient stages (which reload from the shadow set as their only repair) are about 14 mW, and the front end's
+  pipeline most of the rest; (2) the clock tree, 20%; (3) the engines' context ring, 11.2 mW for both engines.
+
+The recovery follows these causes. Registers that hold their value in most clocked cycles get a load enable in the
+RTL, and synthesis turns each enable of a bank into a clock gate: the front end's stages load only with a beat at
+their input, the dispatcher's products, the upsampler's and decimator's output stages and the target delay line
+only with a valid pixel, and on ASAP7 the coefficient stages only in the cycles after a load of the shadow set. On
+IHP the coefficient stages keep their reload in every cycle (``COEFFICIENT_RELOAD`` in the product package), and no
+triplicated register is gated, since each copy corrects an upset through its voter on every clock. Registers that
+already had an enable (the dispatcher's queue, the packer's luma ring, the register file and the ASAP7 shadow set)
+get a gate too. No synchronizer, handshake or reset synchronizer flop is gated.
+
 Speed grade css_asap7_1180
 --------------------------
 

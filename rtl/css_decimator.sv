@@ -157,11 +157,15 @@ module css_decimator
 
     if (c == 0) begin : g_blue
       always_ff @(posedge clk) begin
-        out_chroma_blue <= sample;
+        if (filtered_valid && filtered_odd) begin
+          out_chroma_blue <= sample;
+        end
       end
     end else begin : g_red
       always_ff @(posedge clk) begin
-        out_chroma_red <= sample;
+        if (filtered_valid && filtered_odd) begin
+          out_chroma_red <= sample;
+        end
       end
     end
   end

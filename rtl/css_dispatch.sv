@@ -15,6 +15,7 @@ module css_dispatch
   input  logic [15:0]         inverse_green_u,
   input  logic [15:0]         inverse_green_v,
   input  logic [15:0]         inverse_blue_u,
+  input  logic                coefficient_load,
   output logic                issue_allowed,
   input  logic                issue,
   input  logic                in_valid,
@@ -86,10 +87,12 @@ module css_dispatch
 
   // Inverse coefficients, registered once in this region
   always_ff @(posedge clk) begin
-    inverse_red_v_q <= inverse_red_v;
-    inverse_green_u_q <= inverse_green_u;
-    inverse_green_v_q <= inverse_green_v;
-    inverse_blue_u_q <= inverse_blue_u;
+    if (coefficient_load) begin
+      inverse_red_v_q <= inverse_red_v;
+      inverse_green_u_q <= inverse_green_u;
+      inverse_green_v_q <= inverse_green_v;
+      inverse_blue_u_q <= inverse_blue_u;
+    end
   end
 
   // Chroma differences from 4096 eighth codes; the upsampled value is below 8192, so inverting bit 12 subtracts.
@@ -106,24 +109,28 @@ module css_dispatch
   );
 
   always_ff @(posedge clk) begin
-    difference_blue <= {~in_chroma_blue[12], in_chroma_blue[11:0]};
-    difference_red <= {~in_chroma_red[12], in_chroma_red[11:0]};
-    difference_target <= in_target;
+    if (in_valid) begin
+      difference_blue <= {~in_chroma_blue[12], in_chroma_blue[11:0]};
+      difference_red <= {~in_chroma_red[12], in_chroma_red[11:0]};
+      difference_target <= in_target;
+    end
   end
 
   // Partial products
   // Each 16 by 13 bit product is split at bit 7 of the difference and summed in the next stage, because one full
   // multiply does not fit the ASAP7 cycle.
   always_ff @(posedge clk) begin
-    product_target <= difference_target;
-    low_red_v <= inverse_red_v_q * $signed({1'b0, difference_red[6:0]});
-    low_green_u <= inverse_green_u_q * $signed({1'b0, difference_blue[6:0]});
-    low_green_v <= inverse_green_v_q * $signed({1'b0, difference_red[6:0]});
-    low_blue_u <= inverse_blue_u_q * $signed({1'b0, difference_blue[6:0]});
-    high_red_v <= inverse_red_v_q * $signed(difference_red[12:7]);
-    high_green_u <= inverse_green_u_q * $signed(difference_blue[12:7]);
-    high_green_v <= inverse_green_v_q * $signed(difference_red[12:7]);
-    high_blue_u <= inverse_blue_u_q * $signed(difference_blue[12:7]);
+    if (difference_valid) begin
+      product_target <= difference_target;
+      low_red_v <= inverse_red_v_q * $signed({1'b0, difference_red[6:0]});
+      low_green_u <= inverse_green_u_q * $signed({1'b0, difference_blue[6:0]});
+      low_green_v <= inverse_green_v_q * $signed({1'b0, difference_red[6:0]});
+      low_blue_u <= inverse_blue_u_q * $signed({1'b0, difference_blue[6:0]});
+      high_red_v <= inverse_red_v_q * $signed(difference_red[12:7]);
+      high_green_u <= inverse_green_u_q * $signed(difference_blue[12:7]);
+      high_green_v <= inverse_green_v_q * $signed(difference_red[12:7]);
+      high_blue_u <= inverse_blue_u_q * $signed(difference_blue[12:7]);
+    end
   end
 
   // Offsets, rounded half up and lowered by half a code, so that the bisection's floor lands on the nearest code.

@@ -12,6 +12,7 @@ module css_front
   input  logic                clk,
   input  logic [8:0][15:0]    matrix,
   input  logic [2:0][15:0]    weights,
+  input  logic                coefficient_load,
   input  logic                in_valid,
   input  logic [53:0]         in_rgb,
   input  logic [TAG_BITS-1:0] in_tag,
@@ -102,8 +103,10 @@ module css_front
   // Coefficients
   // The luma row of the matrix is not used here, because the engines find the luma code.
   always_ff @(posedge clk) begin
-    matrix_q <= matrix[8:3];
-    weight_q <= weights;
+    if (coefficient_load) begin
+      matrix_q <= matrix[8:3];
+      weight_q <= weights;
+    end
   end
 
   // Valid and tag, triplicated where the product asks for it
@@ -163,10 +166,13 @@ module css_front
     assign fraction_d[c] = normalized[13:0];
   end
 
+  // Each stage loads only with a beat at its input and holds between pixels
   always_ff @(posedge clk) begin
-    zero_q <= zero_d;
-    index_q <= index_d;
-    fraction_q <= fraction_d;
+    if (in_valid) begin
+      zero_q <= zero_d;
+      index_q <= index_d;
+      fraction_q <= fraction_d;
+    end
   end
 
   // Slope lookup
@@ -175,10 +181,12 @@ module css_front
   end
 
   always_ff @(posedge clk) begin
-    table_zero_q <= zero_q;
-    table_index_q <= index_q;
-    table_fraction_q <= fraction_q;
-    delta_q <= delta_d;
+    if (valid_q[0]) begin
+      table_zero_q <= zero_q;
+      table_index_q <= index_q;
+      table_fraction_q <= fraction_q;
+      delta_q <= delta_d;
+    end
   end
 
   // Interpolation products, split at bit 7 of the fraction
@@ -189,10 +197,12 @@ module css_front
   end
 
   always_ff @(posedge clk) begin
-    interpolation_zero_q <= table_zero_q;
-    base_q <= base_d;
-    interpolation_low_q <= interpolation_low_d;
-    interpolation_high_q <= interpolation_high_d;
+    if (valid_q[1]) begin
+      interpolation_zero_q <= table_zero_q;
+      base_q <= base_d;
+      interpolation_low_q <= interpolation_low_d;
+      interpolation_high_q <= interpolation_high_d;
+    end
   end
 
   // Signal
@@ -208,7 +218,9 @@ module css_front
 
   // One copy of the signal for each matrix row, so that the rows do not share the recoding of the multiplier
   always_ff @(posedge clk) begin
-    signal_q <= {signal_d, signal_d};
+    if (valid_q[2]) begin
+      signal_q <= {signal_d, signal_d};
+    end
   end
 
   // Matrix product halves, split at bit 8 of the signal
@@ -220,8 +232,10 @@ module css_front
   end
 
   always_ff @(posedge clk) begin
-    product_low_q <= product_low_d;
-    product_high_q <= product_high_d;
+    if (valid_q[3]) begin
+      product_low_q <= product_low_d;
+      product_high_q <= product_high_d;
+    end
   end
 
   // Partial sums of each chroma row, the first two products and the third with the constant
@@ -236,8 +250,10 @@ module css_front
   end
 
   always_ff @(posedge clk) begin
-    first_sum_q <= first_sum_d;
-    last_sum_q <= last_sum_d;
+    if (valid_q[4]) begin
+      first_sum_q <= first_sum_d;
+      last_sum_q <= last_sum_d;
+    end
   end
 
   // Chroma rounding and saturation
@@ -248,8 +264,10 @@ module css_front
   assign chroma_red = saturate_chroma(red_sum);
 
   always_ff @(posedge clk) begin
-    out_chroma_blue <= chroma_blue;
-    out_chroma_red <= chroma_red;
+    if (valid_q[5]) begin
+      out_chroma_blue <= chroma_blue;
+      out_chroma_red <= chroma_red;
+    end
   end
 
   // Target luminance, the products split at bit 9 of the component
@@ -259,8 +277,10 @@ module css_front
   end
 
   always_ff @(posedge clk) begin
-    target_low_q <= target_low_d;
-    target_high_q <= target_high_d;
+    if (in_valid) begin
+      target_low_q <= target_low_d;
+      target_high_q <= target_high_d;
+    end
   end
 
   assign target_sum = TARGET_SUM_BITS'(target_low_q[0]) + TARGET_SUM_BITS'(target_low_q[1])
@@ -270,9 +290,13 @@ module css_front
   assign target = |target_sum[TARGET_SUM_BITS-1:TARGET_PRODUCT_BITS] ? 24'hFF_FFFF : target_sum[TARGET_PRODUCT_BITS-1:10];
 
   always_ff @(posedge clk) begin
-    target_q[0] <= target;
+    if (valid_q[0]) begin
+      target_q[0] <= target;
+    end
     for (int stage = 1; stage < LATENCY - 1; stage++) begin
-      target_q[stage] <= target_q[stage-1];
+      if (valid_q[stage]) begin
+        target_q[stage] <= target_q[stage-1];
+      end
     end
   end
 

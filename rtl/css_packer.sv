@@ -103,7 +103,9 @@ module css_packer
   );
 
   always_ff @(posedge clk) begin
-    code <= merged_code;
+    if (merged_valid) begin
+      code <= merged_code;
+    end
   end
 
   // Luma ring

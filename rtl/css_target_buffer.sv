@@ -142,7 +142,9 @@ module css_target_buffer
       delay_target[0] <= read_value;
     end
     for (int stage = 1; stage < READ_LATENCY; stage++) begin
-      delay_target[stage] <= delay_target[stage-1];
+      if (delay_valid[stage-1]) begin
+        delay_target[stage] <= delay_target[stage-1];
+      end
     end
   end
 

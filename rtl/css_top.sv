@@ -86,6 +86,8 @@ module css_top
   logic [2:0][15:0]         front_weights;
   logic [2:0][15:0]         engine_weights [ENGINES];
   logic [3:0][15:0]         dispatch_inverse;
+  logic [ENGINES:0]         coefficient_load_q;
+  logic [ENGINES:0]         coefficient_load;
 
   logic                     front_in_valid;
   logic                     front_in_pixel;
@@ -233,16 +235,33 @@ module css_top
     .upset_fabric          (status_upset_fabric)
   );
 
+  // Coefficient loads
+  // Each stage of a chain loads one cycle after the stage before it, so a stage holds the shadow set as it was k
+  // cycles earlier, exactly as with a reload in every cycle. A compute reset that cuts the chain also sets the
+  // shadow set missing, and nothing reads the stages before the resend's load runs the chain again. On IHP the
+  // stages reload in every cycle, which is their only repair after an upset.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      coefficient_load_q <= '0;
+    end else begin
+      coefficient_load_q <= {coefficient_load_q[ENGINES-1:0], load_wanted && load_grant};
+    end
+  end
+
+  assign coefficient_load = COEFFICIENT_RELOAD ? '1 : coefficient_load_q;
+
   // Coefficient stage per region
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 9; i++) begin
-      front_matrix[i] <= shadow[16*i +: 16];
-    end
-    for (int i = 0; i < 3; i++) begin
-      front_weights[i] <= shadow[16*(13+i) +: 16];
-    end
-    for (int i = 0; i < 4; i++) begin
-      dispatch_inverse[i] <= shadow[16*(9+i) +: 16];
+    if (coefficient_load[0]) begin
+      for (int i = 0; i < 9; i++) begin
+        front_matrix[i] <= shadow[16*i +: 16];
+      end
+      for (int i = 0; i < 3; i++) begin
+        front_weights[i] <= shadow[16*(13+i) +: 16];
+      end
+      for (int i = 0; i < 4; i++) begin
+        dispatch_inverse[i] <= shadow[16*(9+i) +: 16];
+      end
     end
   end
 
@@ -251,9 +270,13 @@ module css_top
   // them once more at its input. They reach the last engine ENGINES + 2 cycles after the shadow set changes, long
   // before the first pixel of a stripe can, since a set loads only while no stripe is open and the engines are empty.
   always_ff @(posedge clk) begin
-    engine_weights[0] <= front_weights;
+    if (coefficient_load[1]) begin
+      engine_weights[0] <= front_weights;
+    end
     for (int e = 1; e < ENGINES; e++) begin
-      engine_weights[e] <= engine_weights[e-1];
+      if (coefficient_load[e+1]) begin
+        engine_weights[e] <= engine_weights[e-1];
+      end
     end
   end
 
@@ -292,6 +315,7 @@ module css_top
     .clk             (clk),
     .matrix          (front_matrix),
     .weights         (front_weights),
+    .coefficient_load(coefficient_load[1]),
     .in_valid        (front_in_valid),
     .in_rgb          (front_in_rgb),
     .in_tag          ({front_in_end, front_in_first, front_in_pixel}),
@@ -399,6 +423,7 @@ module css_top
     .inverse_green_u     (dispatch_inverse[1]),
     .inverse_green_v     (dispatch_inverse[2]),
     .inverse_blue_u      (dispatch_inverse[3]),
+    .coefficient_load    (coefficient_load[1]),
     .issue_allowed       (issue_allowed),
     .issue               (issue),
     .in_valid            (upsampled_valid),

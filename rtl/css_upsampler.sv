@@ -222,10 +222,13 @@ module css_upsampler
     assign upset = 1'b0;
   end
 
+  // Each stage loads only with an issued pixel at its input
   always_ff @(posedge clk) begin
-    source_odd <= read_column[0];
-    source_near <= near_sample;
-    source_far <= far_sample;
+    if (issue) begin
+      source_odd <= read_column[0];
+      source_near <= near_sample;
+      source_far <= far_sample;
+    end
   end
 
   // Vertical weights 3:1
@@ -235,7 +238,9 @@ module css_upsampler
   end
 
   always_ff @(posedge clk) begin
-    vertical_odd <= source_odd;
+    if (source_valid) begin
+      vertical_odd <= source_odd;
+    end
     if (source_valid && !source_odd) begin
       vertical_left <= vertical;
     end
@@ -246,10 +251,10 @@ module css_upsampler
 
   // Horizontal weights
   always_ff @(posedge clk) begin
-    if (vertical_odd) begin
+    if (vertical_valid && vertical_odd) begin
       out_chroma_blue <= 13'(vertical_left[0]) + 13'(vertical_right[0]);
       out_chroma_red <= 13'(vertical_left[1]) + 13'(vertical_right[1]);
-    end else begin
+    end else if (vertical_valid) begin
       out_chroma_blue <= {vertical_left[0], 1'b0};
       out_chroma_red <= {vertical_left[1], 1'b0};
     end

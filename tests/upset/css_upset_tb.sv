@@ -1609,6 +1609,98 @@ module css_upset_tb;
     if (value[31:16] != 16'd0) fail("fabric UPSETS moved without a fabric flip");
   endtask
 
+  // Test stages: one flip in each single coefficient stage before the stream starts. Each stage reloads from the
+  // shadow set in every cycle, which is its only repair, so the chain must hold the shadow set again within
+  // ENGINES + 2 clk edges and the stream that follows must be exact. Nothing counts these flips, since the stages
+  // have no vote.
+  localparam int STAGE_SITES = 11;
+
+  task automatic flip_stage(int site);
+    case (site)
+      0: `FLIP_PLAIN(dut.front_matrix)
+      1: `FLIP_PLAIN(dut.front_weights)
+      2: `FLIP_PLAIN(dut.dispatch_inverse)
+      3: `FLIP_PLAIN(dut.u_front.matrix_q)
+      4: `FLIP_PLAIN(dut.u_front.weight_q)
+      5: `FLIP_PLAIN(dut.u_dispatch.inverse_red_v_q)
+      6: `FLIP_PLAIN(dut.u_dispatch.inverse_green_u_q)
+      7: `FLIP_PLAIN(dut.u_dispatch.inverse_green_v_q)
+      8: `FLIP_PLAIN(dut.u_dispatch.inverse_blue_u_q)
+      9: `FLIP_PLAIN(dut.engine_weights[0])
+      10: `FLIP_PLAIN(dut.engine_weights[ENGINES-1])
+      default: fail($sformatf("no stage site %0d", site));
+    endcase
+  endtask
+
+  function automatic string stage_mismatch();
+    for (int i = 0; i < 9; i++) begin
+      if (dut.front_matrix[i] !== dut.shadow[16*i +: 16]) return $sformatf("front_matrix[%0d]", i);
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (dut.front_weights[i] !== dut.shadow[16*(13+i) +: 16]) return $sformatf("front_weights[%0d]", i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (dut.dispatch_inverse[i] !== dut.shadow[16*(9+i) +: 16]) return $sformatf("dispatch_inverse[%0d]", i);
+    end
+    if (dut.u_front.matrix_q !== dut.front_matrix[8:3]) return "u_front.matrix_q";
+    if (dut.u_front.weight_q !== dut.front_weights) return "u_front.weight_q";
+    if (dut.u_dispatch.inverse_red_v_q !== dut.dispatch_inverse[0]) return "u_dispatch.inverse_red_v_q";
+    if (dut.u_dispatch.inverse_green_u_q !== dut.dispatch_inverse[1]) return "u_dispatch.inverse_green_u_q";
+    if (dut.u_dispatch.inverse_green_v_q !== dut.dispatch_inverse[2]) return "u_dispatch.inverse_green_v_q";
+    if (dut.u_dispatch.inverse_blue_u_q !== dut.dispatch_inverse[3]) return "u_dispatch.inverse_blue_u_q";
+    if (dut.engine_weights[0] !== dut.front_weights) return "engine_weights[0]";
+    for (int e = 1; e < ENGINES; e++) begin
+      if (dut.engine_weights[e] !== dut.engine_weights[e-1]) return $sformatf("engine_weights[%0d]", e);
+    end
+    return "";
+  endfunction
+
+  task automatic test_stages();
+    logic [31:0] value;
+    bit finished;
+    string mismatch;
+    int stage_flips;
+
+    load_case("workload");
+    out_limit_other = MAX_OUT;
+    write_set(coef_main);
+    commit_and_wait(400);
+    repeat (ENGINES + 4) @(posedge clk);
+    mismatch = stage_mismatch();
+    if (mismatch != "") fail({mismatch, " differs from the shadow set before any flip"});
+
+    stage_flips = 0;
+    for (int site = 0; site < STAGE_SITES; site++) begin
+      repeat (5) @(posedge clk);
+      @(negedge clk);
+      #(DRIVE_DELAY);
+      flip_draw = next_random();
+      flip_width = 0;
+      flip_stage(site);
+      if (flip_width == 0) fail($sformatf("stage site %0d made no flip", site));
+      stage_flips++;
+      #(DRIVE_DELAY);
+      mismatch = stage_mismatch();
+      if (mismatch == "") fail($sformatf("the flip of stage site %0d left every stage equal to the shadow set", site));
+      repeat (ENGINES + 2) @(posedge clk);
+      #(DRIVE_DELAY);
+      mismatch = stage_mismatch();
+      if (mismatch != "") begin
+        fail($sformatf("%s still differs from the shadow set %0d clk edges after the flip of stage site %0d",
+                       mismatch, ENGINES + 2, site));
+      end
+    end
+
+    stream_on = 1'b1;
+    wait_stream_end(finished);
+    if (!finished) fail($sformatf("stream stopped after %0d of %0d output beats", out_index, out_count));
+    check_counters(case_stripes, case_errors[0]);
+    read_upsets(value);
+    if (value !== 32'd0) fail($sformatf("UPSETS reads 0x%08h after flips of stages without a vote", value));
+    $display("stages: %0d flips, each stage equal to the shadow set again within %0d clk edges", stage_flips,
+             ENGINES + 2);
+  endtask
+
   // Run
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "inject";
@@ -1651,6 +1743,7 @@ module css_upset_tb;
       "s4": test_s4();
       "s3": test_s3();
       "resend": test_resend();
+      "stages": test_stages();
       default: fail({"unknown test ", test_name});
     endcase
 

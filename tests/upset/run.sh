@@ -8,6 +8,7 @@ tests=()
 seed=1
 plusargs=()
 verilator_run=1
+package=
 build_dir=${UPSET_BUILD:-build/upset}
 
 while [ $# -gt 0 ]; do
@@ -17,10 +18,11 @@ while [ $# -gt 0 ]; do
     --double) plusargs+=(+double); shift ;;
     --s3-site) plusargs+=("+s3_site=$2"); shift 2 ;;
     --resend-short) plusargs+=("+resend_short=$2"); shift 2 ;;
+    --package) package=$2; shift 2 ;;
     --four-state-only) verilator_run=0; shift ;;
     *)
-      echo "usage: $0 [--test inject|s4|s3|resend]... [--seed N] [--double] [--s3-site all|SITE] [--resend-short N]" \
-        "[--four-state-only]"
+      echo "usage: $0 [--test inject|s4|s3|resend|stages]... [--seed N] [--double] [--s3-site all|SITE]" \
+        "[--resend-short N] [--package FILE] [--four-state-only]"
       echo "s3 sites: input-skid-last front-end decimator-end input-skid-first input-first decimator-first" \
         "packer-last packer-sent input-ready input-valid input-grant front-valid decimator-filtered decimator-odd" \
         "upsampler-source upsampler target-delay target-place target-select dispatch-difference dispatch packer" \
@@ -31,7 +33,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-[ ${#tests[@]} -eq 0 ] && tests=(inject s4 s3 resend)
+[ ${#tests[@]} -eq 0 ] && tests=(inject s4 s3 resend stages)
 
 verdict() {
   echo "$1"
@@ -43,6 +45,11 @@ verdict() {
 # Design and bench files
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/css_ihp.json"))["files"]))') \
   || verdict "cannot read designs/css_ihp.json" FAIL
+# --package runs the design with another product package in place of the level's
+if [ -n "$package" ]; then
+  echo "$rtl" | grep -q "rtl/product/ihp_pkg.sv" || verdict "no product package in designs/css_ihp.json" FAIL
+  rtl=${rtl//rtl\/product\/ihp_pkg.sv/$package}
+fi
 files="$rtl tb/models/css_clock_probe_pkg.sv tb/models/sg13g2_slgcp_1.sv tests/upset/css_upset_census.sv tests/upset/css_upset_tb.sv"
 for file in $files; do
   [ -f "$file" ] || verdict "missing file $file" FAIL
@@ -61,7 +68,7 @@ check_log() {
   local log=$1 name=$2 label=$3
   local last
   last=$(grep -E "^TEST $name (PASS|FAIL)" "$log" | tail -1)
-  grep -E "^(ERROR|UPSETS|flips made|s3:|s4:|resend:|irq rose|[0-9]+ css_tmr_reg|[0-9]+ wrong output beats)" "$log" \
+  grep -E "^(ERROR|UPSETS|flips made|s3:|s4:|resend:|stages:|irq rose|[0-9]+ css_tmr_reg|[0-9]+ wrong output beats)" "$log" \
     | head -20 | sed "s/^/  /"
   if [ "$last" = "TEST $name PASS" ]; then
     echo "$label $name: pass"
