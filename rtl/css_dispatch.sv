@@ -86,12 +86,21 @@ module css_dispatch
   logic                     control_upset;
 
   // Inverse coefficients, registered once in this region
-  always_ff @(posedge clk) begin
-    if (coefficient_load) begin
+  if (COEFFICIENT_RELOAD) begin : g_reload
+    always_ff @(posedge clk) begin
       inverse_red_v_q <= inverse_red_v;
       inverse_green_u_q <= inverse_green_u;
       inverse_green_v_q <= inverse_green_v;
       inverse_blue_u_q <= inverse_blue_u;
+    end
+  end else begin : g_load
+    always_ff @(posedge clk) begin
+      if (coefficient_load) begin
+        inverse_red_v_q <= inverse_red_v;
+        inverse_green_u_q <= inverse_green_u;
+        inverse_green_v_q <= inverse_green_v;
+        inverse_blue_u_q <= inverse_blue_u;
+      end
     end
   end
 

@@ -102,10 +102,17 @@ module css_front
 
   // Coefficients
   // The luma row of the matrix is not used here, because the engines find the luma code.
-  always_ff @(posedge clk) begin
-    if (coefficient_load) begin
+  if (COEFFICIENT_RELOAD) begin : g_reload
+    always_ff @(posedge clk) begin
       matrix_q <= matrix[8:3];
       weight_q <= weights;
+    end
+  end else begin : g_load
+    always_ff @(posedge clk) begin
+      if (coefficient_load) begin
+        matrix_q <= matrix[8:3];
+        weight_q <= weights;
+      end
     end
   end
 

@@ -86,7 +86,9 @@ module css_top
   logic [2:0][15:0]         front_weights;
   logic [2:0][15:0]         engine_weights [ENGINES];
   logic [3:0][15:0]         dispatch_inverse;
-  logic [ENGINES:0]         coefficient_load_q;
+  logic [8:0][15:0]         shadow_matrix;
+  logic [2:0][15:0]         shadow_weights;
+  logic [3:0][15:0]         shadow_inverse;
   logic [ENGINES:0]         coefficient_load;
 
   logic                     front_in_valid;
@@ -235,49 +237,67 @@ module css_top
     .upset_fabric          (status_upset_fabric)
   );
 
-  // Coefficient loads
-  // Each stage of a chain loads one cycle after the stage before it, so a stage holds the shadow set as it was k
-  // cycles earlier, exactly as with a reload in every cycle. A compute reset that cuts the chain also sets the
-  // shadow set missing, and nothing reads the stages before the resend's load runs the chain again. On IHP the
-  // stages reload in every cycle, which is their only repair after an upset.
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      coefficient_load_q <= '0;
-    end else begin
-      coefficient_load_q <= {coefficient_load_q[ENGINES-1:0], load_wanted && load_grant};
-    end
-  end
-
-  assign coefficient_load = COEFFICIENT_RELOAD ? '1 : coefficient_load_q;
-
   // Coefficient stage per region
-  always_ff @(posedge clk) begin
-    if (coefficient_load[0]) begin
-      for (int i = 0; i < 9; i++) begin
-        front_matrix[i] <= shadow[16*i +: 16];
-      end
-      for (int i = 0; i < 3; i++) begin
-        front_weights[i] <= shadow[16*(13+i) +: 16];
-      end
-      for (int i = 0; i < 4; i++) begin
-        dispatch_inverse[i] <= shadow[16*(9+i) +: 16];
-      end
-    end
-  end
-
   // The weights reach the engines through a chain of stages: the front end's stage in the middle region, then one
   // for each engine, so that no wire carries them across more than one region in a cycle. Each engine registers
   // them once more at its input. They reach the last engine ENGINES + 2 cycles after the shadow set changes, long
   // before the first pixel of a stripe can, since a set loads only while no stripe is open and the engines are empty.
-  always_ff @(posedge clk) begin
-    if (coefficient_load[1]) begin
+  for (genvar i = 0; i < 9; i++) begin : g_shadow_matrix
+    assign shadow_matrix[i] = shadow[16*i +: 16];
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_shadow_weights
+    assign shadow_weights[i] = shadow[16*(13+i) +: 16];
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_shadow_inverse
+    assign shadow_inverse[i] = shadow[16*(9+i) +: 16];
+  end
+
+  // On IHP the stages reload in every cycle, which is their only repair after an upset. On ASAP7 each stage of a
+  // chain loads one cycle after the stage before it, so it holds the shadow set as it was k cycles earlier, exactly
+  // as with a reload in every cycle. A compute reset that cuts the chain also sets the shadow set missing, and
+  // nothing reads the stages before the resend's load runs the chain again.
+  if (COEFFICIENT_RELOAD) begin : g_reload
+    always_ff @(posedge clk) begin
+      front_matrix <= shadow_matrix;
+      front_weights <= shadow_weights;
+      dispatch_inverse <= shadow_inverse;
       engine_weights[0] <= front_weights;
-    end
-    for (int e = 1; e < ENGINES; e++) begin
-      if (coefficient_load[e+1]) begin
+      for (int e = 1; e < ENGINES; e++) begin
         engine_weights[e] <= engine_weights[e-1];
       end
     end
+
+    assign coefficient_load = '1;
+  end else begin : g_load
+    logic [ENGINES:0] coefficient_load_q;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        coefficient_load_q <= '0;
+      end else begin
+        coefficient_load_q <= {coefficient_load_q[ENGINES-1:0], load_wanted && load_grant};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (coefficient_load_q[0]) begin
+        front_matrix <= shadow_matrix;
+        front_weights <= shadow_weights;
+        dispatch_inverse <= shadow_inverse;
+      end
+      if (coefficient_load_q[1]) begin
+        engine_weights[0] <= front_weights;
+      end
+      for (int e = 1; e < ENGINES; e++) begin
+        if (coefficient_load_q[e+1]) begin
+          engine_weights[e] <= engine_weights[e-1];
+        end
+      end
+    end
+
+    assign coefficient_load = coefficient_load_q;
   end
 
   // Stream input
