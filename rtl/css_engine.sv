@@ -1,8 +1,10 @@
 // Luma bisection engine. Each pixel's 10-bit luma code is found in ten steps, most significant bit first: a step
 // adds the pixel's chroma offsets to the candidate code, evaluates the PQ EOTF of each component from the table,
 // weights and sums the three luminances and keeps the candidate bit when the sum does not exceed the target.
-// The step loop is a ring of STEP_CYCLES registers holding STEP_CYCLES pixel contexts, so every pixel leaves
-// exactly 10*STEP_CYCLES cycles after it entered, and a new pixel takes the slot of the one that retires.
+// The candidate codes circulate in a ring of STEP_CYCLES registers, so every pixel leaves exactly 10*STEP_CYCLES
+// cycles after it entered, and a new pixel takes the place of the one that retires. A pixel's target and offsets
+// are written once, as it leaves the entry position, into one of STEP_CYCLES slots and stay there, and a counter that
+// steps with the ring gives the slot of every ring position.
 module css_engine
   import css_product_pkg::*;
   import css_tables_pkg::*;
@@ -28,12 +30,20 @@ module css_engine
   // Ring positions
   // Position 0 registers the entering pixel. The step logic then registers the clipped signal at 1, the table's
   // base and slope at 2, the luminance at 3, the weighted luminance at 4 and the resolved code at 5, so STEP_CYCLES
-  // must be at least 6; further positions hold only the context. A ring of seven or more positions spends one of
+  // must be at least 6; further positions hold only the code. A ring of seven or more positions spends one of
   // them on the weight multiply, whose thirds are registered at 4 and summed at 5, and resolves the code at 6.
   localparam int LAST = STEP_CYCLES - 1;
   localparam int STAGE_INDEX = 1;
   localparam bit SPLIT_WEIGHTS = STEP_CYCLES >= 7;
   localparam int STAGE_COMPARE = SPLIT_WEIGHTS ? 6 : 5;
+
+  // Slots
+  // The pixel at position p sits in slot (slot - p) mod STEP_CYCLES, since the counter and the ring both step once
+  // per edge, so an entering pixel takes the slot of the one that retires. Its slot is written from the entry
+  // registers at the next edge, because accept arrives too late to enable the whole store. The target register
+  // loads one edge ahead of the compare, from the slot of the pixel that moves into its position.
+  localparam int SLOT_BITS = $clog2(STEP_CYCLES);
+  localparam int TARGET_LAG = STAGE_COMPARE - 1;
 
   localparam int LUMINANCE_BITS = (EOTF_BASE_BITS > EOTF_DELTA_BITS ? EOTF_BASE_BITS : EOTF_DELTA_BITS) + 1;
   localparam int INTERPOLATED_BITS = LUMINANCE_BITS + 8;
@@ -41,10 +51,9 @@ module css_engine
   localparam int SUM_BITS = WEIGHTED_BITS + 2;
 
   typedef struct packed {
-    logic [9:0]       code;
     logic [23:0]      target;
     logic [2:0][17:0] offset;
-  } context_t;
+  } pixel_t;
 
   logic                            loop_clk;
   logic                            loop_enable;
@@ -53,15 +62,25 @@ module css_engine
   logic                            accept;
   logic                            entry_valid;
   logic [3:0]                      entry_step;
-  context_t                        entry_context;
+  logic [9:0]                      entry_code;
+  logic [2:0][17:0]                entry_offset;
+  logic [23:0]                     entry_target_q;
+  logic                            slot_write;
   logic [LAST:0]                   valid_d;
   logic [LAST:0]                   valid_q;
   logic [LAST:0]                   valid_upset;
   logic [3:0]                      step_d [STEP_CYCLES];
   logic [3:0]                      step_q [STEP_CYCLES];
   logic [LAST:0]                   step_upset;
-  context_t                        context_d [STEP_CYCLES];
-  context_t                        context_q [STEP_CYCLES];
+  logic [9:0]                      code_d [STEP_CYCLES];
+  logic [9:0]                      code_q [STEP_CYCLES];
+  logic [SLOT_BITS-1:0]            slot;
+  logic [SLOT_BITS-1:0]            slot_next;
+  logic [SLOT_BITS-1:0]            target_slot;
+  logic                            slot_upset;
+  pixel_t                          slot_store [STEP_CYCLES];
+  logic [2:0][17:0]                offset_q;
+  logic [23:0]                     target_q;
   logic [2:0][6:0]                 index_d;
   logic [2:0][7:0]                 fraction_d;
   logic [2:0][6:0]                 index_q;
@@ -78,8 +97,8 @@ module css_engine
   logic [SUM_BITS-1:0]             sum;
   logic                            keep;
   logic [9:0]                      step_bit;
-  context_t                        compared;
-  context_t                        resolved;
+  logic [9:0]                      compared;
+  logic [9:0]                      resolved;
 
   // Clock gate
   // Reset and a disagreement between copies also open the gate, so that both are acted on while the ring is idle.
@@ -105,29 +124,73 @@ module css_engine
     if (accept) begin
       entry_valid = 1'b1;
       entry_step = 4'd0;
-      entry_context.code = 10'h200;
-      entry_context.target = in_target;
-      entry_context.offset = {in_offset_blue, in_offset_green, in_offset_red};
+      entry_code = 10'h200;
+      entry_offset = {in_offset_blue, in_offset_green, in_offset_red};
     end else begin
       entry_valid = valid_q[LAST] && !retire;
       entry_step = step_q[LAST] + 4'd1;
-      entry_context = context_q[LAST];
+      entry_code = code_q[LAST];
+      entry_offset = slot_store[slot_next].offset;
     end
   end
 
-  // Context ring
+  // Slot counter and slot store
+  assign slot_next = slot >= SLOT_BITS'(LAST) ? '0 : slot + 1'b1;
+  assign target_slot = SLOT_BITS'((int'(slot_next) + STEP_CYCLES - TARGET_LAG) % STEP_CYCLES);
+
+  css_tmr_reg #(
+    .WIDTH(SLOT_BITS)
+  ) u_slot (
+    .clk   (loop_clk),
+    .reset (reset),
+    .enable(1'b1),
+    .d     (slot_next),
+    .q     (slot),
+    .upset (slot_upset)
+  );
+
+  // Entry registers
+  always_ff @(posedge loop_clk) begin
+    offset_q <= entry_offset;
+  end
+
+  always_ff @(posedge loop_clk) begin
+    if (accept) begin
+      entry_target_q <= in_target;
+    end
+  end
+
+  // A pixel at position 0 with step 0 entered at the last edge
+  assign slot_write = valid_q[0] && step_q[0] == 4'd0;
+
+  for (genvar i = 0; i < STEP_CYCLES; i++) begin : g_slot
+    always_ff @(posedge loop_clk) begin
+      if (slot_write && slot == SLOT_BITS'(i)) begin
+        slot_store[i] <= {entry_target_q, offset_q};
+      end
+    end
+  end
+
+  // Compare target
+  // It loads from the slot store a cycle ahead of its use, as the entry offsets do, so that no slot multiplexer lies
+  // in the compare or the index path.
+  always_ff @(posedge loop_clk) begin
+    target_q <= slot_store[target_slot].target;
+  end
+
+  // Code ring
   assign valid_d[0] = entry_valid;
   assign step_d[0] = entry_step;
-  assign context_d[0] = entry_context;
+  assign code_d[0] = entry_code;
 
   for (genvar s = 1; s < STEP_CYCLES; s++) begin : g_follow
     assign valid_d[s] = valid_q[s-1];
     assign step_d[s] = step_q[s-1];
 
     if (s == STAGE_COMPARE) begin : g_resolved
-      assign context_d[s] = resolved;
+      assign code_d[s] = resolved;
     end else begin : g_passed
-      assign context_d[s] = context_q[s-1];
+      assign code_d[s] = code_q[s-1];
     end
   end
 
@@ -155,7 +218,7 @@ module css_engine
     );
 
     always_ff @(posedge loop_clk) begin
-      context_q[s] <= context_d[s];
+      code_q[s] <= code_d[s];
     end
   end
 
@@ -164,7 +227,7 @@ module css_engine
   // Registered in the unit, so that the flag leaves it from a flop
   if (CONFIG_TMR) begin : upset_flag
     always_ff @(posedge clk) begin
-      upset <= |valid_upset || |step_upset;
+      upset <= |valid_upset || |step_upset || slot_upset;
     end
   end else begin : no_upset_flag
     assign upset = 1'b0;
@@ -177,8 +240,8 @@ module css_engine
     logic signed [18:0] shifted;
     logic [14:0]        clipped;
 
-    assign candidate = {4'd0, context_q[STAGE_INDEX-1].code, 5'd0};
-    assign offset = 19'($signed(context_q[STAGE_INDEX-1].offset[c]));
+    assign candidate = {4'd0, code_q[STAGE_INDEX-1], 5'd0};
+    assign offset = 19'($signed(offset_q[c]));
     assign shifted = candidate + offset;
 
     always_comb begin
@@ -263,22 +326,21 @@ module css_engine
   end
 
   // Compare, resolve the candidate bit and set the next one
-  assign compared = context_q[STAGE_COMPARE-1];
+  assign compared = code_q[STAGE_COMPARE-1];
   assign sum = SUM_BITS'(weighted_q[0]) + SUM_BITS'(weighted_q[1]) + SUM_BITS'(weighted_q[2]);
-  assign keep = sum <= SUM_BITS'({compared.target, 16'd0});
+  assign keep = sum <= SUM_BITS'({target_q, 16'd0});
   assign step_bit = 10'h200 >> step_q[STAGE_COMPARE-1];
 
   always_comb begin
-    resolved = compared;
     if (keep) begin
-      resolved.code = compared.code | (step_bit >> 1);
+      resolved = compared | (step_bit >> 1);
     end else begin
-      resolved.code = (compared.code & ~step_bit) | (step_bit >> 1);
+      resolved = (compared & ~step_bit) | (step_bit >> 1);
     end
   end
 
   // Result
   assign out_valid = retire;
-  assign out_code = retire ? context_q[LAST].code : 10'd0;
+  assign out_code = retire ? code_q[LAST] : 10'd0;
 
 endmodule

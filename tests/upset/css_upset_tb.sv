@@ -59,11 +59,13 @@ module css_upset_tb;
   localparam int MAX_IN = 4096;
   localparam int MAX_OUT = 2048;
 
-  // Site numbers: units first, then the staging registers, then two per engine context
+  // Site numbers: units first, then the staging registers, then two per engine context, then each engine's slot
+  // counter
   localparam int UNIT_SITES = 54;
   localparam int STAGING_BASE = UNIT_SITES;
   localparam int CONTEXT_BASE = STAGING_BASE + 16;
-  localparam int SITES = CONTEXT_BASE + 2 * ENGINES * STEP_CYCLES;
+  localparam int SLOT_BASE = CONTEXT_BASE + 2 * ENGINES * STEP_CYCLES;
+  localparam int SITES = SLOT_BASE + ENGINES;
   localparam int SITE_COMMITTED = 5;
   localparam int SITE_SNAPSHOT = 8;
   localparam int SITE_SHADOW = 18;
@@ -554,6 +556,7 @@ module css_upset_tb;
         describe(CONTEXT_BASE + 2 * (e * STEP_CYCLES + s) + 1,
                  $sformatf("gen_engine[%0d].u_engine.g_ring[%0d].u_step", e, s), 0, COUNT_ALWAYS);
       end
+      describe(SLOT_BASE + e, $sformatf("gen_engine[%0d].u_engine.u_slot", e), 0, COUNT_ALWAYS);
     end
   end
 
@@ -715,7 +718,7 @@ module css_upset_tb;
     end
   end
 
-  // Engine context sites
+  // Engine context and slot counter sites
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine_site
     for (genvar s = 0; s < STEP_CYCLES; s++) begin : g_context_site
       localparam int VALID_SITE = CONTEXT_BASE + 2 * (e * STEP_CYCLES + s);
@@ -729,6 +732,14 @@ module css_upset_tb;
         if (!`AGREE(dut.gen_engine[e].u_engine.g_ring[s].u_valid.triple)) sites_disagreeing++;
         if (!`AGREE(dut.gen_engine[e].u_engine.g_ring[s].u_step.triple)) sites_disagreeing++;
       end
+    end
+
+    always @(flip_go) begin
+      if (flip_index == SLOT_BASE + e) `FLIP_TMR(dut.gen_engine[e].u_engine.u_slot.triple)
+    end
+
+    always @(agree_go) begin
+      if (!`AGREE(dut.gen_engine[e].u_engine.u_slot.triple)) sites_disagreeing++;
     end
   end
 
@@ -810,7 +821,8 @@ module css_upset_tb;
     return ~(3'b001 << random_below(3));
   endfunction
 
-  // Flip plan: every site once, the coefficient sets and the larger control words again, in a drawn order
+  // Flip plan: every site once, the coefficient sets, the larger control words and the slot counters again, in a
+  // drawn order
   int plan [$];
 
   task automatic build_plan();
@@ -828,6 +840,7 @@ module css_upset_tb;
     for (int i = 0; i < 2 * ENGINES * STEP_CYCLES; i++) begin
       plan.push_back(CONTEXT_BASE + random_below(2 * ENGINES * STEP_CYCLES));
     end
+    for (int e = 0; e < ENGINES; e++) plan.push_back(SLOT_BASE + e);
     for (int i = plan.size() - 1; i > 0; i--) begin
       int j;
       int swap;
