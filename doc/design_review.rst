@@ -49,9 +49,9 @@ First review
      - high
      - On IHP an upset clears an engine context's valid bit and the pixel never retires, or flips its step count and
        shifts every later pixel.
-     - Valid bit and step count of every context are triplicated on IHP. The packer's sequencer state is triplicated
-       in place of a resynchronization at each stripe start.
-     - ``tests/upset/run.sh``, 48 flips in the engine contexts among 157, output bit-exact, covered
+     - Valid bit and step count of every context are triplicated on IHP, and so is each engine's slot counter since
+       release 1.3. The packer's sequencer state is triplicated in place of a resynchronization at each stripe start.
+     - ``tests/upset/run.sh``, 52 flips in the engine contexts and slot counters among 161, output bit-exact, covered
    * - R6
      - high
      - Synthesis merges the three copies of a triplicated register and the voter becomes a wire, while every check

@@ -404,9 +404,18 @@ Step loop
 ~~~~~~~~~
 
 A candidate code must reach the next candidate within the step loop's cycles, 8 on ASAP7 and 6 on IHP. The loop is a
-ring of pipeline positions. Each position holds one context (target, offsets, code, step count and valid bit), so an
-engine holds as many pixels as the ring has positions. Both kits share the first four positions. ASAP7 splits the
-weight products over two positions to fit 941 ps, and its last position only carries the context.
+ring of pipeline positions. Each position holds one pixel's code, step count and valid bit, so an engine holds as many
+pixels as the ring has positions. Both kits share the first four positions. ASAP7 splits the weight products over two
+positions to fit 941 ps, and its last position only carries the code.
+
+A pixel's target and offsets (78 bits) stay constant for its ten steps, so they do not travel with the code. They are
+written once into one of as many slots as the ring has positions, at the edge after the pixel enters, and a slot
+counter that steps with the ring names the slot of every position: the pixel at position p sits in slot (counter - p)
+modulo the ring's length, and an entering pixel takes the slot of the one that retires. The index stage reads its
+offsets from a register at position 0, loaded with the input on accept and else from the next slot, and the compare
+reads its target from a register loaded from the slot store one edge ahead. Neither path holds a slot multiplexer.
+Only 161 bits of an ASAP7 engine's context load in every cycle, against 704 when the whole context rotated (147
+against 528 on IHP, where the slot counter is triplicated).
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +446,7 @@ weight products over two positions to fit 941 ps, and its last position only car
      - three-input add and compare
      -
    * - 7
-     - context only
+     - code only
      -
 
 The front end takes seven stages: leading one and normalization, the table lookups, the interpolation multiply split
@@ -1074,9 +1083,10 @@ these.
 
 The recovery follows these causes. Registers that hold their value in most clocked cycles get a load enable in the
 RTL, and synthesis turns each enable of a bank into a clock gate: the front end's stages load only with a beat at
-their input, the dispatcher's products, the upsampler's and decimator's output stages and the target delay line
-only with a valid pixel, and on ASAP7 the coefficient stages only in the cycles after a load of the shadow set. On
-IHP the coefficient stages keep their reload in every cycle (``COEFFICIENT_RELOAD`` in the product package), and no
+their input, the dispatcher's products, the upsampler's and decimator's output stages and the target delay line only
+with a valid pixel, and on ASAP7 the coefficient stages only in the cycles after a load of the shadow set. The
+engines keep each pixel's target and offsets in place (see Step loop) instead of rotating them with the code. On IHP
+the coefficient stages keep their reload in every cycle (``COEFFICIENT_RELOAD`` in the product package), and no
 triplicated register is gated, since each copy corrects an upset through its voter on every clock. Registers that
 already had an enable (the dispatcher's queue, the packer's luma ring, the register file and the ASAP7 shadow set)
 get a gate too. No synchronizer, handshake or reset synchronizer flop is gated.

@@ -1,0 +1,82 @@
+Power recovery: breakdown and attempts (power-1 onwards)
+========================================================
+
+Release 1.2 records one power figure per level, from the sign-off power check on the bench's workload at the
+typical corner. The runs below break that figure down and judge each change against it.
+
+power-1: the breakdown of release 1.2
+-------------------------------------
+
+``signoff run signoff/LEVEL.toml --only power --out ...`` on the closure-4 layouts (release 1.2, c6355c2) at each
+level, then ``make power-breakdown POWER_RUN_LEVEL=...``. The figures equal those of closure-4 (28.49, 32.81 and
+108.26 mW). The per-instance table adds up to ``power_mw`` within 0.01% at every level.
+
+==========================  ==========  ===============  =========
+Figure                      css_asap7   css_asap7_1180   css_ihp
+==========================  ==========  ===============  =========
+power_mw                    28.49       32.81            108.26
+clock_power_mw              5.26        6.70             22.56
+sequential_power_mw         14.69       16.55            68.15
+combinational_power_mw      8.53        9.56             17.55
+leakage_power_mw            0.025       0.048            0.019
+internal_power_mw           18.86       21.95            77.51
+switching_power_mw          9.60        10.81            30.74
+workload_ns                 9965        8985             89962
+workload_energy_nj          283.9       294.8            9739
+==========================  ==========  ===============  =========
+
+By unit (mW)::
+
+    unit                    css_asap7  css_asap7_1180  css_ihp
+    engine 0, 1, 2          5.21 5.20 5.14  5.85 5.90 5.79  18.58 18.28
+    clock tree buffers      5.09       6.48       21.79
+    front end               2.65       3.00       11.43
+    configuration crossing  0.38       0.41        8.62
+    dispatcher              1.20       1.36        5.28
+    target buffer           0.96       1.04        5.04
+    packer                  0.66       0.73        3.99
+    register file           0.16       0.16        2.90
+    input                   0.38       0.43        2.63
+    upsampler               0.36       0.40        2.00
+    decimator               0.30       0.33        1.54
+    trunk, taps, pads, gates 0.17      0.22        0.77
+
+Largest register groups on ``css_asap7`` (clocked share of the cycles, and the share of clocked cycles in which
+a bit changes, mean and largest bit)::
+
+    gen_engine[1].u_engine.context_q   704 bits  1.349 mW  clocked 0.973  loads 0.431 / 0.532
+    u_target_buffer.entry             1704 bits  0.590 mW  clocked 0.290  loads 0.007 / 0.010
+    u_dispatch.queue                   312 bits  0.414 mW  clocked 1.000  loads 0.056 / 0.168
+    u_packer.luma                      320 bits  0.377 mW  clocked 1.000  loads 0.004 / 0.005
+    u_config_sync.u_shadow             208 bits  0.268 mW  clocked 1.000  loads 0.000 / 0.000
+    u_front.target_q                   144 bits  0.209 mW  clocked 1.000  loads 0.128 / 0.157
+    engine_weights                     144 bits  0.191 mW  clocked 1.000  loads 0.000 / 0.000
+
+and on ``css_ihp``::
+
+    u_config_sync.u_shadow (3 copies)  768 bits  5.794 mW  clocked 1.000  loads 0.000 / 0.000
+    gen_engine[0].u_engine.context_q   528 bits  5.640 mW  clocked 0.979  loads 0.399 / 0.501
+    u_config_sync.u_committed          768 bits  2.482 mW  clocked 1.000  loads 0.000 / 0.000
+    u_dispatch.queue                   312 bits  1.993 mW  clocked 1.000  loads 0.039 / 0.110
+    u_target_buffer.entry             1680 bits  1.955 mW  clocked 0.195  loads 0.007 / 0.010
+    u_packer.luma                      320 bits  1.844 mW  clocked 1.000  loads 0.003 / 0.004
+
+Registers clocked in every cycle whose largest bit changes in under a fifth of them: 4,131 bits and 5.09 mW on
+``css_asap7`` (5.66 mW on the grade); on IHP, with a bound of 2%, 4,090 bits and 22.1 mW. A flop that is clocked
+without a new value costs about 7.5 uW on IHP at 175 MHz (the shadow set: 5.79 mW over 768 bits). The three largest
+causes at each level are in ``doc/plan.rst`` (Power).
+
+slack-1: the slack that release 1.2 leaves
+-------------------------------------------
+
+``scripts/slack_margin.py`` on the timing tables of closure-4's whole sign-off runs, functional mode; endpoints
+whose slack is below 2% of their clock's period (18.8 ps for ``clk`` on ``css_asap7``, 16.9 ps on the grade, 114 ps
+on IHP)::
+
+    level            setup (slow)  within 2%   hold (fast)  within 2%
+    css_asap7        +10.1 ps      345         +6.6 ps      2144
+    css_asap7_1180   +6.9 ps       478         +9.1 ps      1626
+    css_ihp          +20.5 ps      5           +80.1 ps     2081
+
+The shift mode's hold counts are near the whole design at every level, since its clock is slow and 2% of its period
+exceeds every hold margin; they are left out of the comparison.
