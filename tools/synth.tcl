@@ -11,6 +11,7 @@ foreach lef $::env(SYNTH_LEFS) {
     read_lef $lef
 }
 set_dont_use $::env(SYNTH_DONT_USE)
+unset_dont_use $::env(SYNTH_GATE_CELL)
 
 # Sources
 set options [list -top $::env(SYNTH_TOP)]
@@ -53,6 +54,11 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Inferred clock gates. Synthesis ties each gate's test pin low, and the scan step moves it to scan_en.
+set_clock_gating -cells $::env(SYNTH_GATE_CELL) -min_bits $::env(SYNTH_GATE_BITS) -max_bits $::env(SYNTH_GATE_MAX_BITS) \
+    -except $::env(SYNTH_GATE_EXCEPT)
+set rtl_gates [lmap cell $gates { get_full_name $cell }]
+
 # Top-level instances and their modules
 set units {}
 foreach cell [get_cells *] {
@@ -61,7 +67,8 @@ foreach cell [get_cells *] {
     }
 }
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/hints
+write_hints $out/hints
 
 write_netlist -flat -paths $out/$::env(SYNTH_TOP).v
 write_register_record -flat $out/registers.tsv
@@ -133,6 +140,41 @@ foreach cell [get_cells *] {
     }
 }
 
+# Inferred clock gates, each with its clock net and the register bits behind it
+set gate_table [open $out/clock_gates.tsv w]
+puts $gate_table "gate\tunit\tclock_net\tbits"
+set gates_by_unit {}
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    if {[get_property $cell ref_name] ne $::env(SYNTH_GATE_CELL) || $name in $rtl_gates} {
+        continue
+    }
+    set unit [lindex [split $name /] 0]
+    if {![dict exists $units $unit]} {
+        set unit $::env(SYNTH_TOP)
+    }
+    set clock_net -
+    set bits 0
+    foreach pin [get_pins -of_objects $cell] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        if {[get_property $pin direction] eq "output"} {
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                if {[dict exists $registers [get_full_name [get_cells -of_objects $load]]]} {
+                    incr bits
+                }
+            }
+        } elseif {[get_property $pin lib_pin_name] eq "CLK"} {
+            set clock_net [get_full_name $net]
+        }
+    }
+    puts $gate_table "$name\t$unit\t$clock_net\t$bits"
+    dict lappend gates_by_unit $unit $bits
+}
+close $gate_table
+
 # Area by top-level instance, for the floorplan's regions
 set csv [open $out/hier_area.csv w]
 puts $csv "instance,module,cells,logic_cells,registers,area_um2,area_share"
@@ -170,6 +212,22 @@ foreach vt $vt_names {
 dict for {copy count} $copies {
     puts $report "tmr_${copy}_registers $count"
 }
+set gate_count 0
+set gated_bits 0
+set gate_totals {}
+dict for {unit counts} $gates_by_unit {
+    set bits 0
+    set widest 0
+    foreach count $counts {
+        incr bits $count
+        set widest [expr {max($widest, $count)}]
+    }
+    dict set gate_totals $unit [list [llength $counts] $bits $widest]
+    incr gate_count [llength $counts]
+    incr gated_bits $bits
+}
+puts $report "inferred_clock_gates $gate_count"
+puts $report "gated_bits $gated_bits"
 puts $report ""
 puts $report [format "%-28s %-20s %8s %8s %9s %12s %7s" instance module cells logic registers area_um2 share]
 foreach unit [lsort [dict keys $by_unit]] {
@@ -180,5 +238,10 @@ foreach unit [lsort [dict keys $by_unit]] {
     set area [dict get $by_unit $unit area]
     puts $report [format "%-28s %-20s %8d %8d %9d %12.3f %6.1f%%" $unit $module [dict get $by_unit $unit cells] \
         [dict get $by_unit $unit logic] [dict get $by_unit $unit registers] $area [expr {100.0 * $area / [dict get $totals area]}]]
+}
+puts $report ""
+puts $report [format "%-28s %8s %11s %11s" instance gates gated_bits widest_bank]
+foreach unit [lsort [dict keys $gate_totals]] {
+    puts $report [format "%-28s %8d %11d %11d" $unit {*}[dict get $gate_totals $unit]]
 }
 close $report

@@ -20,6 +20,19 @@ synth_files = $(call design_list,$(1),files)
 synth_includes = $(call design_list,$(1),inc)
 synth_defines = $(call design_list,$(1),defines)
 
+# Inferred clock gates. A bank of registers that share an enable gets the level's GATE_CELL, the kit's gate with
+# a test pin, from SYNTH_GATE_BITS bits on. On ASAP7 the gate's clock pin takes 2.06 fF against 0.45 fF of a scan
+# flop, so the gate alone loads the clock like four or five flops: a bank of 8 that loads in a third of its cycles
+# saves about five flop loads a cycle, while one of 4 saves nearly nothing. Up to SYNTH_GATE_MAX_BITS share one
+# gate, with the tree that layout builds behind it, so that no bank is cut into gates of a few bits each.
+SYNTH_GATE_BITS := 8
+SYNTH_GATE_MAX_BITS := 1024
+# No synchronizer, handshake or reset synchronizer flop is gated, whatever enable the RTL gives it
+GATE_EXCEPT_CROSSINGS := u_reset_sync u_config_sync/u_fabric_sync u_config_sync/u_compute_sync \
+	u_status_sync/u_fabric_sync u_status_sync/u_compute_sync u_config_sync/u_fabric_state \
+	u_config_sync/u_compute_state u_config_sync/fabric_sync_filled u_status_sync/u_guard u_status_sync/u_request \
+	u_status_sync/u_fabric_state
+
 # ASAP7 at its slow corner, RVT named first
 ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB_DIR := $(ASAP7_PLATFORM)/lib/NLDM
@@ -36,6 +49,8 @@ css_asap7_LEFS := $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 # latches, scan flops and clock gates. Scan flops come from the scan step and clock gates from the RTL.
 css_asap7_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DHL* DLL* SDF* ICG*
 css_asap7_CLOCK_GATE := ICG*
+css_asap7_GATE_CELL := ICGx1_ASAP7_75t_R
+css_asap7_GATE_EXCEPT := $(GATE_EXCEPT_CROSSINGS)
 css_asap7_TIE_CELLS := TIE*
 css_asap7_VT_NAMES := RVT LVT SLVT
 css_asap7_VT_SUFFIXES := _R _L _SL
@@ -45,6 +60,8 @@ css_asap7_1180_LIBS := $(css_asap7_LIBS)
 css_asap7_1180_LEFS := $(css_asap7_LEFS)
 css_asap7_1180_DONT_USE := $(css_asap7_DONT_USE)
 css_asap7_1180_CLOCK_GATE := $(css_asap7_CLOCK_GATE)
+css_asap7_1180_GATE_CELL := $(css_asap7_GATE_CELL)
+css_asap7_1180_GATE_EXCEPT := $(css_asap7_GATE_EXCEPT)
 css_asap7_1180_TIE_CELLS := $(css_asap7_TIE_CELLS)
 css_asap7_1180_VT_NAMES := $(css_asap7_VT_NAMES)
 css_asap7_1180_VT_SUFFIXES := $(css_asap7_VT_SUFFIXES)
@@ -55,6 +72,12 @@ css_ihp_LIBS := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 css_ihp_LEFS := $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef
 css_ihp_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*
 css_ihp_CLOCK_GATE := sg13g2_*lgcp*
+css_ihp_GATE_CELL := sg13g2_slgcp_1
+# The triplicated copies correct an upset through their voter in every cycle, and the single coefficient stages
+# of each region reload from the triplicated shadow set in every cycle, so neither may hold its value behind a gate.
+css_ihp_GATE_EXCEPT := $(GATE_EXCEPT_CROSSINGS) u_config_sync/launch.* u_status_sync/launch.* *triple.copy_* \
+	front_matrix front_weights dispatch_inverse engine_weights u_front/matrix_q u_front/weight_q u_dispatch/inverse_* \
+	gen_engine*/weight
 css_ihp_TIE_CELLS := sg13g2_tie*
 css_ihp_VT_NAMES := standard
 css_ihp_VT_SUFFIXES := _
@@ -84,12 +107,15 @@ $$(SYNTH_NETLIST_$(1)): $(TOOLS_DIR)/synth.tcl $(DESIGNS)/$(1).json $$(call synt
 	SYNTH_DEFINES="$$(call synth_defines,$(1))" \
 	SYNTH_LIBS="$$($(1)_LIBS)" SYNTH_LEFS="$$($(1)_LEFS)" SYNTH_DONT_USE="$$($(1)_DONT_USE)" \
 	SYNTH_CLOCK_GATE="$$($(1)_CLOCK_GATE)" SYNTH_TIE_CELLS="$$($(1)_TIE_CELLS)" \
+	SYNTH_GATE_CELL=$$($(1)_GATE_CELL) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) SYNTH_GATE_MAX_BITS=$(SYNTH_GATE_MAX_BITS) \
+	SYNTH_GATE_EXCEPT="$$($(1)_GATE_EXCEPT)" \
 	SYNTH_VT_NAMES="$$($(1)_VT_NAMES)" SYNTH_VT_SUFFIXES="$$($(1)_VT_SUFFIXES)" \
 	SYNTH_SDC=$$(SYNTH_SDC_$(1)) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	gatesyn --run-record $$(@D)/run.json $(TOOLS_DIR)/synth.tcl > $$(@D)/synth.log 2>&1 \
 		|| { tail -20 $$(@D)/synth.log; exit 1; }
-	grep -h "FLOW-040\|FLOW-042\|FLOW-046\|PROOF-001" $$(@D)/synth.log >> $$(@D)/report.txt
+	! grep "SEQ-012" $$(@D)/synth.log || { echo "a register that no clock gate may take is missing"; exit 1; }
+	grep -h "FLOW-040\|FLOW-042\|FLOW-046\|PROOF-001\|SEQ-011" $$(@D)/synth.log >> $$(@D)/report.txt
 	cat $$(@D)/report.txt
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
@@ -121,7 +147,7 @@ eqcheck-$(1): $$(EQ_NETLIST_$(1)) $$(SYNTH_NETLIST_$(1))
 		$$(root_$(1))/eqcheck/netlist.v,cp $$(EQ_NETLIST_$(1)) $$(root_$(1))/eqcheck/netlist.v)
 	golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $$(root_$(1))/eqcheck/findings.txt && golden_x=dont_care; \
 	sed -e "s|@REFERENCE@|eqcheck/reference.v|g" -e "s|@NETLIST@|eqcheck/netlist.v|" -e "s|@TOP@|$(SYNTH_TOP)|g" \
-		-e "s|@LIBS@|$$(call eq_libs,$(1))|" -e "s|@STAGES@|synth/stages|" -e "s|@GOLDEN_X@|$$$$golden_x|" \
+		-e "s|@LIBS@|$$(call eq_libs,$(1))|" -e "s|@STAGES@|synth/hints|" -e "s|@GOLDEN_X@|$$$$golden_x|" \
 		-e "s|@CONSTANTS@|$$(if $$(filter 1,$$(EQ_SCAN)),constants: {scan_en: 0})|" \
 		-e "s|@REPORT@|eqcheck/report.json|" -e "s|@LOG@|eqcheck/eqcheck.log|" \
 		$(TOOLS_DIR)/eqcheck/job.yaml.in > $$(root_$(1))/eqcheck/job.yaml
