@@ -294,6 +294,14 @@ if {$stage eq "placed"} {
     [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 4] "; "] : "[llength $chain_clocks] chains hold all $scan_flops scan flops, each on one clock"}]
 
   # Scan enable through a buffer tree
+  proc clock_gate {inst} {
+    foreach pattern $::env(CLOCK_GATE_CELLS) {
+      if {[string match $pattern [[$inst getMaster] getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
   set fanout 0
   set reached 0
   set nets [list [[$block findBTerm scan_en] getNet]]
@@ -307,9 +315,9 @@ if {$stage eq "placed"} {
       }
       incr loads
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq $::env(SCAN_ENABLE_PIN)} {
+      if {[[$iterm getMTerm] getName] eq $::env(SCAN_ENABLE_PIN) && [$inst findITerm $data_pin] ne "NULL"} {
         incr reached
-      } else {
+      } elseif {![clock_gate $inst]} {
         foreach pin [$inst getITerms] {
           if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
             lappend nets [$pin getNet]
@@ -321,6 +329,57 @@ if {$stage eq "placed"} {
   }
   result scan_enable_tree [expr {$reached == $scan_flops && $fanout <= 4 * $::env(SCAN_ENABLE_FANOUT)}] \
     "reaches $reached of $scan_flops scan flops, largest fanout $fanout"
+
+  # Test pins of the clock gates, traced back through buffers and inverter pairs to a port: the RTL's unit gates on
+  # test_mode, every inferred gate on scan_en, so that it is open in scan shift and follows its enable in the
+  # test_mode run
+  proc port_behind_buffers {net} {
+    set inverted 0
+    while {$net ne "NULL"} {
+      if {[llength [$net getBTerms]] > 0} {
+        return [expr {$inverted ? "" : [[lindex [$net getBTerms] 0] getName]}]
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      set inst [$driver getInst]
+      set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+        return ""
+      }
+      set inverted [expr {$inverted ^ [get_property $cell is_inverter]}]
+      set net NULL
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+          set net [$pin getNet]
+        }
+      }
+    }
+    return ""
+  }
+  set unit_gates 0
+  set inferred_gates 0
+  set gate_faults {}
+  foreach inst [$block getInsts] {
+    if {![clock_gate $inst]} {
+      continue
+    }
+    if {[string match $::env(CLOCK_UNIT_GATES) [$inst getName]]} {
+      incr unit_gates
+      set wanted test_mode
+    } else {
+      incr inferred_gates
+      set wanted scan_en
+    }
+    set port [port_behind_buffers [[$inst findITerm $::env(CLOCK_GATE_TEST_PIN)] getNet]]
+    if {$port ne $wanted} {
+      lappend gate_faults "[$inst getName] on [expr {$port eq "" ? "logic, a tie or an inversion" : $port}]"
+    }
+  }
+  result clock_gate_tests [expr {[llength $gate_faults] == 0}] \
+    [expr {[llength $gate_faults] ? [join [lrange $gate_faults 0 4] "; "] : \
+      "$unit_gates unit gates on test_mode, $inferred_gates inferred gates on scan_en"}]
 }
 
 if {$failed > 0} {

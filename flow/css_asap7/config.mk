@@ -47,6 +47,12 @@ export SCAN_CHAIN_CLOCKS = clk clk clk clk clk clk clk hclk
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_ENABLE_FANOUT = 16
 
+# The RTL's unit gates keep their test pin on test_mode. Every inferred gate's
+# test pin leaves its tie cell for scan_en, so the gate is open in scan shift.
+export CLOCK_UNIT_GATES = *u_clock_gate*
+export CLOCK_GATE_CLOCK_PIN = CLK
+export CLOCK_GATE_TEST_PIN = SE
+
 # Power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_asap7.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_check.tcl

@@ -39,6 +39,12 @@ export SCAN_CHAIN_CLOCKS = clk clk clk clk clk clk clk hclk
 export SCAN_ENABLE_BUFFER = sg13g2_buf_4
 export SCAN_ENABLE_FANOUT = 8
 
+# The RTL's unit gates keep their test pin on test_mode. Every inferred gate's
+# test pin leaves its tie cell for scan_en, so the gate is open in scan shift.
+export CLOCK_UNIT_GATES = *u_clock_gate*
+export CLOCK_GATE_CLOCK_PIN = CLK
+export CLOCK_GATE_TEST_PIN = SCE
+
 # Power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_ihp.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_check.tcl

@@ -12,31 +12,38 @@ set root_port [$block findBTerm $::env(CLOCK_TRUNK_PORT)]
 set root_net [$root_port getNet]
 set trunk_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
-# Clock gates on the root net
+# Clock gates, and the RTL's unit gates on the root net
+proc ::clock_gate {inst} {
+  foreach pattern $::env(CLOCK_GATE_CELLS) {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set gates {}
 set sinks {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
-  set gate 0
-  foreach pattern $::env(CLOCK_GATE_CELLS) {
-    if {[string match $pattern [[$inst getMaster] getName]]} {
-      set gate 1
-    }
-  }
-  if {$gate} {
+  if {[::clock_gate $inst] && [string match $::env(CLOCK_UNIT_GATES) [$inst getName]]} {
     lappend gates $inst
   }
   lappend sinks $iterm
 }
 
-# Nets behind the clock gates. Each gate stays beside the logic of its
-# enable, where placement put it. A trial that moved each gate to the centre
-# of its registers lengthened the test controls' path to engine 1's gate,
-# which then read -1.69 ns at global routing against -1.35 ns before, and
-# repair there gave up early.
+# Nets behind every clock gate, on both clocks and at any depth: the unit
+# gates', the inferred gates' beside them and behind them, and those of the
+# register file's gates on hclk. Each gate stays beside the logic of its
+# enable, where placement put it. A trial that moved each unit gate to the
+# centre of its registers lengthened the test controls' path to engine 1's
+# gate, which then read -1.69 ns at global routing against -1.35 ns before,
+# and repair there gave up early.
 set gated_nets {}
-foreach gate $gates {
-  foreach iterm [$gate getITerms] {
+foreach inst [$block getInsts] {
+  if {![::clock_gate $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       lappend gated_nets [$iterm getNet]
     }
@@ -59,10 +66,17 @@ foreach region [$block getRegions] {
 set sections [lsort -integer -index 0 $sections]
 
 # Each register joins the part that holds it, or the nearest part in a
-# channel. Each clock gate hangs on the trunk itself, beside its part's tap,
+# channel. Each unit gate hangs on the trunk itself, beside its part's tap,
 # so that its registers' tree and the part's own tree both start at the trunk
-# and can be balanced against each other. A gate's registers come latest, so
-# the gate gets no tap buffer of its own.
+# and can be balanced against each other. A unit gate's registers come
+# latest, so the gate gets no tap buffer of its own.
+#
+# An inferred gate on the root net joins its part like a register, and the
+# part's tree, built after the tree behind the gate, balances the gate's
+# branch against the part's own registers. On the trunk each of up to a few
+# hundred such gates would be one more trunk load and one more branch for the
+# tap balancing to pad with delay buffers, which run in every cycle while the
+# gate saves power only when it is shut.
 set groups {}
 set members [dict create]
 foreach iterm $sinks {
@@ -173,16 +187,55 @@ foreach tap $taps {
   utl::info FLW 942 [format "Tap %s at %.1f um drives %d sinks." $name [expr {double($x) / $dbu}] $count]
 }
 
-# Local trees under the taps and behind the clock gates, and the other
-# clocks' trees from their ports. A gate's net must be listed, or its
-# registers hang on the gate without a tree.
-set tree_nets [lmap net [concat $tap_nets $gated_nets] {$net getName}]
-foreach port $::env(CLOCK_TRUNK_OTHER_PORTS) {
-  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
-}
-set cts_args [list -clk_nets $tree_nets]
+# Tree settings of every call below and of the flow's own
+set cts_args {}
 append_env_var cts_args CTS_BUF_DISTANCE -distance_between_buffers 1
 append_env_var cts_args CTS_CLUSTER_SIZE -sink_clustering_size 1
 append_env_var cts_args CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter 1
 append_env_var cts_args CTS_BUF_LIST -buf_list 1
-set ::env(CTS_ARGS) $cts_args
+
+# Trees behind the clock gates, deepest first. A gate's net must be listed,
+# or its registers hang on the gate without a tree. The tree builder does not
+# balance the listed nets of one call against each other: built together with
+# the taps, an inferred gate's registers came 100 ps after the rest of its
+# part on ASAP7, and the register file's gated registers 90 ps after the rest
+# of hclk. A tree built after the trees below its gates takes their delay into
+# account, so each depth of gates gets a call of its own, from the gates
+# behind the unit gates up to the unit gates and the gates on the taps.
+set depths [dict create]
+foreach net $gated_nets {
+  set depth 0
+  set above $net
+  while {$above ne "NULL" && [$above getFirstOutput] ne "NULL"} {
+    set driver [[$above getFirstOutput] getInst]
+    if {[::clock_gate $driver]} {
+      incr depth
+      set above [[$driver findITerm $::env(CLOCK_GATE_CLOCK_PIN)] getNet]
+      continue
+    }
+    set above NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set above [$iterm getNet]
+      }
+    }
+  }
+  dict lappend depths $depth [$net getName]
+}
+#
+# These trees take no inverters. After this hook the stage clones every clock
+# inverter next to its registers, which hung 34 clones on one tree buffer
+# behind engine 0's gate on IHP, over the fanout limit of 8.
+set_dont_use $::env(DONT_USE_CELLS)
+foreach depth [lsort -integer -decreasing [dict keys $depths]] {
+  utl::info FLW 943 "Trees behind [llength [dict get $depths $depth]] clock gates at depth $depth."
+  clock_tree_synthesis -clk_nets [dict get $depths $depth] -no_inverters {*}$cts_args
+}
+
+# Local trees under the taps, and the other clocks' trees from their ports,
+# in the flow's own call
+set tree_nets [lmap net $tap_nets {$net getName}]
+foreach port $::env(CLOCK_TRUNK_OTHER_PORTS) {
+  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+}
+set ::env(CTS_ARGS) [concat [list -clk_nets $tree_nets] $cts_args]

@@ -12,14 +12,24 @@ foreach mterm [$buffer getMTerms] {
   }
 }
 
-# Every scan flop's enable goes straight to the port. Buffers and inverters that
-# placement had put on the enable then drive nothing and are removed.
+# Every scan flop's enable and every inferred clock gate's test pin goes straight
+# to the port. Buffers and inverters that placement had put on the enable then
+# drive nothing and are removed.
 set root [[$block findBTerm scan_en] getNet]
 set old {}
 set sinks {}
 foreach inst [$block getInsts] {
-  set enable [$inst findITerm $::env(SCAN_ENABLE_PIN)]
-  if {$enable eq "NULL" || [$inst findITerm $::env(SCAN_DATA_PIN)] eq "NULL"} {
+  set enable NULL
+  if {[$inst findITerm $::env(SCAN_DATA_PIN)] ne "NULL"} {
+    set enable [$inst findITerm $::env(SCAN_ENABLE_PIN)]
+  } elseif {![string match $::env(CLOCK_UNIT_GATES) [$inst getName]]} {
+    foreach pattern $::env(CLOCK_GATE_CELLS) {
+      if {[string match $pattern [[$inst getMaster] getName]]} {
+        set enable [$inst findITerm $::env(CLOCK_GATE_TEST_PIN)]
+      }
+    }
+  }
+  if {$enable eq "NULL"} {
     continue
   }
   set net [$enable getNet]
@@ -60,7 +70,7 @@ while {[llength $names] > 0} {
   }
   odb::dbNet_destroy $net
 }
-utl::info FLW 922 "scan_en reaches [llength $sinks] scan flops, $removed cells of the old enable net removed."
+utl::info FLW 922 "scan_en reaches [llength $sinks] scan flops and clock gates, $removed cells of the old enable net removed."
 
 # Each level groups sinks into columns across the spread, then into runs up each column
 set level 0
