@@ -296,3 +296,80 @@ leave the RTL and the layouts as released.
        of a commit's whole handshake, each with the first-cycle write.
      - ``test=compute_reset`` (random starts) and ``test=reset_sweep`` (37, 37 and 65 resets), at all three levels
        (reset-bench-1), covered
+
+Power recovery review
+---------------------
+
+Release 1.3 lowers the power of every level at the same clock, throughput, outline and pins. Registers that hold in
+most cycles get load enables in the RTL, synthesis infers a clock gate for each bank of them, and the clock
+distribution builds a tree behind every gate. These changes were read against the requirements, the plan, the RTL,
+the bench and the layout scripts before layout, and the cases below came out of that reading. The runs that cover
+them are part of the release 1.3 sign-off, which has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, status
+   * - P1
+     - high
+     - An inferred clock gate whose test pin is on ``test_mode`` is open for as long as ``test_mode`` is high, so its
+       registers load in every cycle. ``test=test_mode`` streams pixels through the open unit gates and compares them
+       with the model, so on the synthesized and final netlists the input skid and row buffer entries are
+       overwritten and the run fails. Equivalence, which holds only ``scan_en``, fails too. The RTL passes, because
+       none of its enables includes ``test_mode``.
+     - Every inferred gate has its test pin on ``scan_en``, so it is open in scan shift and follows its enable in the
+       ``test_mode`` run. Synthesis ties the pin low, and the scan step (``flow/scripts/scan_swap.tcl``) moves it
+       from the tie to ``scan_en``. The unit gates of the RTL keep ``test_mode``.
+     - The placed floorplan check ``clock_gate_tests`` (``scripts/check_floorplan.tcl``) traces the test pin of
+       every gate back to its port, ``test_mode`` for the unit gates and ``scan_en`` for the inferred ones.
+       Equivalence with the gates' hints exits with 2 on a netlist with one input skid gate's test pin on
+       ``test_mode`` (``tools/README.rst``, Equivalence). Sign-off's gate-level simulation runs the bench,
+       ``test=test_mode`` included, on the synthesized and final netlists at every level. Open until the release
+       1.3 sign-off runs
+   * - P2
+     - high
+     - On IHP the single coefficient stages of each region and of the front end (``front_matrix``,
+       ``front_weights``, ``dispatch_inverse``, ``engine_weights`` and the front end's matrix and weight stages) are
+       repaired only by their reload from the triplicated shadow set in every cycle. With a load enable an upset
+       there lasts until the next commit, with no vote, count or interrupt, and the upset injection had no site
+       in them.
+     - On IHP the product parameter ``COEFFICIENT_RELOAD = 1`` (``rtl/product/ihp_pkg.sv``) keeps the reload in
+       every cycle, and only ASAP7 loads these stages after a shadow load. No triplicated copy and no reloaded stage
+       is gated, because the IHP synthesis settings list them in ``GATE_EXCEPT``.
+     - ``make upset``, test ``stages``: one flip at each of the 11 single stage sites after a commit, every stage
+       back on the shadow set within ENGINES + 2 ``clk`` edges, then the workload bit-exact with ``UPSETS`` at zero.
+       ``make upset-reload-fault`` runs the test on a copy of the product package with ``COEFFICIENT_RELOAD`` at 0
+       and passes only if a stage still differs from the shadow set. Open until the release 1.3 sign-off runs
+   * - P3
+     - medium
+     - The released clock script builds trees only behind the gates on the ``clk`` root net. An inferred gate behind
+       a unit gate, or one on ``hclk``, would drive its registers with no tree, over the ASAP7 clock slew limit and
+       the IHP fanout limit, and every new gate at the root adds tap-balancing buffers that switch in every cycle.
+     - ``flow/scripts/clock_trunk.tcl`` finds every clock gate on both clocks and builds the tree behind each, at any
+       depth, deepest first, so that a later tree counts the delay of the ones below it. An inferred gate on the
+       root net joins its part of the trunk like a register. The balancing buffers count in the power breakdown.
+     - electrical and clocks checks of the whole sign-off runs, and ``make clock-report`` before and after. Open
+       until the release 1.3 sign-off runs
+   * - P4
+     - medium
+     - A register without reset that holds instead of loading keeps its unknown power-up value. The packer's output
+       data and markers load in every cycle while the output is empty, which is how ``m_axis_tlast`` and
+       ``m_axis_tuser`` become known after a reset, and on IHP the front end's triplicated tag stages would vote an
+       unknown past the settle time.
+     - A register holds only where it has a reset, or where its power-up value reaches no output that
+       ``make xcheck`` watches and no comparison of copies. The packer's output stage still loads while it is empty,
+       and the front end's valid and tag stages load in every cycle.
+     - ``make xcheck`` on the RTL and on the final netlist at every level. Open until the release 1.3 sign-off runs
+   * - P5
+     - medium
+     - An RVT clock tree on the grade was listed as power recovery. Its 12 uW of leakage is 0.04% of the grade's
+       32.81 mW (power-1), while the change would lengthen insertion on the level with the thinnest setup margin
+       (+6.9 ps, slack-1) and move the clock latency in the SoC's timing models.
+     - Not part of the power target. The grade's LVT and SLVT clock tree stays a listed leakage item in the README's
+       open items, and a later trial would record the latency before and after.
+     - none in this release
