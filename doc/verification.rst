@@ -191,6 +191,14 @@ rises again with the enable, stays high through a W1C of the other bits, and fal
 The s4 run, whose synchronizer flips never count, requires that ``irq`` stays low with the enable set. A copy of the
 register file whose ``irq`` ignores the ``UPSET`` enable failed the inject run at these checks.
 
+Coefficient stages
+~~~~~~~~~~~~~~~~~~
+
+On IHP the single coefficient stages have no vote and are repaired only by their reload from the shadow set in every
+cycle. The ``stages`` test of ``make upset`` flips one bit at each of their 11 sites after a commit, requires every
+stage to equal the shadow set again within ENGINES + 2 ``clk`` edges and then the workload to run bit-exact with
+``UPSETS`` at zero, and ``make upset-reload-fault`` passes only if the test fails with ``COEFFICIENT_RELOAD`` at 0.
+
 Not covered
 ~~~~~~~~~~~
 
@@ -233,6 +241,12 @@ unchanged design, but caught the mutant in none of 90 sparse stripes (seeds 1 to
 mutant shows at the probes only when engine 2's entering slot is busy while engine 0 is idle and engine 1 is free,
 and pixels reach the dispatcher in pairs, so only single pixels at exact offsets of the design's own input delay
 would reach that state. That delay is not specified, and the check was not added.
+
+The slot store of release 1.3 (``doc/plan.rst``, Step loop) adds a survivor in the engine: ``accept`` stuck at 1 as
+the condition of ``entry_target_q <= in_target;`` (``css_engine.sv``, line 159, in ``gen_engine[N].u_engine``).
+The entry target register is read only by the slot write at the edge after an accepted entry, and that write takes
+the value loaded with the entry. Loading it in the other cycles changes no slot and no output, and costs only the
+power that the enable saves. The mutant counts of the release 1.3 RTL are not recorded yet.
 
 The figures of earlier commits follow.
 
