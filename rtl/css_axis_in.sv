@@ -330,14 +330,11 @@ module css_axis_in
     .upset  (tag_upset)
   );
 
-  // The pixel holds between beats, so the front end's first stage stays quiet
   always_ff @(posedge clk) begin
-    if (front_valid_next) begin
-      if (emit_zero) begin
-        front_rgb <= '0;
-      end else begin
-        front_rgb <= head[53:0];
-      end
+    if (emit_zero) begin
+      front_rgb <= '0;
+    end else begin
+      front_rgb <= head[53:0];
     end
   end
 

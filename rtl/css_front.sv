@@ -283,11 +283,11 @@ module css_front
     assign target_high_d[c] = weight_q[c] * component[c][17:9];
   end
 
+  // Loads in every cycle. With a clock gate here and on the input pixel, synthesis met its estimate 49 ps later
+  // and placement 41 ps later at 941.2 ps, on every path of the clock rather than on this one.
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      target_low_q <= target_low_d;
-      target_high_q <= target_high_d;
-    end
+    target_low_q <= target_low_d;
+    target_high_q <= target_high_d;
   end
 
   assign target_sum = TARGET_SUM_BITS'(target_low_q[0]) + TARGET_SUM_BITS'(target_low_q[1])

@@ -33,6 +33,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/asap7_layer_rc.tcl
 export CORE_UTILIZATION = 58
 export CORE_ASPECT_RATIO = 0.2
 export CORE_MARGIN = 1.08
+# The core of 5,206 sites by 209 rows (die 291.924 x 58.59 um) that 58% gave the netlist at RTL freeze. The
+# outline stays fixed from then on, and a netlist with less area starts below 58%.
+export FIXED_CORE_SITES = 5206
+export FIXED_CORE_ROWS = 209
+export UTILIZATION_CEILING = 58
 export REGION_CHANNEL = 1.08
 export REGION_TYPE = INCLUSIVE
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl

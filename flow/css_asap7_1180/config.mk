@@ -4,10 +4,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../css_asap7/config.mk
 
 export DESIGN_NICKNAME = css_asap7_1180
 
-# Drop-in for css_asap7: the core of 5,206 sites by 209 rows that 58% starting utilization gave the released
-# netlist, in a die of 291.924 x 58.59 um, in place of an outline sized from the netlist's area
-export FIXED_CORE_SITES = 5206
-export FIXED_CORE_ROWS = 209
+# Drop-in for css_asap7, in its core of 5,206 sites by 209 rows, below the ceiling that the plan derives
 export UTILIZATION_CEILING = 84
 
 # Pins where css_asap7's pin placement put them; the Makefile names its file

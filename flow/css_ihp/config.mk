@@ -24,6 +24,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/ihp_layer_rc.tcl
 export CORE_UTILIZATION = 58
 export CORE_ASPECT_RATIO = 0.2
 export CORE_MARGIN = 3.78
+# The core of 7,525 sites by 191 rows (die 3649.44 x 729.54 um) that 58% gave the netlist at RTL freeze. The
+# outline stays fixed from then on, and a netlist with less area starts below 58%.
+export FIXED_CORE_SITES = 7525
+export FIXED_CORE_ROWS = 191
+export UTILIZATION_CEILING = 58
 export REGION_CHANNEL = 7.56
 export REGION_TYPE = INCLUSIVE
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
