@@ -259,12 +259,13 @@ Size
 The specification planned about 46,000 cells on ASAP7 and 29,000 on IHP SG13G2, with three and two engines. These
 are the smallest engine counts that meet the throughput limits, since one engine fewer would give 5.0 cycles per
 pixel on ASAP7 against 3.7 and 10 on IHP against 5.5 (see `Throughput`_), so they stay. Synthesis of the frozen RTL
-(commit 14279a1), whose netlists the whole sign-off runs signoff-2 and signoff-3 judged, gives 57,133 and 80,992
-cells, and these are now the planned sizes. No unit was padded or cut to reach them. Sign-off's size check allows 1.5
-times the locked figure of 92,000 and 58,000 cells, which is 138,000 on ASAP7 and 87,000 on IHP, so the levels stand
-at 41% and 93% of their ceilings.
+(commit 14279a1), whose netlists the whole sign-off runs signoff-2 and signoff-3 judged, gave 57,133 and 80,992
+cells, and these are the planned sizes. No unit was padded or cut to reach them. The RTL of release 1.3 (commit
+0c70246), synthesized with its inferred clock gates, gives 52,683 and 75,886 cells, since a gate replaces the
+multiplexer of every bit behind it. Sign-off's size check allows 1.5 times the locked figure of 92,000 and 58,000
+cells, which is 138,000 on ASAP7 and 87,000 on IHP, so the levels stand at 38% and 87% of their ceilings.
 
-The table gives each unit's cells and area from those two netlists. On ASAP7 it also counts the full adders and
+The table gives each unit's cells and area from the release 1.3 netlists. On ASAP7 it also counts the full adders and
 majority gates (``FAx1``, ``MAJx2``), and on IHP the cells of the triplicated registers, which are the three copies,
 the voter, the reload and the disagreement flag of every ``css_tmr_reg``. The shares are of the unit's own cells or
 area. ``scripts/unit_sizes.py --write`` writes the table from the synthesis folders, and ``--check`` fails when it
@@ -284,121 +285,119 @@ differs from them.
      - IHP triplicated registers and voters, cells
      - IHP triplicated registers and voters, um2
    * - input skid
-     - 747
-     - 114
-     - 2 (0%)
-     - 1,300
-     - 25,657
-     - 402 (31%)
-     - 10,886 (42%)
+     - 540
+     - 98
+     - 3 (1%)
+     - 1,059
+     - 23,665
+     - 399 (38%)
+     - 10,817 (46%)
    * - front end
-     - 9,616
-     - 1,342
-     - 1,550 (16%)
-     - 16,990
-     - 213,692
-     - 112 (1%)
-     - 4,369 (2%)
+     - 9,718
+     - 1,353
+     - 1,531 (16%)
+     - 16,980
+     - 217,178
+     - 107 (1%)
+     - 4,320 (2%)
    * - decimator
-     - 1,982
-     - 318
-     - 62 (3%)
-     - 2,957
-     - 52,379
-     - 95 (3%)
-     - 3,522 (7%)
+     - 1,149
+     - 240
+     - 62 (5%)
+     - 1,689
+     - 43,230
+     - 97 (6%)
+     - 3,538 (8%)
    * - upsampler
-     - 4,448
-     - 666
-     - 60 (1%)
-     - 6,186
-     - 104,822
-     - 230 (4%)
-     - 6,689 (6%)
+     - 4,206
+     - 658
+     - 59 (1%)
+     - 6,096
+     - 104,686
+     - 265 (4%)
+     - 6,931 (7%)
    * - target buffer
-     - 6,357
-     - 971
+     - 3,064
+     - 713
      - 0
-     - 8,703
-     - 160,036
-     - 480 (6%)
-     - 16,322 (10%)
+     - 5,051
+     - 133,540
+     - 549 (11%)
+     - 16,850 (13%)
    * - dispatcher
-     - 3,569
-     - 514
-     - 405 (11%)
-     - 5,604
-     - 79,398
-     - 137 (2%)
-     - 3,186 (4%)
+     - 3,524
+     - 502
+     - 394 (11%)
+     - 5,513
+     - 79,293
+     - 139 (3%)
+     - 3,222 (4%)
    * - engines, 3 and 2
-     - 24,191
-     - 3,478
-     - 3,125 (13%)
-     - 23,231
-     - 304,995
-     - 283 (1%)
-     - 9,689 (3%)
+     - 24,737
+     - 3,693
+     - 2,781 (11%)
+     - 24,268
+     - 326,221
+     - 299 (1%)
+     - 10,567 (3%)
    * - packer
-     - 2,102
-     - 317
+     - 1,505
+     - 271
      - 1 (0%)
-     - 3,251
-     - 54,414
-     - 383 (12%)
-     - 10,993 (20%)
+     - 2,443
+     - 48,719
+     - 377 (15%)
+     - 10,937 (22%)
    * - registers
-     - 1,240
-     - 188
+     - 1,288
+     - 195
      - 0
-     - 3,871
-     - 74,446
-     - 1,180 (30%)
-     - 44,661 (60%)
+     - 3,754
+     - 70,929
+     - 1,176 (31%)
+     - 44,649 (63%)
    * - crossings
-     - 1,510
-     - 254
+     - 1,559
+     - 256
      - 0
-     - 5,314
-     - 129,626
-     - 3,421 (64%)
-     - 112,567 (87%)
+     - 5,333
+     - 131,546
+     - 3,449 (65%)
+     - 112,655 (86%)
    * - top level: region stages, upset count
-     - 1,371
-     - 166
-     - 1 (0%)
-     - 3,585
-     - 44,408
-     - 122 (3%)
-     - 3,545 (8%)
+     - 1,393
+     - 171
+     - 0
+     - 3,700
+     - 44,962
+     - 125 (3%)
+     - 3,543 (8%)
    * - all
-     - 57,133
-     - 8,328
-     - 5,206 (9%)
-     - 80,992
-     - 1,243,872
-     - 6,845 (8%)
-     - 226,430 (18%)
+     - 52,683
+     - 8,151
+     - 4,831 (9%)
+     - 75,886
+     - 1,223,969
+     - 6,982 (9%)
+     - 228,030 (19%)
 
 .. End of the table written by scripts/unit_sizes.py
 
-The engines are the largest part at both levels, about 8,060 cells each on ASAP7 and 11,600 on IHP, and the front
+The engines are the largest part at both levels, about 8,250 cells each on ASAP7 and 12,130 on IHP, and the front
 end comes next. On IHP two causes add to the cells that the same RTL takes on ASAP7.
 
-The triplicated registers hold 6,845 cells, three flops for each of the 1,374 protected bits and 2,723 gates of
-voters, reloads and disagreement flags. That is 8% of the cells but 18% of the area, because a flop is seven times
+The triplicated registers hold 6,982 cells, three flops for each of the 1,380 protected bits and 2,842 gates of
+voters, reloads and disagreement flags. That is 9% of the cells but 19% of the area, because a flop is seven times
 the area of a two-input gate. The crossings and the register file are mostly triplicated, since they hold the three
 coefficient sets.
 
 SG13G2 has no full adder, half adder or majority cell, so every adder bit that ASAP7 maps to one ``FAx1`` becomes a
 few XOR and and-or gates. The front end shows the effect best, because its RTL is the same at both levels apart from
-28 protected bits. Outside its triplicated registers and buffers it takes 9,556 cells on ASAP7 and 16,431 on IHP,
-1.72 times as many, while the target buffer, which holds no adder, takes 1.19 times as many (6,127 and 7,280). At
-1.19 for the rest, each of the front end's 1,550 adder cells on ASAP7 stands for about 4.4 cells on IHP. If the two
-IHP engines hold as many adders as the ASAP7 engines, which we have not counted, the missing adder cells account for
-about 13,500 of the IHP cells, a sixth of the level. Synthesis also leaves 3,851 buffers in the IHP netlist, against
-79 on ASAP7, and the size check counts them too. ``scripts/unit_sizes.py --summary`` prints the figures of this
-comparison.
+its protected bits. Outside its triplicated registers and buffers it takes 9,668 cells on ASAP7 and 16,371 on IHP,
+1.69 times as many, while the target buffer, which holds no adder, takes 1.40 times as many (2,826 and 3,946). At
+1.40 for the rest, each of the front end's 1,531 adder cells on ASAP7 stands for about 3.3 cells on IHP. Synthesis
+also leaves 3,272 buffers in the IHP netlist, against 74 on ASAP7, and the size check counts them too.
+``scripts/unit_sizes.py --summary`` prints the figures of this comparison.
 
 Step loop
 ~~~~~~~~~
