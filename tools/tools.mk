@@ -24,9 +24,11 @@ synth_defines = $(call design_list,$(1),defines)
 # a test pin, from SYNTH_GATE_BITS bits on. On ASAP7 the gate's clock pin takes 2.06 fF against 0.45 fF of a scan
 # flop, so the gate alone loads the clock like four or five flops: a bank of 8 that loads in a third of its cycles
 # saves about five flop loads a cycle, while one of 4 saves nearly nothing. Up to SYNTH_GATE_MAX_BITS share one
-# gate, with the tree that layout builds behind it, so that no bank is cut into gates of a few bits each.
+# gate. The estimate takes it that layout builds no tree behind a gate of that many bits: at 1,024 it put the
+# registers behind the engines' slot store gates so late that it missed 847 ps by 142 ps and gave up slack on every
+# path of the clock, at 64 it missed by 20 ps, as without gates.
 SYNTH_GATE_BITS := 8
-SYNTH_GATE_MAX_BITS := 1024
+SYNTH_GATE_MAX_BITS := 64
 # No synchronizer, handshake or reset synchronizer flop is gated, whatever enable the RTL gives it
 GATE_EXCEPT_CROSSINGS := u_reset_sync u_config_sync/u_fabric_sync u_config_sync/u_compute_sync \
 	u_status_sync/u_fabric_sync u_status_sync/u_compute_sync u_config_sync/u_fabric_state \
