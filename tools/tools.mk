@@ -101,7 +101,9 @@ define synth_level
 .PHONY: synth-$(1)
 synth-$(1): $$(SYNTH_NETLIST_$(1))
 
-$$(SYNTH_NETLIST_$(1)): $(TOOLS_DIR)/synth.tcl $(DESIGNS)/$(1).json $$(call synth_files,$(1)) constraints/*.sdc
+# The settings above are inputs too, so a change to this file synthesizes every level again
+$$(SYNTH_NETLIST_$(1)): $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(DESIGNS)/$(1).json $$(call synth_files,$(1)) \
+		constraints/*.sdc
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	SYNTH_LEVEL=$(1) SYNTH_TOP=$(SYNTH_TOP) SYNTH_OUT=$$(@D) \
