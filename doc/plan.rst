@@ -261,7 +261,7 @@ are the smallest engine counts that meet the throughput limits, since one engine
 pixel on ASAP7 against 3.7 and 10 on IHP against 5.5 (see `Throughput`_), so they stay. Synthesis of the frozen RTL
 (commit 14279a1), whose netlists the whole sign-off runs signoff-2 and signoff-3 judged, gave 57,133 and 80,992
 cells, and these are the planned sizes. No unit was padded or cut to reach them. The RTL of release 1.3 (commit
-0c70246), synthesized with its inferred clock gates, gives 52,683 and 75,886 cells, since a gate replaces the
+0c70246), synthesized with its inferred clock gates, gives 52,246 and 75,590 cells, since a gate replaces the
 multiplexer of every bit behind it. Sign-off's size check allows 1.5 times the locked figure of 92,000 and 58,000
 cells, which is 138,000 on ASAP7 and 87,000 on IHP, so the levels stand at 38% and 87% of their ceilings.
 
@@ -285,118 +285,118 @@ differs from them.
      - IHP triplicated registers and voters, cells
      - IHP triplicated registers and voters, um2
    * - input skid
-     - 540
+     - 539
      - 98
-     - 3 (1%)
-     - 1,059
-     - 23,665
-     - 399 (38%)
-     - 10,817 (46%)
+     - 2 (0%)
+     - 1,077
+     - 23,759
+     - 413 (38%)
+     - 10,883 (46%)
    * - front end
-     - 9,718
-     - 1,353
-     - 1,531 (16%)
-     - 16,980
-     - 217,178
+     - 9,819
+     - 1,367
+     - 1,562 (16%)
+     - 17,111
+     - 218,009
      - 107 (1%)
      - 4,320 (2%)
    * - decimator
-     - 1,149
+     - 1,151
      - 240
      - 62 (5%)
-     - 1,689
-     - 43,230
-     - 97 (6%)
-     - 3,538 (8%)
+     - 1,692
+     - 43,233
+     - 95 (6%)
+     - 3,491 (8%)
    * - upsampler
-     - 4,206
-     - 658
-     - 59 (1%)
-     - 6,096
-     - 104,686
-     - 265 (4%)
-     - 6,931 (7%)
+     - 4,443
+     - 661
+     - 60 (1%)
+     - 6,151
+     - 104,935
+     - 276 (4%)
+     - 7,012 (7%)
    * - target buffer
-     - 3,064
-     - 713
+     - 3,072
+     - 712
      - 0
-     - 5,051
-     - 133,540
-     - 549 (11%)
-     - 16,850 (13%)
+     - 5,018
+     - 133,349
+     - 527 (11%)
+     - 16,701 (13%)
    * - dispatcher
-     - 3,524
-     - 502
-     - 394 (11%)
-     - 5,513
-     - 79,293
-     - 139 (3%)
-     - 3,222 (4%)
+     - 3,254
+     - 480
+     - 388 (12%)
+     - 5,203
+     - 77,317
+     - 125 (2%)
+     - 3,095 (4%)
    * - engines, 3 and 2
-     - 24,737
-     - 3,693
-     - 2,781 (11%)
-     - 24,268
-     - 326,221
-     - 299 (1%)
-     - 10,567 (3%)
+     - 24,266
+     - 3,646
+     - 3,126 (13%)
+     - 24,127
+     - 325,387
+     - 298 (1%)
+     - 10,558 (3%)
    * - packer
-     - 1,505
+     - 1,499
      - 271
      - 1 (0%)
-     - 2,443
-     - 48,719
-     - 377 (15%)
-     - 10,937 (22%)
+     - 2,430
+     - 48,814
+     - 372 (15%)
+     - 10,899 (22%)
    * - registers
-     - 1,288
+     - 1,272
      - 195
      - 0
-     - 3,754
-     - 70,929
-     - 1,176 (31%)
-     - 44,649 (63%)
+     - 3,746
+     - 70,913
+     - 1,177 (31%)
+     - 44,669 (63%)
    * - crossings
-     - 1,559
-     - 256
+     - 1,493
+     - 253
      - 0
-     - 5,333
-     - 131,546
-     - 3,449 (65%)
-     - 112,655 (86%)
+     - 5,341
+     - 131,545
+     - 3,448 (65%)
+     - 112,633 (86%)
    * - top level: region stages, upset count
-     - 1,393
+     - 1,438
      - 171
      - 0
-     - 3,700
-     - 44,962
-     - 125 (3%)
-     - 3,543 (8%)
+     - 3,694
+     - 44,965
+     - 126 (3%)
+     - 3,556 (8%)
    * - all
-     - 52,683
-     - 8,151
-     - 4,831 (9%)
-     - 75,886
-     - 1,223,969
-     - 6,982 (9%)
-     - 228,030 (19%)
+     - 52,246
+     - 8,095
+     - 5,201 (10%)
+     - 75,590
+     - 1,222,227
+     - 6,964 (9%)
+     - 227,816 (19%)
 
 .. End of the table written by scripts/unit_sizes.py
 
-The engines are the largest part at both levels, about 8,250 cells each on ASAP7 and 12,130 on IHP, and the front
+The engines are the largest part at both levels, about 8,090 cells each on ASAP7 and 12,060 on IHP, and the front
 end comes next. On IHP two causes add to the cells that the same RTL takes on ASAP7.
 
-The triplicated registers hold 6,982 cells, three flops for each of the 1,380 protected bits and 2,842 gates of
+The triplicated registers hold 6,964 cells, three flops for each of the 1,380 protected bits and 2,824 gates of
 voters, reloads and disagreement flags. That is 9% of the cells but 19% of the area, because a flop is seven times
 the area of a two-input gate. The crossings and the register file are mostly triplicated, since they hold the three
 coefficient sets.
 
 SG13G2 has no full adder, half adder or majority cell, so every adder bit that ASAP7 maps to one ``FAx1`` becomes a
 few XOR and and-or gates. The front end shows the effect best, because its RTL is the same at both levels apart from
-its protected bits. Outside its triplicated registers and buffers it takes 9,668 cells on ASAP7 and 16,371 on IHP,
-1.69 times as many, while the target buffer, which holds no adder, takes 1.40 times as many (2,826 and 3,946). At
-1.40 for the rest, each of the front end's 1,531 adder cells on ASAP7 stands for about 3.3 cells on IHP. Synthesis
-also leaves 3,272 buffers in the IHP netlist, against 74 on ASAP7, and the size check counts them too.
+its protected bits. Outside its triplicated registers and buffers it takes 9,762 cells on ASAP7 and 16,530 on IHP,
+1.69 times as many, while the target buffer, which holds no adder, takes 1.39 times as many (2,831 and 3,933). At
+1.39 for the rest, each of the front end's 1,562 adder cells on ASAP7 stands for about 3.3 cells on IHP. Synthesis
+also leaves 3,122 buffers in the IHP netlist, against 44 on ASAP7, and the size check counts them too.
 ``scripts/unit_sizes.py --summary`` prints the figures of this comparison.
 
 Step loop

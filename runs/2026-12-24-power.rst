@@ -80,3 +80,43 @@ on IHP)::
 
 The shift mode's hold counts are near the whole design at every level, since its clock is slow and 2% of its period
 exceeds every hold margin; they are left out of the comparison.
+
+attempt-1: load enables, the slot store and inferred gates
+-----------------------------------------------------------
+
+The RTL of 8ae00ea (load enables, the engines' slot store) with synthesis inferring a clock gate for every bank of
+8 bits or more that shares an enable, at most 1,024 bits behind one gate, and the clock scripts building a tree
+behind every gate (``make -j3 place``, then each level's route and GDS, 4 threads each). Synthesis inferred 195 gates
+for 7,207 bits at both ASAP7 levels and 718 gates for 5,407 bits on IHP, where the library's fan-out limit cuts the
+banks into gates of 8 bits.
+
+Three faults came out of this attempt.
+
+- The outlines of ``css_asap7`` and ``css_ihp`` were sized from the netlist's area at 58%, and the gated netlists
+  are smaller, so both dies shrank (290.628 x 58.05 um against 291.924 x 58.59 um on ASAP7), which
+  ``make check-power-sources`` and ``make check-dropin`` caught. Both levels now name their core in sites and
+  rows as the grade does (0c70246).
+- The synthesis estimate missed 941.2 ps by 80 ps, against 20 ps for the RTL of release 1.2 with the same gating,
+  and placement read -70 ps. Without the enables on the input pixel and the front end's target stage it read
+  -31 ps and -29 ps, so those two banks load in every cycle again (0c70246).
+- At 847 ps the estimate missed by 142 ps, with its latest path into an engine's unit gate enable, and placement
+  read -148 to -158 ps. With at most 64 bits behind one gate the estimate missed by 20 ps at both ASAP7 levels
+  (a4ca9f6). With a limit on the bits, synthesis takes it that layout builds no tree behind a gate of up to that
+  many, so at 1,024 it placed the registers behind the slot store gates far too late (``tools/README.rst``).
+
+The layouts of this attempt, with the shrunken outline, read::
+
+    level            placed       detailed route   after ECO
+    css_asap7        -69.7 ps     -105.7 ps        -
+    css_asap7_1180   -158.3 ps    -76.9 ps         -
+    css_ihp          -1.555 ns    -0.321 ns        +0.089 ns
+
+``signoff run signoff/css_ihp.toml --only power,slack,clocks,electrical`` on the IHP layout after its ECO passed all
+four checks (setup +147 ps, hold +53 ps) and gave 98.07 mW, 9.4% under release 1.2::
+
+    power_mw 98.07 (108.26)   clock 30.08 (22.56)   sequential 50.38 (68.15)   combinational 17.61 (17.55)
+    clock tree buffers 27.40 mW (21.79), engines 16.06 and 15.76 (18.58 and 18.28)
+
+The registers gave 17.8 mW back, but the clock tree took 5.6 mW of it: 1,350 leaf buffers (17.2 mW), 330 inner
+buffers (8.0 mW) and one buffer behind each of the 723 gates (2.0 mW). The ASAP7 layouts missed timing too far for a
+power run.
