@@ -100,6 +100,12 @@ export CLOCK_TAP_BUFFER = BUFx12_ASAP7_75t_R
 export CLOCK_TAP_SPAN = 80
 export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_R
 export CLOCK_TAP_SPREAD = 20
+# Trees of RVT cells. Left to choose, the tree builder took SLVT buffers for
+# most leaves and roots, even with an RVT buffer list or library, and 959 of
+# them leaked 73 uW against 23 uW for the rest of the level. The LVT and SLVT
+# buffers and inverters are barred while the trees are built, and free again
+# for the repair after them (post_cts.tcl).
+export CLOCK_TREE_DONT_USE = BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL INV*_ASAP7_75t_L INV*_ASAP7_75t_SL
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export HOLD_SLACK_MARGIN = 10
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -7,6 +7,11 @@ export DESIGN_NICKNAME = css_asap7_1180
 # Drop-in for css_asap7, in its core of 5,206 sites by 209 rows, below the ceiling that the plan derives
 export UTILIZATION_CEILING = 84
 
+# Trees of RVT and LVT cells. With RVT alone the grade read -85 ps after
+# routing against -22 ps with the builder's own SLVT choice, and the LVT
+# tree leaks about a tenth of the SLVT one.
+export CLOCK_TREE_DONT_USE = BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
+
 # Pins where css_asap7's pin placement put them; the Makefile names its file
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/pin_copy.tcl
 

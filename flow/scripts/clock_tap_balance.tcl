@@ -221,6 +221,67 @@ dict for {name tap} $taps {
     [expr {[dict exists $pads $name] ? [dict get $pads $name] : 0}] $latest]
 }
 
+# The compute reset leaves the reset synchronizer in the west region and must
+# reach the engines at the far end of the die within one period. Behind the
+# west tap's delay buffers it launched up to 0.5 ns after the registers that
+# take it, so the synchronizer's output flops hang on the trunk ahead of
+# their tap's delay buffers. Hold repair at global routing then delays the
+# short reset paths beside them, which switch only at a reset.
+if {[env_var_exists_and_non_empty CLOCK_EARLY_REGISTERS]} {
+  dict for {name tap} $taps {
+    lassign $tap input registers arrival
+    set trunk_net [$input getNet]
+    foreach iterm $registers {
+      set inst [$iterm getInst]
+      set early 0
+      foreach pattern $::env(CLOCK_EARLY_REGISTERS) {
+        if {[string match $pattern [$inst getName]]} {
+          set early 1
+        }
+      }
+      if {$early} {
+        dict lappend early_pins [$trunk_net getName] $iterm
+      }
+    }
+  }
+  if {![info exists early_pins]} {
+    utl::error FLW 949 "No register matches CLOCK_EARLY_REGISTERS."
+  }
+
+  # One buffer on the trunk for every cluster of them, within the fanout limit
+  set moved 0
+  dict for {net_name pins} $early_pins {
+    set trunk_net [$block findNet $net_name]
+    unset_dont_touch $net_name
+    for {set first 0} {$first < [llength $pins]} {incr first $::env(CTS_CLUSTER_SIZE)} {
+      set cluster [lrange $pins $first [expr {$first + $::env(CTS_CLUSTER_SIZE) - 1}]]
+      set x 0
+      set y 0
+      foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $trunk_net
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+      }
+      set name clock_early_$moved
+      insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER) \
+        -load_pins [lmap iterm $cluster {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+        -location [list [expr {double($x) / [llength $cluster] / $dbu}] [expr {double($y) / [llength $cluster] / $dbu}]] \
+        -buffer_name $name -net_name $name
+      set buffer [$block findInst $name]
+      if {$buffer eq "NULL"} {
+        utl::error FLW 950 "No buffer $name was inserted for the early registers."
+      }
+      $buffer setDoNotTouch 1
+      incr moved [llength $cluster]
+    }
+    set_dont_touch $net_name
+  }
+  detailed_placement
+  utl::info FLW 948 "$moved registers hang on the trunk ahead of their taps' delay buffers."
+}
+
 # Port budgets against the balanced tree
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)

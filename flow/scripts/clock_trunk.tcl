@@ -227,6 +227,9 @@ foreach net $gated_nets {
 # inverter next to its registers, which hung 34 clones on one tree buffer
 # behind engine 0's gate on IHP, over the fanout limit of 8.
 set_dont_use $::env(DONT_USE_CELLS)
+if {[env_var_exists_and_non_empty CLOCK_TREE_DONT_USE]} {
+  set_dont_use $::env(CLOCK_TREE_DONT_USE)
+}
 foreach depth [lsort -integer -decreasing [dict keys $depths]] {
   utl::info FLW 943 "Trees behind [llength [dict get $depths $depth]] clock gates at depth $depth."
   clock_tree_synthesis -clk_nets [dict get $depths $depth] -no_inverters {*}$cts_args

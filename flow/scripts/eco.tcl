@@ -193,7 +193,9 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] > 0} {
 # Filler cells and metal fill
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
-density_fill -rules $::env(FILL_CONFIG)
+if {[env_var_exists_and_non_empty FILL_CONFIG]} {
+  density_fill -rules $::env(FILL_CONFIG)
+}
 global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

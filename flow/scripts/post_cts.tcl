@@ -3,6 +3,10 @@
 # only exists once the tree is built, so the constraints are read again here.
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
+if {[env_var_exists_and_non_empty CLOCK_TREE_DONT_USE]} {
+  unset_dont_use $::env(CLOCK_TREE_DONT_USE)
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
 # Sizing may change a cell's footprint here, as it does at global routing,
 # since detailed placement follows. IHP's footprint rule then held a chain of
