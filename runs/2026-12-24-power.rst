@@ -120,3 +120,40 @@ four checks (setup +147 ps, hold +53 ps) and gave 98.07 mW, 9.4% under release 1
 The registers gave 17.8 mW back, but the clock tree took 5.6 mW of it: 1,350 leaf buffers (17.2 mW), 330 inner
 buffers (8.0 mW) and one buffer behind each of the 723 gates (2.0 mW). The ASAP7 layouts missed timing too far for a
 power run.
+
+attempt-2: 64 bits behind a gate, and how the gated trees are balanced
+-----------------------------------------------------------------------
+
+Synthesis with at most 64 bits behind a gate (a4ca9f6) inferred 244 gates for 7,291 bits at both ASAP7 levels and
+729 gates for 5,491 bits on IHP, and the outlines were fixed (0c70246). The layouts read, in the flow's own reports::
+
+    level            placed       detailed route   after Vt recovery or ECO
+    css_asap7        -58.7 ps     +12.4 ps         -8.5 ps (flow), +10.2 ps (sign-off)
+    css_asap7_1180   -79.6 ps     -12.6 ps         -12.4 ps (flow), -6.0 ps (sign-off, 5 endpoints)
+    css_ihp          -1.435 ns    -0.829 ns        -0.299 ns (flow), -0.139 ns (sign-off, 47 endpoints)
+
+``signoff run --only power,slack,clocks,electrical`` at each level::
+
+    level            power_mw          clock   sequential  combinational  leakage   energy_nj
+    css_asap7        21.75 (-23.7%)    4.72    8.73        8.30           0.104     216.7
+    css_asap7_1180   24.61 (-25.0%)    5.55    9.83        9.23           0.114     221.1
+    css_ihp          95.93 (-11.4%)    28.43   49.95       17.55          0.021     8630
+
+Three findings stopped this attempt short of a candidate.
+
+- Leakage at both ASAP7 levels was four times that of release 1.2 (104 and 114 uW against 23.1 and 46.35 uW after
+  Vt recovery). Of it, 73 to 80 uW came from 959 to 1,290 SLVT clock buffers (``BUFx12f_ASAP7_75t_SL``): the tree
+  builder aimed at a slew of 33 ps and picked SLVT leaves and roots for the trees behind the gates and under the
+  taps, where release 1.2's tree of ``css_asap7`` was all RVT. An RVT buffer list or library name did not change
+  its pick; barring the LVT and SLVT buffers and inverters while the trees are built did (68cd769).
+- On IHP the compute reset into the engines missed by 139 ps. The west tap took nine delay buffers (1.17 ns) to
+  reach the engines' taps, whose trees behind the gates are the deepest, so the reset synchronizer launched 0.24 ns
+  after the engine registers that take it, over a 5.1 ns path across the die.
+- The IHP tree took 25.65 mW, 3.9 mW above release 1.2. One buffer stands behind each of the 729 gates (about
+  250 ps with the gate), and the rest of each part is balanced to that delay with buffers that switch in every
+  cycle: the leaves became 869 ``sg13g2_buf_8`` (14.2 uW each) where release 1.2 had 1,360 ``sg13g2_inv_4``
+  (7.4 uW each), measured on release 1.2's layout rebuilt here (108.14 mW).
+
+A trial that built the IHP trees without balancing the gated registers against the rest (the tree builder's
+``-no_insertion_delay``) gave 91.48 mW (-15.5%) but missed setup by 364 ps at 219 endpoints, engine paths from gated
+registers among them, and was not kept.

@@ -100,6 +100,7 @@ export CLOCK_TAP_SPREAD = 0.05
 # The reset synchronizer's output flops launch ahead of the west tap's delay buffers (clock_tap_balance.tcl).
 # Its first stages take rst_n, and in scan shift a port register must stay within 0.8 ns of the mean arrival.
 export CLOCK_EARLY_REGISTERS = u_reset_sync.u_state.*
+export CLOCK_EARLY_FANOUT = 8
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 800
 export HOLD_SLACK_MARGIN = 0.03

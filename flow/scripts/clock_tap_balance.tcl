@@ -253,8 +253,8 @@ if {[env_var_exists_and_non_empty CLOCK_EARLY_REGISTERS]} {
   dict for {net_name pins} $early_pins {
     set trunk_net [$block findNet $net_name]
     unset_dont_touch $net_name
-    for {set first 0} {$first < [llength $pins]} {incr first $::env(CTS_CLUSTER_SIZE)} {
-      set cluster [lrange $pins $first [expr {$first + $::env(CTS_CLUSTER_SIZE) - 1}]]
+    for {set first 0} {$first < [llength $pins]} {incr first $::env(CLOCK_EARLY_FANOUT)} {
+      set cluster [lrange $pins $first [expr {$first + $::env(CLOCK_EARLY_FANOUT) - 1}]]
       set x 0
       set y 0
       foreach iterm $cluster {
@@ -269,11 +269,11 @@ if {[env_var_exists_and_non_empty CLOCK_EARLY_REGISTERS]} {
         -load_pins [lmap iterm $cluster {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
         -location [list [expr {double($x) / [llength $cluster] / $dbu}] [expr {double($y) / [llength $cluster] / $dbu}]] \
         -buffer_name $name -net_name $name
-      set buffer [$block findInst $name]
-      if {$buffer eq "NULL"} {
+      set driver [[[lindex $cluster 0] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match ${name}* [[$driver getInst] getName]]} {
         utl::error FLW 950 "No buffer $name was inserted for the early registers."
       }
-      $buffer setDoNotTouch 1
+      [$driver getInst] setDoNotTouch 1
       incr moved [llength $cluster]
     }
     set_dont_touch $net_name
