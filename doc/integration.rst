@@ -46,6 +46,11 @@ has the same ports. On IHP the triplicated registers need no SoC support, since 
      - 1.2 V
      - 108.3 mW (closure-1)
 
+The candidate for release 1.3, which recovers power at the same clocks, outline and pins, draws 21.1 mW for each
+``css_asap7`` instance (63.3 mW for three), 24.3 mW for the grade and 96.0 mW for ``css_ihp`` on the same workload
+(``signoff run --only power`` on the layouts of commit 66b5450). It is not released, and nothing else changes for the
+SoC; its leakage and the rest of its open items are in the README.
+
 Speed grade css_asap7_1180
 --------------------------
 

@@ -950,6 +950,25 @@ the trunk came out twice as slow (IHP's east end at 0.95 ns against 0.50), and i
      - 3
      - 1.37 ns
 
+Gates that synthesis infers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From release 1.3 synthesis puts a gate in front of banks of registers that share an enable (Power), so gates stand
+on the trunk, behind the unit gates and on ``hclk``. Every gated net gets a tree of its own, built before the tree
+above it and deepest first, so that the tree above counts the delay of the gate and its tree and balances that branch
+against its other registers. An inferred gate on the root net joins its part like a register. On ASAP7 the trees are
+held to RVT cells (``CLOCK_TREE_DONT_USE`` in the level's settings), and on the grade to RVT and LVT cells, since
+the tree builder otherwise picks SLVT buffers for most leaves, which leaked 73 to 80 uW, three times the rest of a
+level. With RVT alone the grade missed by 85 ps after routing, against 22 ps with the builder's own choice.
+
+The deeper trees make the engines' taps the latest on IHP, so the west tap takes nine delay buffers (1.17 ns). The
+compute reset leaves the reset synchronizer in the west region for every register of the die over a path of about
+5.1 ns, and launched 0.24 ns after the engine registers that take it. The synchronizer's output flops
+(``u_reset_sync.u_state``) therefore hang on the trunk ahead of the west tap's delay buffers, through one
+``sg13g2_buf_4`` (``CLOCK_EARLY_REGISTERS``), and hold repair delays the short reset paths beside them. Its first
+stages stay on the tap, because in scan shift they take ``rst_n`` as port registers, which must lie within 0.8 ns of
+the mean arrival.
+
 Against the stock tree
 ^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1082,13 +1101,44 @@ these.
 
 The recovery follows these causes. Registers that hold their value in most clocked cycles get a load enable in the
 RTL, and synthesis turns each enable of a bank into a clock gate: the front end's stages load only with a beat at
-their input, the dispatcher's products, the upsampler's and decimator's output stages and the target delay line only
-with a valid pixel, and on ASAP7 the coefficient stages only in the cycles after a load of the shadow set. The
-engines keep each pixel's target and offsets in place (see Step loop) instead of rotating them with the code. On IHP
-the coefficient stages keep their reload in every cycle (``COEFFICIENT_RELOAD`` in the product package), and no
-triplicated register is gated, since each copy corrects an upset through its voter on every clock. Registers that
-already had an enable (the dispatcher's queue, the packer's luma ring, the register file and the ASAP7 shadow set)
-get a gate too. No synchronizer, handshake or reset synchronizer flop is gated.
+their input, the dispatcher's products, the upsampler's and decimator's output stages and
+the target delay line only with a valid pixel, and on ASAP7 the coefficient stages only in the cycles after a load of
+the shadow set. The engines keep each pixel's target and offsets in place (see Step loop) instead of rotating them
+with the code. On IHP the coefficient stages keep their reload in every cycle (``COEFFICIENT_RELOAD`` in the product
+package), and no triplicated register is gated, since each copy corrects an upset through its voter on every clock.
+Registers that already had an enable (the dispatcher's queue, the packer's luma ring, the register file and the
+ASAP7 shadow set) get a gate too. No synchronizer, handshake or reset synchronizer flop is gated. The input pixel and
+the front end's target products load in every cycle, since gating them cost synthesis 49 ps on every path of the
+clock.
+
+A gate takes 8 to 64 register bits on ASAP7 and up to 8 on IHP, where the library's fan-out limit binds (244 and 729
+gates for 7,291 and 5,491 bits). A gate's clock pin loads the clock like four or five flops on ASAP7 and about one on
+IHP, so a bank of 8 that loads in a third of its cycles saves about three flops' clock energy on ASAP7. The clock
+distribution builds a tree behind every gate (Clock distribution), of RVT cells on ``css_asap7``, of RVT and LVT
+cells on the grade.
+
+The release 1.3 candidate (commit 66b5450, runs attempt-3, ``signoff run --only power,slack,clocks,electrical``):
+
+=========================  =================  =================  =================
+Figure                     css_asap7          css_asap7_1180     css_ihp
+=========================  =================  =================  =================
+power_mw                   21.09 (-26.0%)     24.25 (-26.1%)     96.02 (-11.3%)
+clock network (mW)         3.99               4.90               28.44
+sequential (mW)            8.76               10.00              49.95
+combinational (mW)         8.34               9.35               17.63
+leakage (mW)               0.027              0.059              0.021
+energy (nJ)                210.2 (-26.0%)     217.9 (-26.1%)     8638 (-11.3%)
+setup, hold (ps)           +10.1, +8.3        +4.6, +10.0        +31.4, +73.6
+=========================  =================  =================  =================
+
+On ASAP7 the engines fell from 5.2 to 4.4 mW each and the clock tree from 5.09 to 3.73 mW. On IHP the registers gave
+18.2 mW back, and the clock tree took 3.9 mW of it (25.66 mW against 21.79): each gate and the buffer behind it add
+about 250 ps, and the tree builder balances the rest of each part to that delay with buffers that switch in every
+cycle. Without that balance the IHP level drew 91.48 mW but missed setup at 219 endpoints (runs, attempt-2).
+
+Leakage rose on both ASAP7 levels, to 27 uW against 25 uW on ``css_asap7`` and to 59 uW against 48 uW on the grade
+in the power check, where it may not exceed release 1.2's. On the grade 34 uW of it is SLVT logic, which the routed
+ECO sized up and the Vt recovery, at its 10 ps margin, could not return.
 
 Speed grade css_asap7_1180
 --------------------------

@@ -224,13 +224,19 @@ on netlists, as described above.
 Mutants
 -------
 
-``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`` at commit 41ba923 (reset-function-1)
-caught 28 of 30 mutants over all modules and 20 of 20 in control logic at all three levels (one more proved
+On the RTL of the release 1.3 candidate (commit 66b5450, CI run ci-dry-6), ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage,mutants`` caught 28 of 30 mutants over all modules at all three levels, and in control
+logic 19 of 20 on both ASAP7 levels and 20 of 20 on IHP. Coverage reached 99.61% of lines and 98.60% of branches on
+both ASAP7 levels and 99.64% and 98.60% on IHP. The survivors are those listed below: on the ASAP7 levels the
+dispatcher's wrap (now line 169), the engine's product bit and the slot store's entry target, on IHP the two of
+earlier runs.
+
+At commit 41ba923 (reset-function-1) the same command caught 28 of 30 mutants over all modules and 20 of 20 in control logic at all three levels (one more proved
 equivalent on each ASAP7 level, two on IHP). Coverage reached 99.58% of lines and 98.28% of branches on both ASAP7
 levels and 99.62% and 98.36% on IHP, as before. The grade draws the same mutants as ``css_asap7``, since the RTL is the
 same. The IHP survivors are the two listed below. On both ASAP7 levels the engine's product bit below survives, and a
 second one that the earlier runs caught: bit 0 inverted after the wrap of the dispatcher's round-robin candidate
-(``css_dispatch.sv``, line 153). With three engines it swaps engines 0 and 1 as the next choice when the pointer's
+(``css_dispatch.sv``, line 153 then). With three engines it swaps engines 0 and 1 as the next choice when the pointer's
 engine is busy, and the choice stays among engines with a free slot, so every beat is still bit-exact. The release
 1.1 bench failed it only in ``test=compute_reset``, where the changed timing moved its one first-cycle write onto the
 resend (rebuilding that bench against the mutated netlist, the other eleven runs pass). No run observes which engine
@@ -278,3 +284,6 @@ The survivors, and why no output can show them:
    * - ``css_upsampler``, the clock inverted at its clock gate (IHP)
      - The row buffer is never read in the cycle it is written, so a write half a cycle early changes no output in a
        simulation without delays. It is a timing fault.
+   * - ``css_engine``, ``accept`` stuck at 1 as the load condition of the entry target (ASAP7)
+     - The register is read only at the edge after an accepted entry, which loads it, so extra loads reach no slot
+       and no output.

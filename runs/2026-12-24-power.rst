@@ -157,3 +157,42 @@ Three findings stopped this attempt short of a candidate.
 A trial that built the IHP trees without balancing the gated registers against the rest (the tree builder's
 ``-no_insertion_delay``) gave 91.48 mW (-15.5%) but missed setup by 364 ps at 219 endpoints, engine paths from gated
 registers among them, and was not kept.
+
+attempt-3: the release 1.3 candidate
+-------------------------------------
+
+Commit 66b5450: the netlists of attempt-2, the clock trees held to RVT cells on ``css_asap7`` and to RVT and LVT
+cells on the grade, the grade's routed ECO ahead of its Vt recovery, and on IHP the reset synchronizer's output flops
+ahead of the west tap's delay buffers (six flops behind one ``sg13g2_buf_4``). Each level was rebuilt from placement
+to its final stage (Vt recovery, or the IHP ECO) with 4 threads, and ``signoff run signoff/LEVEL.toml --only
+power,slack,clocks,electrical`` judged it::
+
+    level            power_mw          clock   sequential  combinational  leakage   energy_nj      setup     hold
+    css_asap7        21.09 (-26.0%)    3.99    8.76        8.34           0.0272    210.2 (-26.0%) +10.1 ps  +8.3 ps
+    css_asap7_1180   24.25 (-26.1%)    4.90    10.00       9.35           0.0586    217.9 (-26.1%) +4.6 ps   +10.0 ps
+    css_ihp          96.02 (-11.3%)    28.44   49.95       17.63          0.0209    8638 (-11.3%)  +31.4 ps  +73.6 ps
+
+All four check groups passed at every level. On the grade the flow read -40.3 ps after routing with the RVT and LVT
+tree (-84.7 ps with RVT alone), sign-off's extraction read -33.7 ps before the ECO and +4.1 ps after its two rounds,
+and the Vt recovery then swapped 4,010 cells in 4,030 steps (1,166 SLVT to RVT, 689 SLVT to LVT, 2,175 LVT to RVT) and sign-off read
++4.6 ps. Of the grade's 58.6 uW of leakage, 34.4 uW is SLVT logic and 7.7 uW its LVT clock tree. On ``css_asap7`` the flow read +5.0 ps after routing and -8.7 ps after
+Vt recovery, where sign-off reads +10.1 ps. On IHP the flow read -0.752 ns after routing and -38 ps after the ECO's
+two rounds. The IHP tree drew 25.66 mW: 1,494 leaves (15.75 mW), 444 inner buffers (7.59 mW), one buffer behind each
+of 734 gates (2.09 mW), 45 delay buffers (0.35 mW) and the early reset buffer (0.014 mW).
+
+``signoff run`` on the ``css_asap7`` layout of attempt-2, whose netlist is this candidate's, with ``--only
+rtl,equiv,structure,crossings,size,sdc,constrained,exceptions,gatesim`` passed all nine groups: the register check
+followed the inferred gates (rtl, 1,158 s) and the bench passed on the synthesized and final netlists, ``test=test_mode``
+among the 24 items (gatesim, 1,408 s). These groups were not run at the other levels.
+
+Leakage at the typical corner is 27.2 uW on ``css_asap7`` and 58.6 uW on the grade in sign-off's power check,
+against 25 and 48 uW in release 1.2's (23.1 and 46.35 uW in ``make vt-report``), so the leakage target is missed at
+both ASAP7 levels. ``make vt-report`` was not run on these layouts, since a rebuilt placement had removed
+the routed database before Vt recovery that it compares with.
+
+ci-dry-6: CI at 66b5450
+-----------------------
+
+``bash .ci/run`` on a clean clone of 66b5450 beside the lock, with ``CI=true`` and an empty ``HOME``: ``14 passed, 0
+failed`` in 686 s, beside the IHP and grade layouts of attempt-3 (load about 15 on the 15-core machine). Not timed
+on a quiet machine.

@@ -45,8 +45,17 @@ closure-2,a1a483e,all,cut off,-,-,-,-,-,-,-,clean clone and empty build with mak
 closure-3,a1a483e,css_asap7,GDS after Vt recovery,-0.0072,-0.0630,0.0080,-,0,9823,63857,clean clone and empty build with make signoff; whole sign-off run SIGNOFF PASS at +0.0101 setup and +0.0066 hold; figures equal to closure-1
 closure-3,a1a483e,css_ihp,GDS after two ECO rounds,-0.0455,-,0.0709,-,0,1532206,93916,flow's figures; 207 then 696 cells new or resized; whole sign-off run SIGNOFF PASS at +0.0205 setup and +0.0801 hold; figures equal to closure-1
 closure-3,a1a483e,css_asap7_1180,GDS after Vt recovery,-0.0087,-0.1146,0.0093,-,0,10044,66561,flow's own extraction; 10051 cells swapped and none moved; whole sign-off run SIGNOFF OPEN at +0.0069 setup and +0.0091 hold with the bench run compute_reset open
-release-2,00fa192,css_asap7 and css_ihp,whole sign-off runs with --release on the closure-3 layouts,-,-,-,-,-,-,-,SIGNOFF PASS at both levels: css_asap7 28 passed and css_ihp 29 passed with the record check; the grade left out, not signed off
+release-2,00fa192,css_asap7 and css_ihp,whole sign-off runs with --release on the closure-3 layouts,-,-,-,-,-,-,-,"SIGNOFF PASS at both levels: css_asap7 28 passed and css_ihp 29 passed with the record check; the grade left out, not signed off"
 closure-4,c6355c2,css_asap7,GDS after Vt recovery,0.0101,-,0.0066,-,-,9823,-,clean clone and empty build with make signoff; whole sign-off run SIGNOFF PASS; setup and hold from sign-off; the flow's own figures not read; final DEF and netlist the same files as a build from the inputs of e7257f7; recorded figures equal to closure-3
 closure-4,c6355c2,css_ihp,GDS after two ECO rounds,0.0205,-,0.0801,-,-,1532206,-,clean clone and empty build with make signoff; whole sign-off run SIGNOFF PASS; setup and hold from sign-off; the flow's own figures not read; final DEF and netlist the same files as a build from the inputs of e7257f7; recorded figures equal to closure-3
 closure-4,c6355c2,css_asap7_1180,GDS after Vt recovery,0.0069,-,0.0091,-,-,10044,-,clean clone and empty build with make signoff; whole sign-off run SIGNOFF PASS; setup and hold from sign-off; the flow's own figures not read; final DEF and netlist the same files as a build from the inputs of e7257f7; recorded figures equal to closure-3
 release-3,c6355c2,all three levels,whole sign-off runs with --release on the closure-4 layouts,-,-,-,-,-,-,-,"SIGNOFF PASS at all three: css_asap7 28 passed, css_asap7_1180 28 passed, css_ihp 29 passed"
+power-1,c6355c2,all three levels,sign-off power check on the closure-4 layouts,-,-,-,-,-,-,-,"power breakdown of release 1.2: 28.49, 32.81 and 108.26 mW; make power-breakdown"
+attempt-1,8ae00ea,css_ihp,GDS after two ECO rounds,0.147,-,0.053,-,-,-,-,"up to 1,024 bits behind a gate, die shrunk from the netlist's area; 98.07 mW (-9.4%); ASAP7 levels missed timing by 77 to 106 ps in the flow and were not judged"
+attempt-2,a4ca9f6,css_asap7,GDS after Vt recovery,0.0102,-,0.0090,-,-,-,-,"64 bits behind a gate, fixed outline; 21.75 mW; leakage 104 uW from SLVT clock buffers"
+attempt-2,a4ca9f6,css_asap7_1180,GDS after Vt recovery,-0.0060,-0.0175,0.0047,-,-,-,-,"24.61 mW; 5 endpoints short; leakage 114 uW"
+attempt-2,a4ca9f6,css_ihp,GDS after two ECO rounds,-0.139,-2.495,0.082,-,-,-,-,"95.93 mW (-11.4%); compute reset into the engines short; unbalanced trial 91.48 mW and -0.364 ns"
+attempt-3,66b5450,css_asap7,GDS after Vt recovery,0.0101,-,0.0083,-,-,-,-,"RVT clock tree; 21.09 mW (-26.0%), 210.2 nJ; leakage 27.2 uW; power, slack, clocks, electrical passed"
+attempt-3,66b5450,css_asap7_1180,GDS after ECO and Vt recovery,0.0046,-,0.0100,-,-,-,-,"RVT and LVT clock tree; 24.25 mW (-26.1%), 217.9 nJ; leakage 58.6 uW; power, slack, clocks, electrical passed"
+attempt-3,66b5450,css_ihp,GDS after two ECO rounds,0.0314,-,0.0736,-,-,-,-,"reset synchronizer's output flops ahead of the west tap's delay buffers; 96.02 mW (-11.3%), 8638 nJ; power, slack, clocks, electrical passed"
+ci-dry-6,66b5450,all three levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"14 passed, 0 failed in 686 s beside two layout runs; not timed on a quiet machine"

@@ -220,7 +220,12 @@ proc violations {side margin low} {
 }
 
 proc db_name {object} {
-  [sta::sta_to_db_inst $object] getName
+  # A path from a port names the top cell, which has no instance
+  set inst [sta::sta_to_db_inst $object]
+  if {$inst eq "NULL"} {
+    return {}
+  }
+  $inst getName
 }
 
 # Cells of a path, and the cells beside it, by their database names: those
@@ -234,7 +239,7 @@ proc path_cells {path_end} {
     set pin [get_property $point pin]
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell ne ""} {
-      lappend on_path [db_name $cell]
+      lappend on_path {*}[db_name $cell]
       foreach input [get_pins -quiet -of_objects $cell] {
         if {[get_property $input direction] eq "input"} {
           lappend nets {*}[get_nets -quiet -of_objects $input]
@@ -257,7 +262,7 @@ proc path_cells {path_end} {
     foreach load [get_pins -quiet -of_objects $net] {
       set cell [get_cells -quiet -of_objects $load]
       if {$cell ne ""} {
-        lappend beside [db_name $cell]
+        lappend beside {*}[db_name $cell]
       }
     }
   }
