@@ -196,3 +196,10 @@ ci-dry-6: CI at 66b5450
 ``bash .ci/run`` on a clean clone of 66b5450 beside the lock, with ``CI=true`` and an empty ``HOME``: ``14 passed, 0
 failed`` in 686 s, beside the IHP and grade layouts of attempt-3 (load about 15 on the 15-core machine). Not timed
 on a quiet machine.
+
+ci-dry-7: CI at 0143f97 on a quiet machine
+------------------------------------------
+
+``bash .ci/run`` on a clean clone of 0143f97 beside the lock, with ``CI=true``, an empty ``HOME`` and nothing else
+running on the 15-core machine: ``14 passed, 0 failed`` in 575 s (9.6 minutes). The three function steps' mutant
+checks took 400 to 460 s each in ci-dry-6, beside the layouts.

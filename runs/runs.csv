@@ -59,3 +59,4 @@ attempt-3,66b5450,css_asap7,GDS after Vt recovery,0.0101,-,0.0083,-,-,-,-,"RVT c
 attempt-3,66b5450,css_asap7_1180,GDS after ECO and Vt recovery,0.0046,-,0.0100,-,-,-,-,"RVT and LVT clock tree; 24.25 mW (-26.1%), 217.9 nJ; leakage 58.6 uW; power, slack, clocks, electrical passed"
 attempt-3,66b5450,css_ihp,GDS after two ECO rounds,0.0314,-,0.0736,-,-,-,-,"reset synchronizer's output flops ahead of the west tap's delay buffers; 96.02 mW (-11.3%), 8638 nJ; power, slack, clocks, electrical passed"
 ci-dry-6,66b5450,all three levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"14 passed, 0 failed in 686 s beside two layout runs; not timed on a quiet machine"
+ci-dry-7,0143f97,all three levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"14 passed, 0 failed in 575 s with nothing else running"
