@@ -203,3 +203,20 @@ ci-dry-7: CI at 0143f97 on a quiet machine
 ``bash .ci/run`` on a clean clone of 0143f97 beside the lock, with ``CI=true``, an empty ``HOME`` and nothing else
 running on the 15-core machine: ``14 passed, 0 failed`` in 575 s (9.6 minutes). The three function steps' mutant
 checks took 400 to 460 s each in ci-dry-6, beside the layouts.
+
+whole-1: a whole sign-off run of the candidate at css_asap7
+------------------------------------------------------------
+
+``signoff run signoff/css_asap7.toml -j 8`` (without ``--record``) on attempt-3's ``css_asap7`` layout, 19 minutes
+beside nothing else::
+
+    SIGNOFF FAIL css_asap7 (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna,
+    rebuilt, levels, faults
+    fail power_mw: 21.094, recorded as 28.486 (within 0.57)
+    fail synth_cells: 52246, recorded as 57133 (within 1.14e+03)
+
+Every check of the layout passed, DRC on its sample of 36 of 180 windows and IR drop among them (0.65%, 4.6 mV,
+against 0.95% in release 1.2), and gate-level simulation with ``test=test_mode`` on both netlists. Only ``record``
+failed, on the five figures that the power recovery was meant to move (power, synthesized cells, cell area, timed
+endpoints, wire length): ``runs/signoff.csv`` still holds release 1.2's, and the release's ``make signoff`` writes
+the new ones with ``--record``. The grade and IHP had no whole run.

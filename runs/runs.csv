@@ -60,3 +60,4 @@ attempt-3,66b5450,css_asap7_1180,GDS after ECO and Vt recovery,0.0046,-,0.0100,-
 attempt-3,66b5450,css_ihp,GDS after two ECO rounds,0.0314,-,0.0736,-,-,-,-,"reset synchronizer's output flops ahead of the west tap's delay buffers; 96.02 mW (-11.3%), 8638 nJ; power, slack, clocks, electrical passed"
 ci-dry-6,66b5450,all three levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"14 passed, 0 failed in 686 s beside two layout runs; not timed on a quiet machine"
 ci-dry-7,0143f97,all three levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"14 passed, 0 failed in 575 s with nothing else running"
+whole-1,0143f97,css_asap7,whole sign-off run on the attempt-3 layout without --record,0.0101,-,0.0083,-,-,10064,52246,"27 passed; record failed on the five figures that the recovery moved; IR drop 0.65%"
