@@ -367,14 +367,20 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_level,$(level))))
 # flow/scripts/vt_recovery.tcl swaps LVT and SLVT cells for their RVT or LVT twins wherever setup and hold keep
 # their margins at both corners, and the stock flow's final report and GDS follow. The twins share their
 # footprint, so nothing is placed or routed again. The setup margin is in ps, as is the flow's hold margin, and
-# equal to it. The recovery times on sign-off's own extraction, which agreed with sign-off within 5 ps, and
+# equal to it on css_asap7. The recovery times on sign-off's own extraction, which agreed with sign-off within 5 ps, and
 # pessimistically, on the routed layout. The flow's own final report extracts the wires afresh and reads paths
 # through long, heavily loaded nets up to 20 ps lower, so it can show a small miss that sign-off doesn't.
 ASAP7_LEVELS := css_asap7 css_asap7_1180
 VT_FROM_css_asap7 := base
 VT_FROM_css_asap7_1180 := eco
 VT_SETUP_MARGIN ?= 10
+# The grade's routed ECO closes setup to 5 ps, and a cell on a path under the recovery's margin cannot step back, so
+# the grade recovers to the ECO's margin
+VT_SETUP_MARGIN_css_asap7_1180 ?= $(ECO_SETUP_MARGIN_css_asap7_1180)
 VT_BATCH_SIZE ?= 2000
+# A batch that misses a margin is halved down to this size, and the cells of a missed batch of this size are not
+# tried again
+VT_MIN_BATCH ?= 1
 VT_SIGNOFF_JOBS ?= 4
 
 define vt_level
@@ -397,7 +403,8 @@ $$($(1)_VT_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb flow/scripts/vt_re
 	$$($(1)_ROUTE_FLOW) FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_recovery.tcl RUN_LOG_NAME_STEM=6_0_vt \
 		VT_SOURCE_DB=$$($(1)_VT_START)/6_final.odb VT_SOURCE_SDC=$$($(1)_VT_START)/6_final.sdc \
 		VT_SPEF_SLOW=$$($(1)_WORK)/vt_wires/parasitics/SS.spef VT_SPEF_FAST=$$($(1)_WORK)/vt_wires/parasitics/FF.spef \
-		VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_BATCH_SIZE=$(VT_BATCH_SIZE)
+		VT_SETUP_MARGIN=$$(or $$(VT_SETUP_MARGIN_$(1)),$(VT_SETUP_MARGIN)) VT_BATCH_SIZE=$(VT_BATCH_SIZE) \
+		VT_MIN_BATCH=$(VT_MIN_BATCH)
 	$$($(1)_ROUTE_FLOW) FLOW_VARIANT=vt do-6_report
 	$$($(1)_ROUTE_FLOW) FLOW_VARIANT=vt do-gds
 	cp $$($(1)_VT_RESULTS)/6_1_fill.sdc $$($(1)_VT_RESULTS)/6_final.sdc

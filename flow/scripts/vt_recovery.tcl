@@ -284,6 +284,11 @@ proc swap_back {names mark} {
 # A cell may spend this share of its slack above the margin. Batches first take
 # half, so that cells on one path leave each other room, and then all of it.
 set batch_size $::env(VT_BATCH_SIZE)
+set max_batch $batch_size
+# A failed batch is halved down to this size; the cells of a failed batch of
+# this size are not tried again, so it is kept small. A batch that holds its
+# margins lets the next one grow back.
+set min_batch $::env(VT_MIN_BATCH)
 set shares {0.5 1.0}
 set share [lindex $shares 0]
 array unset tried
@@ -351,6 +356,8 @@ while {1} {
 
   # Back out swaps until setup and hold keep their margins. On each path the
   # cells of lowest score go first, until their estimated delay covers the miss.
+  # The estimate misses slew and load effects, so from the third pass on a path
+  # still under its margin backs out every swapped cell on it or beside it.
   set reverted 0
   for {set pass 0} {$pass < 10} {incr pass} {
     set missed [concat [violations max $setup_margin $low_setup] [violations min $hold_margin $low_hold]]
@@ -375,6 +382,14 @@ while {1} {
           }
         }
       }
+      if {$pass >= 2} {
+        foreach name [concat $on_path $beside] {
+          if {[info exists in_batch($name)]} {
+            lappend back $name
+          }
+        }
+        continue
+      }
       set covered 0.0
       foreach entry [lsort -real -increasing -index 1 $swapped] {
         lassign $entry name score spent
@@ -398,7 +413,7 @@ while {1} {
   # halves. The cells of a batch of the least size are not tried again.
   set missed [concat [violations max $setup_margin $low_setup] [violations min $hold_margin $low_hold]]
   if {[llength $missed] > 0 || [electrical_count] > $electrical_before} {
-    set last [expr {$batch_size <= 100}]
+    set last [expr {$batch_size <= $min_batch}]
     swap_back [array names in_batch] $last
     utl::info FLW 994 "Round $round: batch of [llength $batch] backed out, [llength $missed] misses left."
     foreach miss [lrange $missed 0 2] {
@@ -407,11 +422,12 @@ while {1} {
         [get_full_name [get_property $path_end endpoint]] [dict get {max setup min hold} $side] \
         [get_property $path_end slack] $shortfall]
     }
-    set batch_size [expr {max(100, $batch_size / 2)}]
+    set batch_size [expr {max($min_batch, $batch_size / 2)}]
     continue
   }
 
   set kept [array size in_batch]
+  set batch_size [expr {min($max_batch, 2 * $batch_size)}]
   foreach name [array names in_batch] {
     dict incr swaps "[vt_flavour [lindex $in_batch($name) 0]] [lindex $in_batch($name) 1]"
   }
