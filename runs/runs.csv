@@ -61,3 +61,13 @@ attempt-3,66b5450,css_ihp,GDS after two ECO rounds,0.0314,-,0.0736,-,-,-,-,"rese
 ci-dry-6,66b5450,all three levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"14 passed, 0 failed in 686 s beside two layout runs; not timed on a quiet machine"
 ci-dry-7,0143f97,all three levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"14 passed, 0 failed in 575 s with nothing else running"
 whole-1,0143f97,css_asap7,whole sign-off run on the attempt-3 layout without --record,0.0101,-,0.0083,-,-,10064,52246,"27 passed; record failed on the five figures that the recovery moved; IR drop 0.65%"
+closure-5,7638446,css_asap7,GDS after Vt recovery,0.0104,-,0.0083,-,-,10064,52246,"clean clone and empty build with make signoff; whole run SIGNOFF PASS; 21.18 mW; leakage 39.4 uW in the power check and 35.99 uW in make vt-report; not the release"
+closure-5,7638446,css_asap7_1180,GDS after ECO and Vt recovery,0.0046,-,0.0100,-,-,10220,52248,"whole run SIGNOFF PASS; 24.25 mW; leakage 54.44 uW in make vt-report; not the release"
+closure-5,7638446,css_ihp,GDS after two ECO rounds,0.0314,-,0.0736,-,-,1577728,75590,"whole run SIGNOFF PASS; 96.02 mW; every own check passed (28 parts); not the release"
+attempt-4,7638446 and trials,css_asap7,Vt recovery on closure-5's routed database,-,-,-,-,-,-,-,"least batch 100/10/1 and escalating back-out: leakage 35.99 to 34.04 (B) 26.57 (A) 25.53 (C) uW; 25.06 uW at a 5 ps margin (D); flow setup +10.04 ps"
+attempt-4,7638446 and trials,css_asap7_1180,Vt recovery on closure-5's ECO database,-,-,-,-,-,-,-,"leakage 54.44 to 49.57 (G) 46.47 (H, 5 ps margin) 44.71 uW (I, least batch 1, 5 ps margin); flow setup +4.20 ps"
+release-probe-1,7638446,css_asap7,signoff run --release with a project row in tb/pending,-,-,-,-,-,-,-,"SIGNOFF PASS, 28 passed"
+closure-6,7c8d9cb,css_asap7,GDS after Vt recovery,0.0101,-,0.0083,-,-,10064,52246,"clean clone and empty build with make signoff; whole run SIGNOFF PASS; 21.09 mW (-26.0%), 210.2 nJ; leakage 25.53 uW in make vt-report (target 23.07 missed)"
+closure-6,7c8d9cb,css_asap7_1180,GDS after ECO and Vt recovery,0.0046,-,0.0100,-,-,10220,52248,"whole run SIGNOFF PASS; 24.15 mW (-26.4%), 217.0 nJ; leakage 44.71 uW in make vt-report"
+closure-6,7c8d9cb,css_ihp,GDS after two ECO rounds,0.0314,-,0.0736,-,-,1577728,75590,"whole run SIGNOFF PASS; 96.02 mW (-11.3%), 8638 nJ"
+release-4,7c8d9cb,all three levels,whole sign-off runs with --release on the closure-6 layouts,-,-,-,-,-,-,-,"SIGNOFF PASS at all three: css_asap7 28 passed, css_asap7_1180 28 passed, css_ihp 29 passed; tb/pending with its project row"

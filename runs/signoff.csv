@@ -1,44 +1,44 @@
 name,figure,value
 css_asap7,bench_cycles_per_pixel,3.33
-css_asap7,cell_area_um2,9823.06
+css_asap7,cell_area_um2,10064
 css_asap7,core_area_um2,15863.8
 css_asap7,die_area_um2,17103.8
 css_asap7,excepted_endpoints,1120
 css_asap7,exceptions,18
-css_asap7,hold_slack_ns,0.006554
+css_asap7,hold_slack_ns,0.008298
 css_asap7,max_delays_ns,10.9412
 css_asap7,period_ns,0.9412
-css_asap7,power_mw,28.4865
-css_asap7,setup_slack_ns,0.010098
-css_asap7,synth_cells,57133
-css_asap7,timed_endpoints,47681
-css_asap7,wire_length_um,292075
+css_asap7,power_mw,21.0898
+css_asap7,setup_slack_ns,0.010101
+css_asap7,synth_cells,52246
+css_asap7,timed_endpoints,49453
+css_asap7,wire_length_um,305582
 css_asap7_1180,bench_cycles_per_pixel,3.33
-css_asap7_1180,cell_area_um2,10043.8
+css_asap7_1180,cell_area_um2,10219.8
 css_asap7_1180,core_area_um2,15863.8
 css_asap7_1180,die_area_um2,17103.8
 css_asap7_1180,excepted_endpoints,1120
 css_asap7_1180,exceptions,18
-css_asap7_1180,hold_slack_ns,0.009111
+css_asap7_1180,hold_slack_ns,0.010003
 css_asap7_1180,max_delays_ns,10.847
 css_asap7_1180,period_ns,0.847
 css_asap7_1180,pixel_rate_mpx_s,354.546
-css_asap7_1180,power_mw,32.8113
-css_asap7_1180,setup_slack_ns,0.006907
-css_asap7_1180,synth_cells,60683
-css_asap7_1180,timed_endpoints,47681
-css_asap7_1180,wire_length_um,300671
+css_asap7_1180,power_mw,24.1461
+css_asap7_1180,setup_slack_ns,0.00458
+css_asap7_1180,synth_cells,52248
+css_asap7_1180,timed_endpoints,49453
+css_asap7_1180,wire_length_um,307479
 css_ihp,bench_cycles_per_pixel,5
-css_ihp,cell_area_um2,1.53221e+06
+css_ihp,cell_area_um2,1.57773e+06
 css_ihp,core_area_um2,2.60779e+06
 css_ihp,die_area_um2,2.66241e+06
 css_ihp,excepted_endpoints,3892
 css_ihp,exceptions,18
-css_ihp,hold_slack_ns,0.080052
+css_ihp,hold_slack_ns,0.073576
 css_ihp,max_delays_ns,45.7143
 css_ihp,period_ns,5.7143
-css_ihp,power_mw,108.261
-css_ihp,setup_slack_ns,0.020485
-css_ihp,synth_cells,80992
-css_ihp,timed_endpoints,49467
-css_ihp,wire_length_um,4.21508e+06
+css_ihp,power_mw,96.0168
+css_ihp,setup_slack_ns,0.031444
+css_ihp,synth_cells,75590
+css_ihp,timed_endpoints,51813
+css_ihp,wire_length_um,4.1645e+06
