@@ -329,8 +329,9 @@ them are part of the release 1.3 sign-off, which has not been run yet.
        every gate back to its port, ``test_mode`` for the unit gates and ``scan_en`` for the inferred ones.
        Equivalence with the gates' hints exits with 2 on a netlist with one input skid gate's test pin on
        ``test_mode`` (``tools/README.rst``, Equivalence). Sign-off's gate-level simulation runs the bench,
-       ``test=test_mode`` included, on the synthesized and final netlists at every level. Open until the release
-       1.3 sign-off runs
+       ``test=test_mode`` included, on the synthesized and final netlists at every level. Closed in release 1.3:
+       gate-level simulation passed 24 of 24 items at all three levels, the floorplan check and equivalence passed
+       (closure-6)
    * - P2
      - high
      - On IHP the single coefficient stages of each region and of the front end (``front_matrix``,
@@ -344,7 +345,7 @@ them are part of the release 1.3 sign-off, which has not been run yet.
      - ``make upset``, test ``stages``: one flip at each of the 11 single stage sites after a commit, every stage
        back on the shadow set within ENGINES + 2 ``clk`` edges, then the workload bit-exact with ``UPSETS`` at zero.
        ``make upset-reload-fault`` runs the test on a copy of the product package with ``COEFFICIENT_RELOAD`` at 0
-       and passes only if a stage still differs from the shadow set. Open until the release 1.3 sign-off runs
+       and passes only if a stage still differs from the shadow set. Closed in release 1.3: both passed in closure-6
    * - P3
      - medium
      - The released clock script builds trees only behind the gates on the ``clk`` root net. An inferred gate behind
@@ -353,8 +354,9 @@ them are part of the release 1.3 sign-off, which has not been run yet.
      - ``flow/scripts/clock_trunk.tcl`` finds every clock gate on both clocks and builds the tree behind each, at any
        depth, deepest first, so that a later tree counts the delay of the ones below it. An inferred gate on the
        root net joins its part of the trunk like a register. The balancing buffers count in the power breakdown.
-     - electrical and clocks checks of the whole sign-off runs, and ``make clock-report`` before and after. Open
-       until the release 1.3 sign-off runs
+     - electrical and clocks checks of the whole sign-off runs, and ``make clock-report`` before and after. Closed
+       in release 1.3: both checks passed at all three levels (closure-6), and the clock report is recorded in
+       ``runs/2026-12-24-power.rst`` (closure-6) against release 1.2's
    * - P4
      - medium
      - A register without reset that holds instead of loading keeps its unknown power-up value. The packer's output
@@ -364,12 +366,15 @@ them are part of the release 1.3 sign-off, which has not been run yet.
      - A register holds only where it has a reset, or where its power-up value reaches no output that
        ``make xcheck`` watches and no comparison of copies. The packer's output stage still loads while it is empty,
        and the front end's valid and tag stages load in every cycle.
-     - ``make xcheck`` on the RTL and on the final netlist at every level. Open until the release 1.3 sign-off runs
+     - ``make xcheck`` on the RTL and on the final netlist at every level. Closed in release 1.3: all six passed in
+       closure-6
    * - P5
      - medium
      - An RVT clock tree on the grade was listed as power recovery. Its 12 uW of leakage is 0.04% of the grade's
        32.81 mW (power-1), while the change would lengthen insertion on the level with the thinnest setup margin
        (+6.9 ps, slack-1) and move the clock latency in the SoC's timing models.
-     - Not part of the power target. The grade's LVT and SLVT clock tree stays a listed leakage item in the README's
-       open items, and a later trial would record the latency before and after.
-     - none in this release
+     - Not part of the power target. The grade's clock tree stays a listed leakage item in the README's open items,
+       and a later trial would record the latency before and after.
+     - none in this release. The tree is held to RVT and LVT cells in release 1.3 (``CLOCK_TREE_DONT_USE``), since
+       the tree builder had chosen SLVT buffers for the gated branches, and leaks 7.32 uW in ``make vt-report``
+       (closure-6)

@@ -14,7 +14,10 @@ and ``css_ihp`` figures are those of release 1.0 (closure-1), which closure-3 ga
 specification and the bench, not the layouts, and its ``make signoff`` (closure-4) gave the same recorded figures at
 all three levels. The ASAP7 layouts are the ones after Vt recovery and the ``css_ihp`` layout the one after the ECO.
 The speed grade ``css_asap7_1180`` has a section of its own (`Speed grade css_asap7_1180`_), and is signed off from
-release 1.2 on.
+release 1.2 on. Release 1.3 rebuilt all three layouts for power (closure-6 at 7c8d9cb) with the same outline, pins,
+feed points, grid and port constraints. Its figures replace the earlier ones for power, leakage, the Vt mix, the clock
+latency, the port registers' spread and IR drop, and in the grade's table; the other figures in these notes were not
+read again on the release 1.3 layouts.
 
 Instances
 ---------
@@ -38,18 +41,20 @@ has the same ports. On IHP the triplicated registers need no SoC support, since 
      - 1.0625 GHz
      - 400 MHz
      - 0.7 V
-     - 28.5 mW each (closure-1)
+     - 21.1 mW each (closure-6; 28.5 mW in release 1.2)
    * - ``css_ihp``
      - 1
      - 175 MHz
      - 75 MHz
      - 1.2 V
-     - 108.3 mW (closure-1)
+     - 96.0 mW (closure-6; 108.3 mW in release 1.2)
 
-The candidate for release 1.3, which recovers power at the same clocks, outline and pins, draws 21.1 mW for each
-``css_asap7`` instance (63.3 mW for three), 24.3 mW for the grade and 96.0 mW for ``css_ihp`` on the same workload
-(``signoff run --only power`` on the layouts of commit 66b5450). It is not released, and nothing else changes for the
-SoC; its leakage and the rest of its open items are in the README.
+Release 1.3 recovers power at the same clocks, outline, pins, feed points and layers: 21.1 mW for each ``css_asap7``
+instance (63.3 mW for three, 85.5 mW in release 1.2), 24.1 mW for the grade (32.8 mW) and 96.0 mW for ``css_ihp``
+(108.3 mW) on the same workload (closure-6). What else changed for the SoC is the clock latency that the Liberty
+views give, which the clock gates and the trees behind them lengthened (`Clocks`_), and the
+leakage of each ASAP7 instance (25.53 uW for ``css_asap7`` against 23.07 uW, 44.71 uW for the grade against 46.35 uW,
+at the typical corner after Vt recovery).
 
 Speed grade css_asap7_1180
 --------------------------
@@ -58,15 +63,17 @@ Speed grade css_asap7_1180
 three engines: at the workload's 3.33 cycles per pixel it gives 354.5 Mpixel/s, where ``css_asap7`` gives 319. It is
 built from the same RTL with the same three engines, ``hclk`` stays at 400 MHz, and it has the same registers,
 interrupts, resets, scan chains and shift rate. Its whole sign-off run of release 1.1 met timing at 847 ps but ended
-``SIGNOFF OPEN`` on a bench run that release 1.2 corrected, and in release 1.2 it ended ``SIGNOFF PASS`` (closure-4).
+``SIGNOFF OPEN`` on a bench run that release 1.2 corrected, and in releases 1.2 and 1.3 it ended ``SIGNOFF PASS``
+(closure-4 and closure-6).
 
 It is a drop-in for ``css_asap7``: the same die of 291.924 by 58.59 um, every signal pin by name, layer, side and
 position, ``VDD`` and ``VSS`` on the same M9 straps, and the same power grid, so it sits on the same bumps in the same
 slot of the SoC's floorplan. ``make check-dropin`` compared the final DEFs and ``make check-dropin-views`` the
-abstracts of the two levels in closure-3, and both passed on 219 signal pins and 2 supply pins. Every section below
+abstracts of the two levels in closure-3 and again in closure-6, and both passed on 219 signal pins and 2 supply
+pins. Every section below
 holds for the grade too, except for what the table gives.
 
-.. list-table:: What differs for the SoC, from the grade's final layout and its whole run (closure-3)
+.. list-table:: What differs for the SoC, from the final layouts of release 1.3 and their whole runs (closure-6)
    :header-rows: 1
 
    * - Figure
@@ -82,46 +89,46 @@ holds for the grade too, except for what the table gives.
      - 40% of ``clk``, 376 ps
      - 40% of ``clk``, 339 ps
    * - ``clk`` mean arrival at the port registers, slow and fast
-     - 306 and 176 ps
-     - 292 and 183 ps
+     - 362 and 204 ps
+     - 366 and 216 ps
    * - ``clk`` Liberty clock tree path, slow
-     - 261 to 317 ps
-     - 261 to 319 ps
+     - 311 to 391 ps
+     - 323 to 380 ps
    * - ``clk`` Liberty clock tree path, fast
-     - 146 to 193 ps
-     - 154 to 204 ps
+     - 171 to 231 ps
+     - 176 to 230 ps
    * - ``hclk`` mean arrival at the port registers, slow and fast
-     - 103 and 58 ps
-     - 78 and 48 ps
+     - 121 and 69 ps
+     - 129 and 72 ps
    * - ``hclk`` Liberty clock tree path, slow and fast
-     - 86 to 97 and 49 to 57 ps
-     - 64 to 71 and 41 to 46 ps
+     - 88 to 116 and 51 to 66 ps
+     - 108 to 128 and 60 to 74 ps
    * - Power on the workload, typical corner
-     - 28.5 mW
-     - 32.8 mW
+     - 21.1 mW
+     - 24.1 mW
    * - Leakage at the typical corner, after Vt recovery
-     - 23.1 uW
-     - 46.35 uW
+     - 25.53 uW
+     - 44.71 uW
    * - Cells by Vt, RVT / LVT / SLVT by count
-     - 87.8 / 10.4 / 1.8%
-     - 84.1 / 13.2 / 2.7%
+     - 88.8 / 9.5 / 1.7%
+     - 85.0 / 12.7 / 2.3%
    * - Static IR drop, VDD and VSS
-     - 0.95% and 0.76%
-     - 1.02% and 0.86%
+     - 0.65% and 0.64%
+     - 0.78% and 0.69%
 
 The SoC runs the colour pipeline and the encoder's input buffer at the grade's period too, since the stream ports are
 synchronous to ``clk``. The port budgets stay at 375 ps, as the specification sets them, so the block's own share of
-each port path shrinks with the cycle. The port registers lie within 21.6 ps of the mean at every corner (the
+each port path shrinks with the cycle. Sign-off's port skew figure is 17.5 ps (21.6 ps in release 1.2; the
 specification's bound is 42.4 ps, 5% of the period). The SoC's clock tree takes the Liberty views' latency as it does
 for ``css_asap7``: the views are ``build/css_asap7_1180/views/css_asap7_1180_slow.lib`` and ``_fast.lib``.
 
 The grade's faster cells cost leakage. The specification bounds the Vt mix (at least 35% RVT and at most 25% SLVT
-cells) so that the leakage stays within the SoC's budget, and the grade keeps that mix, but at 46.35 uW its leakage is
-2.0 times that of ``css_asap7`` after the same recovery. Three instances in the encoder SoC draw 139.1 uW of leakage
-at the typical corner instead of 69.2 uW. A quarter of the grade's leakage, 12.0 uW, is its clock tree: the tree
-builder chose LVT and SLVT buffers, aiming at a slew of 33.1 ps at the registers against 37.5 ps on ``css_asap7``, and
-the Vt recovery leaves clock cells alone, where the tree of ``css_asap7`` is all RVT and leaks 0.2 uW
-(``css_asap7_1180_vt_mix.rpt``).
+cells) so that the leakage stays within the SoC's budget, and the grade keeps that mix, but at 44.71 uW its leakage
+is 1.75 times that of ``css_asap7`` (25.53 uW) after the same recovery. Three instances in the encoder SoC draw
+134.1 uW of leakage at the typical corner instead of 76.6 uW. Of the grade's leakage 7.32 uW is its clock tree, which
+is held to RVT and LVT cells (12.0 uW with LVT and SLVT cells in release 1.2); the Vt recovery leaves clock cells
+alone, and the tree of ``css_asap7`` is RVT and leaks 0.78 uW with its clock gates
+(``css_asap7_1180_vt_mix.rpt``, closure-6).
 
 After a compute reset alone the block resends its committed coefficient set, and a ``COEF`` or ``CTRL`` write gets
 the ERROR response while the resend is pending (`Resets`_). At the grade's shorter ``clk`` period the resend starts
@@ -223,56 +230,63 @@ for the SoC's clock tree. No typical-corner views are built.
      - ``css_ihp`` Liberty
    * - ``clk``
      - slow
-     - 306 ps
-     - 259 to 384 ps
-     - 261 to 317 ps
-     - 1.747 ns
-     - 1.405 to 1.862 ns
-     - 1.623 to 1.787 ns
+     - 362 ps
+     - 308 to 468 ps
+     - 311 to 391 ps
+     - 2.060 ns
+     - 0.450 to 2.204 ns
+     - 0.503 to 2.132 ns
    * - ``clk``
      - typical
-     - 224 ps
+     - 262 ps
      -
      -
-     - 1.152 ns
+     - 1.359 ns
      -
      -
    * - ``clk``
      - fast
-     - 176 ps
-     - 144 to 217 ps
-     - 146 to 193 ps
-     - 0.814 ns
-     - 0.665 to 0.899 ns
-     - 0.727 to 0.875 ns
+     - 204 ps
+     - 168 to 258 ps
+     - 171 to 231 ps
+     - 0.958 ns
+     - 0.242 to 1.080 ns
+     - 0.265 to 1.042 ns
    * - ``hclk``
      - slow
-     - 103 ps
-     - 92 to 124 ps
-     - 86 to 97 ps
-     - 0.682 ns
-     - 0.602 to 0.716 ns
-     - 0.517 to 0.560 ns
+     - 121 ps
+     - 96 to 146 ps
+     - 88 to 116 ps
+     - 0.750 ns
+     - 0.606 to 0.830 ns
+     - 0.570 to 0.659 ns
    * - ``hclk``
      - typical
-     - 74 ps
+     - 87 ps
      -
      -
-     - 0.431 ns
+     - 0.477 ns
      -
      -
    * - ``hclk``
      - fast
-     - 58 ps
-     - 51 to 68 ps
-     - 49 to 57 ps
-     - 0.288 ns
-     - 0.270 to 0.328 ns
-     - 0.231 to 0.255 ns
+     - 69 ps
+     - 55 to 80 ps
+     - 51 to 66 ps
+     - 0.323 ns
+     - 0.268 to 0.372 ns
+     - 0.254 to 0.298 ns
 
-Every port register lies within 18.2 ps of the mean on ASAP7 and within 81.3 ps on IHP, in either mode, at every
-corner. Sign-off holds them to 5% of the period or 30 ps on ASAP7 and to 2% or 300 ps on IHP, whichever is
-more, so the mean stands for every port.
+These are the figures of release 1.3 (closure-6: the whole runs' mean, ``make targets TARGETS_CLOCKS=6_final`` and the
+views of ``make views``). Against release 1.2 the clock gates and the trees behind them added about 55 ps to the mean at
+the port registers on ``css_asap7`` at the slow corner (306 to 362 ps) and about 0.31 ns on IHP (1.747 to 2.060 ns), so
+the SoC's clock tree has to be balanced to the new views. On IHP the earliest arrivals, and the Liberty view's minimum
+clock tree path of ``clk``, are those of the reset synchronizer's output flops, which hang on the trunk ahead of the
+west tap so that the compute reset reaches the engines in time; they drive the block's internal reset, and the port
+registers arrive within the spread given next. Sign-off's port skew figure, the spread of the port registers about the
+mean, is 26.0 ps on ``css_asap7``, 17.5 ps on the grade and 63.9 ps on IHP (18.2 and 81.3 ps in release 1.2 on
+``css_asap7`` and IHP). Sign-off holds them to 5% of the period or 30 ps on ASAP7 and to 2% or 300 ps on IHP, whichever
+is more, so the mean stands for every port.
 
 Port budgets
 ------------
@@ -554,27 +568,27 @@ and those crossings are the feed points. The placement across the strip is free,
    * - ``css_asap7``
      - VDD
      - 2%, 14 mV
-     - 0.95%, 6.6 mV
-     - 1.05%, 7.4 mV
+     - 0.65%, 4.6 mV
+     - 1.35%, 9.4 mV
    * - ``css_asap7``
      - VSS
      - 2%, 14 mV
-     - 0.76%, 5.3 mV
-     - 1.24%, 8.7 mV
+     - 0.64%, 4.5 mV
+     - 1.36%, 9.5 mV
    * - ``css_ihp``
      - VDD
      - 3%, 36 mV
-     - 0.12%, 1.46 mV
-     - 2.88%, 34.5 mV
+     - 0.07%, 0.88 mV
+     - 2.93%, 35.1 mV
    * - ``css_ihp``
      - VSS
      - 3%, 36 mV
-     - 0.09%, 1.09 mV
-     - 2.91%, 34.9 mV
+     - 0.07%, 0.89 mV
+     - 2.93%, 35.1 mV
 
 The block's drops are static, at the typical corner (0.7 V and 1.2 V) in the functional mode, at the power of the
-bench's workload, from closure-1. Each ASAP7 instance draws about 41 mA (28.5 mW at 0.7 V), and the IHP instance
-about 90 mA (108.3 mW at 1.2 V).
+bench's workload, from closure-6. Each ASAP7 instance draws about 30 mA (21.1 mW at 0.7 V), and the IHP instance
+about 80 mA (96.0 mW at 1.2 V).
 
 Fill and density
 ----------------

@@ -1117,17 +1117,17 @@ IHP, so a bank of 8 that loads in a third of its cycles saves about three flops'
 distribution builds a tree behind every gate (Clock distribution), of RVT cells on ``css_asap7``, of RVT and LVT
 cells on the grade.
 
-The release 1.3 candidate (commit 66b5450, runs attempt-3, ``signoff run --only power,slack,clocks,electrical``):
+Release 1.3 (commit 7c8d9cb, run closure-6, the whole sign-off runs of ``make signoff``):
 
 =========================  =================  =================  =================
 Figure                     css_asap7          css_asap7_1180     css_ihp
 =========================  =================  =================  =================
-power_mw                   21.09 (-26.0%)     24.25 (-26.1%)     96.02 (-11.3%)
-clock network (mW)         3.99               4.90               28.44
-sequential (mW)            8.76               10.00              49.95
-combinational (mW)         8.34               9.35               17.63
-leakage (mW)               0.027              0.059              0.021
-energy (nJ)                210.2 (-26.0%)     217.9 (-26.1%)     8638 (-11.3%)
+power_mw                   21.09 (-26.0%)     24.15 (-26.4%)     96.02 (-11.3%)
+clock network (mW)         3.99               4.89               28.44
+sequential (mW)            8.76               9.95               49.95
+combinational (mW)         8.34               9.30               17.63
+leakage (mW)               0.028              0.048              0.021
+energy (nJ)                210.2 (-26.0%)     217.0 (-26.4%)     8638 (-11.3%)
 setup, hold (ps)           +10.1, +8.3        +4.6, +10.0        +31.4, +73.6
 =========================  =================  =================  =================
 
@@ -1136,9 +1136,12 @@ On ASAP7 the engines fell from 5.2 to 4.4 mW each and the clock tree from 5.09 t
 about 250 ps, and the tree builder balances the rest of each part to that delay with buffers that switch in every
 cycle. Without that balance the IHP level drew 91.48 mW but missed setup at 219 endpoints (runs, attempt-2).
 
-Leakage rose on both ASAP7 levels, to 27 uW against 25 uW on ``css_asap7`` and to 59 uW against 48 uW on the grade
-in the power check, where it may not exceed release 1.2's. On the grade 34 uW of it is SLVT logic, which the routed
-ECO sized up and the Vt recovery, at its 10 ps margin, could not return.
+Leakage in ``make vt-report`` is 25.53 uW on ``css_asap7`` against 23.07 uW in release 1.2, a target that this
+release misses, and 44.71 uW on the grade against 46.35 uW. The Vt recovery halves a batch that misses a margin down
+to one cell, so that a miss excludes only the cells that caused it, and on the grade it recovers to the 5 ps margin of
+the routed ECO that precedes it, so that the cells that the ECO sized up can return (runs, attempt-4). On
+``css_asap7`` the recovery ends at its 10 ps margin, and the LVT and SLVT cells that stay are spread over the units
+that the load enables and gates changed.
 
 Speed grade css_asap7_1180
 --------------------------

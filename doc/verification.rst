@@ -224,12 +224,12 @@ on netlists, as described above.
 Mutants
 -------
 
-On the RTL of the release 1.3 candidate (commit 66b5450, CI run ci-dry-6), ``signoff run signoff/LEVEL.toml --only
-lock,design,bench,coverage,mutants`` caught 28 of 30 mutants over all modules at all three levels, and in control
-logic 19 of 20 on both ASAP7 levels and 20 of 20 on IHP. Coverage reached 99.61% of lines and 98.60% of branches on
-both ASAP7 levels and 99.64% and 98.60% on IHP. The survivors are those listed below: on the ASAP7 levels the
-dispatcher's wrap (now line 169), the engine's product bit and the slot store's entry target, on IHP the two of
-earlier runs.
+On the RTL of release 1.3 the whole sign-off runs of closure-6 (commit 7c8d9cb) caught 28 of 30 mutants over all modules
+at all three levels, and in control logic 19 of 20 on both ASAP7 levels and 20 of 20 on IHP, as ``signoff run
+signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`` did on the same RTL at 66b5450 (CI run ci-dry-6).
+Coverage reached 99.61% of lines and 98.60% of branches on both ASAP7 levels and 99.64% and 98.60% on IHP. The survivors
+are those listed below: on the ASAP7 levels the dispatcher's wrap (now line 169), the engine's product bit and the slot
+store's entry target, on IHP the two of earlier runs.
 
 At commit 41ba923 (reset-function-1) the same command caught 28 of 30 mutants over all modules and 20 of 20 in control logic at all three levels (one more proved
 equivalent on each ASAP7 level, two on IHP). Coverage reached 99.58% of lines and 98.28% of branches on both ASAP7
@@ -252,7 +252,8 @@ The slot store of release 1.3 (``doc/plan.rst``, Step loop) adds a survivor in t
 the condition of ``entry_target_q <= in_target;`` (``css_engine.sv``, line 159, in ``gen_engine[N].u_engine``).
 The entry target register is read only by the slot write at the edge after an accepted entry, and that write takes
 the value loaded with the entry. Loading it in the other cycles changes no slot and no output, and costs only the
-power that the enable saves. The mutant counts of the release 1.3 RTL are not recorded yet.
+power that the enable saves. No run can observe it at the ports, and the bench is held at its release 1.2 content
+in this release, so it stands as a listed survivor.
 
 The figures of earlier commits follow.
 
