@@ -356,3 +356,10 @@ started as soon as its whole run had passed (``-j 6``, ``-j 5`` and ``-j 4``)::
 
 They took 26, 26 and 28 minutes. With ``--release`` the command leaves out the kit's extra DRC rules on
 ``css_ihp``, as before. The record check passed at each level.
+
+ci-dry-8: CI at d0e2904
+-----------------------
+
+``bash .ci/run`` on a clean clone of d0e2904 beside the lock, with ``CI=true`` and an empty ``HOME``, started with the
+machine idle (load 0.00) after the release runs: ``14 passed, 0 failed`` in 855 s (14.3 minutes), under the aim of 20.
+It took 280 s more than ci-dry-7 at 0143f97; the steps' times were not compared.

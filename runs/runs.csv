@@ -71,3 +71,4 @@ closure-6,7c8d9cb,css_asap7,GDS after Vt recovery,0.0101,-,0.0083,-,-,10064,5224
 closure-6,7c8d9cb,css_asap7_1180,GDS after ECO and Vt recovery,0.0046,-,0.0100,-,-,10220,52248,"whole run SIGNOFF PASS; 24.15 mW (-26.4%), 217.0 nJ; leakage 44.71 uW in make vt-report"
 closure-6,7c8d9cb,css_ihp,GDS after two ECO rounds,0.0314,-,0.0736,-,-,1577728,75590,"whole run SIGNOFF PASS; 96.02 mW (-11.3%), 8638 nJ"
 release-4,7c8d9cb,all three levels,whole sign-off runs with --release on the closure-6 layouts,-,-,-,-,-,-,-,"SIGNOFF PASS at all three: css_asap7 28 passed, css_asap7_1180 28 passed, css_ihp 29 passed; tb/pending with its project row"
+ci-dry-8,d0e2904,all three levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"14 passed, 0 failed in 855 s with nothing else running"
