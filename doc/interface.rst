@@ -124,7 +124,7 @@ Framing errors
 A stripe is well framed when its first beat has ``s_axis_tuser`` high and its only ``s_axis_tlast`` is on column 31
 of an odd row. The block repairs every other case, so that the output always consists of whole row pairs and every
 output stripe ends with ``m_axis_tlast``. Each case below adds one to ``FRAMING_ERRORS`` and sets
-``IRQ_STATUS.FRAMING``.
+``IRQ_STATUS.FRAMING``, as `Status counts`_ describes.
 
 .. list-table::
    :header-rows: 1
@@ -212,11 +212,12 @@ transfer returns the new value.
    * - 0x00C
      - ``STATUS``
      - RO
-     - [0] ``COMMIT_PENDING``, [1] ``SET_MISSING`` (the compute side holds no set), [2] ``COMMITTED_VALID``
+     - [0] ``COMMIT_PENDING``, [1] ``SET_MISSING`` (the compute side holds no set, see `Resets`_),
+       [2] ``COMMITTED_VALID``
    * - 0x010
      - ``IRQ_STATUS``
      - RW1C
-     - [0] ``COMMIT_DONE``, [1] ``FRAMING`` (the framing error count rose), [2] ``UPSET`` (a corrected upset count rose)
+     - [0] ``COMMIT_DONE``, [1] ``FRAMING`` (``FRAMING_ERRORS`` rose), [2] ``UPSET`` (a count in ``UPSETS`` rose)
    * - 0x014
      - ``IRQ_ENABLE``
      - RW
@@ -233,9 +234,7 @@ transfer returns the new value.
      - ``UPSETS``
      - RO
      - [15:0] corrected upsets in the compute domain, [31:16] in the fabric domain, both saturating. Always 0 on ASAP7.
-       The compute side counts from the sixteenth ``clk`` cycle after a compute reset and the fabric side's
-       acknowledge filter from the ninth ``hclk`` cycle after ``hresetn`` rises, since registers without a reset
-       still reload in those cycles. An upset then is corrected but not counted.
+       See `Corrected upsets`_.
    * - 0x040 + 4i
      - ``COEF[i]``
      - RW
@@ -337,22 +336,38 @@ Resets
      - Every pixel in flight is lost. ``s_axis_tready`` and ``m_axis_tvalid`` fall at the fourth ``clk`` edge after
        ``rst_n`` falls at the latest, and the logic behind them is reset one cycle later, so no port accepts a
        transfer while that logic is in reset. The stripe, framing and compute upset counts clear and the shadow set is
-       lost. After release the input discards beats until one with ``s_axis_tuser`` high. The compute side reports a
-       missing set, and the fabric side resends its committed copy if it holds a valid one, with no software action
-       and no interrupt. Otherwise ``STATUS.SET_MISSING`` reads 1 and stripes wait for a commit.
+       lost. A framing case or counted upset shortly before the reset can be lost with its count (see
+       `Compute reset window`_). After release the input discards beats until one with ``s_axis_tuser`` high. The
+       compute side reports a missing set, and the fabric side resends its committed copy if it holds a valid one,
+       with no software action and no interrupt. Otherwise ``STATUS.SET_MISSING`` reads 1, from the time given below
+       the table, and stripes wait for a commit.
    * - ``hresetn`` alone
      - 2 ``hclk`` cycles and 3 ``clk`` cycles
      - The registers return to their reset values, the staging coefficients to BT.2020, and the committed copy's valid
        flag clears. The committed data itself is kept, and so is the compute side's shadow set, so the stream runs
        on. A commit in progress is abandoned. During the reset ``hreadyout`` is high and ``hresp`` is OKAY. The first
-       address phase after release is accepted.
+       address phase after release is accepted. ``STRIPES``, ``FRAMING_ERRORS`` and ``UPSETS`` read 0 until the first
+       status copy after the release (see `After a fabric reset`_).
    * - both
      - both of the above
-     - As both alone. After release ``STATUS.SET_MISSING`` reads 1 until software commits a set.
+     - As both alone. Counted from the first ``hclk`` edge at which both are released, with ``rst_n`` held for its
+       minimum length, ``STATUS.SET_MISSING`` reads 1 from the first address phase on ``css_asap7`` and
+       ``css_asap7_1180``. On ``css_ihp`` it can read 0 in the first five address phases and reads 1 from the sixth. It
+       then reads 1 until software commits a set.
 
 ``rst_n`` is synchronized on both edges by two stages, so the block needs ``clk`` running during the reset. A reset
 shorter than its minimum length may be missed by the other clock's synchronizers. ``hresetn`` is used directly as a
 synchronous reset, since AMBA releases it synchronously to ``hclk``.
+
+``STATUS.SET_MISSING`` is the compute side's missing-set flag seen through the fabric side's synchronizer, which
+``hresetn`` does not clear, so it lags the compute side. The flag is set at the fifth ``clk`` edge after ``rst_n``
+falls at the latest (the edge that first samples ``rst_n`` low, the second synchronizer stage, the port reset, the
+core reset and the handshake state), and the fabric side sees it at most 2 ``hclk`` cycles later on ASAP7 and 6 on
+IHP, where the filter adds four. ``SET_MISSING`` therefore reads 1 at the latest 5 ``clk`` plus 2 ``hclk`` cycles
+after ``rst_n`` falls on ASAP7 and 5 ``clk`` plus 6 ``hclk`` cycles on IHP, and shows the state from before the reset
+until then. With ``rst_n`` at its minimum length of 3 ``hclk`` cycles, that point lies at most 2.21 ns after the rise
+of ``rst_n`` on ``css_asap7`` and 1.74 ns on ``css_asap7_1180``, less than one ``hclk`` cycle, and at most 68.57 ns
+(5.14 ``hclk`` cycles) after it on ``css_ihp``, which gives the figures of the table.
 
 The response to a coefficient or ``CTRL`` write just after ``rst_n`` depends on whether the resend has started, so
 each product has a second figure for ``rst_n``, the resend length. When the fabric side holds a valid committed set
@@ -384,6 +399,110 @@ Interrupt
 
 ``IRQ_STATUS`` bits set on their events and clear when software writes 1 to them. ``irq`` is high while any set bit
 is enabled. When an event and a write of 1 to its bit fall in the same cycle, the event wins and the bit stays set.
+``COMMIT_DONE`` sets when a commit's handshake ends (see `Coefficient sets`_). ``FRAMING`` and ``UPSET`` set from
+the counts, as the next section describes, and ``UPSET`` also sets whenever ``UPSETS[31:16]`` rises.
+
+Status counts
+-------------
+
+``STRIPES``, ``FRAMING_ERRORS`` and ``UPSETS[15:0]`` are counted on ``clk`` and reach the registers as one snapshot
+through a four-phase handshake. The compute side loads a held snapshot and raises its request, the fabric side
+copies it into the three registers and acknowledges, and the next snapshot loads once the request and the
+acknowledge are both low again. Snapshots follow without pause.
+
+The compute side marks every rise of ``FRAMING_ERRORS`` and, on IHP, of ``UPSETS[15:0]``, and the mark travels with
+the next snapshot. We call the ``hclk`` edge at which the registers take a snapshot its copy. The copy of a snapshot
+that carries a mark sets ``IRQ_STATUS.FRAMING`` or ``IRQ_STATUS.UPSET``, which reads set in the same ``hclk`` cycle in
+which the register first shows the raised count. Every rise therefore raises the event, after either reset too and
+whatever the count read before. Several rises between two snapshots raise one event. A saturated count no longer
+rises, so it raises no event. The compute reset clears the counts and their marks together.
+
+Compute reset window
+~~~~~~~~~~~~~~~~~~~~
+
+A framing case or counted upset whose snapshot the fabric side has not yet copied when ``rst_n`` falls can be lost,
+because the reset clears the count and its mark and drops the request before the copy. The window is the longest time
+from a count's rise to the fabric copy that reports it. A case that rises earlier than the window before the fall of
+``rst_n`` is always reported, and a later one is either reported or lost together with its count, so
+``FRAMING_ERRORS`` never shows it either. The figures hold with ``hresetn`` high and, on IHP, with no upset in the
+status handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 28 22
+
+   * - Level
+     - In operation
+     - After a compute reset
+     - Window
+   * - ``css_asap7``
+     - 6 ``clk`` + 9 ``hclk`` (28.15 ns)
+     - 22 ``clk`` + 3 ``hclk`` (28.21 ns)
+     - 28.21 ns
+   * - ``css_asap7_1180``
+     - 6 ``clk`` + 9 ``hclk`` (27.58 ns)
+     - 22 ``clk`` + 3 ``hclk`` (26.13 ns)
+     - 27.58 ns
+   * - ``css_ihp``
+     - 17 ``clk`` + 23 ``hclk`` (403.81 ns)
+     - 19 ``clk`` + 7 ``hclk`` (201.90 ns)
+     - 403.81 ns
+
+One transfer, from a handshake level's change to the edge at which the other side acts on it, takes at most three
+cycles of the receiving clock on ASAP7 (up to a cycle until the first synchronizer stage samples, the second stage,
+the acting edge). On IHP it takes one more cycle of the sending clock for the launch flop and four more receiving
+cycles for the filter. A round trip has four transfers, 6 ``clk`` + 6 ``hclk`` on ASAP7 and 16 ``clk`` + 16 ``hclk``
+on IHP, and in operation the worst case rises at the edge that loads the held snapshot, so it waits one round trip and
+then one request transfer. After a compute reset the held snapshot first loads 31 ``clk`` cycles after the first edge
+at which the compute side is out of reset, while a framing case counts 9 cycles after that edge at the earliest on
+ASAP7 and 13 on IHP, because the input takes no beat before the resent set has loaded. Such a case waits 22 or 18
+``clk`` cycles and one request transfer.
+
+After a fabric reset
+~~~~~~~~~~~~~~~~~~~~
+
+``hresetn`` clears the three registers, so ``STRIPES``, ``FRAMING_ERRORS`` and ``UPSETS[15:0]`` read 0 until the first
+copy after the release, and it leaves the compute side's counts, marks and held snapshot alone. The first copy sets
+``FRAMING`` and ``UPSET`` from the marks of the snapshot it copies, so every case whose snapshot had not been copied
+when ``hresetn`` was asserted is reported. A snapshot copied at the last ``hclk`` edge before ``hresetn`` is first
+sampled low sets its event for that one cycle, and the reset then clears ``IRQ_STATUS`` and ``irq``. On ASAP7 software
+never sees that event, although the count keeps the case. On IHP the same snapshot is reported once more after the
+release, as below. A case reported just before the reset can be reported
+once more when the reset cuts the handshake after the copy and before the compute side has seen the acknowledge,
+because the request is then still high at the release and the same snapshot is copied again. On ``css_ihp`` this
+happens when ``hresetn`` is sampled low at the first or second ``hclk`` edge after the copy, and can happen when it is
+first sampled low at the third. From the fourth on, the compute side has seen the acknowledge and dropped its request
+before the fabric side leaves the reset. On ``css_asap7`` and ``css_asap7_1180`` it cannot happen, since the
+acknowledge lasts at least one ``hclk`` cycle, which the compute side always samples, and the request falls within 4
+``clk`` cycles of the copy, before the fabric side leaves a reset of minimum length.
+
+Corrected upsets
+~~~~~~~~~~~~~~~~
+
+On IHP every register whose upset outlives the pixels in flight is triplicated, and its voter corrects a single
+upset at the next edge of its clock. ``UPSETS[15:0]`` counts the corrected upsets in the compute domain and
+``UPSETS[31:16]`` those in the fabric domain, each saturating at 0xFFFF. Each upset of a single copy counts once,
+and upsets flagged in the same cycle count once together. This includes an engine that is idle with its clock gate
+closed. The disagreement itself opens the gate, so the engine's state is corrected at the next ``clk`` edge, or at
+the one after it when the upset lands after the gate has sampled its enable for that edge, and it counts once either
+way.
+
+Some upsets are corrected but not counted. The compute side counts from the sixteenth ``clk`` cycle after a compute
+reset and the fabric side's acknowledge filter from the ninth ``hclk`` cycle after ``hresetn`` rises, since
+registers without a reset still reload in those cycles. The held status snapshot counts only while it is offered
+(its request is high), the committed copy only while its valid flag is set, the shadow set only while a set is
+loaded, the markers of an input skid entry only while it holds a beat, and the compute reset synchronizer's stages
+never. On ASAP7 both counts read 0 and ``UPSET`` never sets.
+
+Release 1.3
+~~~~~~~~~~~
+
+Before functional ECO 1, release 1.3 set ``FRAMING`` and ``UPSET`` only when a copied count was greater than the
+fabric side's previous copy, which only ``hresetn`` cleared. After a compute reset a case that left the count at or
+below the old copy raised no event, and the first copy after ``hresetn`` raised none at all. On ``css_ihp`` the
+engine's gate opened only on the registered upset flag, so an upset in an idle engine was corrected one edge late
+and counted twice. ``STATUS.SET_MISSING`` behaves in release 1.3 exactly as `Resets`_ gives it, although that
+release's specification said that it reads 1 from the release of both resets.
 
 Requests that meet
 ------------------
@@ -400,13 +519,21 @@ Requests that meet
      - The stripe waits for the load if the compute side has seen the request, and runs on the old set otherwise
    * - A read of ``STRIPES``, ``FRAMING_ERRORS`` or ``UPSETS`` and a status update
      - The three registers change together in one ``hclk`` cycle, so a read returns the old or the new value, each
-       consistent with one snapshot. Snapshots follow each other every few cycles of the slower clock.
+       consistent with one snapshot. ``FRAMING`` and ``UPSET`` set in that same cycle for a snapshot that carries a
+       rise. Snapshots follow each other every few cycles of the slower clock.
    * - A write of 1 to an ``IRQ_STATUS`` bit and its event
      - The event wins
    * - ``hresetn`` and a commit
      - The reset wins, and the commit is abandoned unless the compute side has already loaded the set
    * - ``rst_n`` and a commit
      - The compute side loses its set and loads the committed copy again once out of reset
+   * - ``rst_n`` and a framing case or counted upset just before it
+     - Reported if the count rose earlier than the window before ``rst_n`` falls (`Compute reset window`_), and
+       otherwise either reported or lost together with its count
+   * - ``hresetn`` and a status transfer
+     - No count is lost. On ASAP7 the event of a snapshot copied at the last ``hclk`` edge before the reset is
+       cleared with ``IRQ_STATUS``, and on ``css_ihp`` a snapshot copied just before the reset can be reported again
+       (`After a fabric reset`_).
    * - ``rst_n`` held for at least the resend length, with a valid committed set, and a ``COEF`` or ``CTRL`` write in
        the first ``hclk`` cycle after the release
      - ERROR response, nothing changes, and ``COMMIT_PENDING`` reads 1
