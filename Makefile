@@ -180,7 +180,10 @@ checks: check-floorplan check-tmr check-power-sources check-dropin check-dropin-
 # and the summary counts the marks, so one failing step does not hide the others.
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= 3
-CI_STEPS := model upset bench place $(foreach level,$(LEVELS),function-$(level) equivalence-$(level) early-$(level)) flow
+# Functional ECO 1's bench on the patched copy, at one level of each kit
+CI_ECO1_LEVELS := css_asap7 css_ihp
+CI_STEPS := model upset bench place $(foreach level,$(LEVELS),function-$(level) equivalence-$(level) early-$(level)) flow \
+	$(foreach level,$(CI_ECO1_LEVELS),function-$(level)_eco1)
 
 .PHONY: ci ci-steps ci-summary $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -238,6 +241,14 @@ ci-early-$(1): ci-place
 	touch $(CI_OUT)/passed/early-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_level,$(level))))
+
+define ci_eco1_level
+ci-function-$(1)_eco1:
+	$(MAKE) eco1-src
+	signoff run signoff/$(1)_eco1.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_$(1)_eco1
+	touch $(CI_OUT)/passed/function-$(1)_eco1
+endef
+$(foreach level,$(CI_ECO1_LEVELS),$(eval $(call ci_eco1_level,$(level))))
 
 # Clock tree, global and detailed routing with antenna repair, filler cells, metal fill and GDS of each
 # level, in the stock flow's folder of its placement. The stock flow keeps a database of each stage.
@@ -467,6 +478,7 @@ gds: $(addsuffix -gds,$(LEVELS))
 
 # Hand-off views and their checks
 include scripts/views.mk
+include eco/eco1.mk
 
 # Power by class, unit and register group, from each level's power run on the bench's workload: by default the
 # level's last whole sign-off run, or any run of the power check named by POWER_RUN_<level>
@@ -513,10 +525,13 @@ SIGNOFF_OPEN_LEVELS :=
 SIGNOFF_LAYOUT_css_asap7 := css_asap7-vt
 SIGNOFF_LAYOUT_css_ihp := css_ihp-eco
 SIGNOFF_LAYOUT_css_asap7_1180 := css_asap7_1180-vt
+# Functional ECO 1 of each level starts from the level's final layout, so it follows the level's own run
+SIGNOFF_LEVELS := $(LEVELS) $(addsuffix _eco1,$(ECO1_LEVELS))
+$(foreach level,$(ECO1_LEVELS),$(eval SIGNOFF_LAYOUT_$(level)_eco1 := $(level)-eco1))
 SIGNOFF_OWN := upset check-tmr check-power-sources $(foreach level,$(LEVELS),scan-flush-$(level) xcheck-$(level) xcheck-netlist-$(level) \
 	targets-$(level)) targets-vt-fault views check-views-fault check-dropin check-dropin-views check-dropin-views-fault \
 	clock-report power-breakdown power-breakdown-fault upset-reload-fault
-SIGNOFF_STEPS := $(addprefix run-,$(LEVELS)) $(SIGNOFF_OWN)
+SIGNOFF_STEPS := $(addprefix run-,$(SIGNOFF_LEVELS)) $(SIGNOFF_OWN)
 FINAL_INPUTS := TMR_NETLIST=$(BUILD)/css_ihp/final.v TMR_LAYOUT=$(BUILD)/css_ihp/final.def TARGETS_CLOCKS=6_final \
 	TARGETS_ROUTED_css_ihp=$(css_ihp_ECO_RESULTS) TARGETS_ROUTED_css_asap7=$(css_asap7_VT_RESULTS) \
 	TARGETS_ROUTED_css_asap7_1180=$(css_asap7_1180_VT_RESULTS) \
@@ -527,12 +542,12 @@ FINAL_INPUTS := TMR_NETLIST=$(BUILD)/css_ihp/final.v TMR_LAYOUT=$(BUILD)/css_ihp
 	POWER_DEF_$(level)=$(BUILD)/$(level)/final.def VIEWS_PARASITICS_$(level)=$(SIGNOFF_OUT)/$(level)/parasitics)
 SIGNOFF_OWN_JOBS ?= 3
 
-.PHONY: signoff signoff-summary $(addprefix signoff-,$(SIGNOFF_STEPS)) $(addprefix signoff-level-,$(LEVELS))
+.PHONY: signoff signoff-summary $(addprefix signoff-,$(SIGNOFF_STEPS)) $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
 signoff:
 	rm -rf $(SIGNOFF_OUT)
 	mkdir -p $(SIGNOFF_OUT)/passed $(SIGNOFF_OUT)/open
 	-$(MAKE) css_asap7-place
-	-$(MAKE) -k -j3 $(addprefix signoff-level-,$(LEVELS))
+	-$(MAKE) -k -j3 $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
 	-$(MAKE) -k -j$(SIGNOFF_OWN_JOBS) $(addprefix signoff-,$(SIGNOFF_OWN))
 	$(MAKE) signoff-summary
 
@@ -558,7 +573,8 @@ signoff-run-$(1):
 	esac
 endif
 endef
-$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
+$(foreach level,$(ECO1_LEVELS),$(eval signoff-level-$(level)_eco1: signoff-level-$(level)))
 
 $(addprefix signoff-,$(SIGNOFF_OWN)):
 	$(MAKE) $(patsubst signoff-%,%,$@) $(FINAL_INPUTS) > $(SIGNOFF_OUT)/$(patsubst signoff-%,%,$@).log 2>&1 \
@@ -573,7 +589,7 @@ signoff-check-dropin-views: signoff-views
 signoff-check-dropin-views-fault: signoff-views
 
 signoff-summary:
-	@for level in $(LEVELS); do \
+	@for level in $(SIGNOFF_LEVELS); do \
 		if [ -f $(SIGNOFF_OUT)/$$level.log ]; then \
 			verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$$level.log | tail -1); echo "$$level: $${verdict:-no verdict}"; \
 		else echo "$$level: no run"; fi; \
