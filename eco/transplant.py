@@ -468,7 +468,7 @@ def main():
     shared = {}
     alike_words = {}
     alike_of_ref = {}
-    if not arguments.no_sharing:
+    if not arguments.no_sharing and level_changes.get("share", True):
         functions = liberty_functions(arguments.liberty)
         layout_cells, layout_inputs = read_netlist(arguments.start_layout)
         start_by_instance = {value[0]: source for source, value in start_registers.items()}
@@ -522,6 +522,22 @@ def main():
             shared[net] = ("pin",) + layout_driver[match]
 
     # Boundary of the copied cones
+    # The cones of the listed gate enables are copied whole where the level asks for it (gate_share = false): the
+    # gate samples its enable early, and the layout's own logic there was sized for a full cycle
+    unshared = set()
+    if not level_changes.get("gate_share", True):
+        pending = [new_cells[entry.rsplit("/", 1)[0]][1][entry.rsplit("/", 1)[1]] for entry in gate_pins]
+        while pending:
+            net = pending.pop()
+            if net in unshared or net in inputs or net not in driver:
+                continue
+            unshared.add(net)
+            cell = driver[net][0]
+            master, pins = new_cells[cell]
+            if master in sequential:
+                continue
+            pending += [value for pin, value in pins.items() if directions[master].get(pin) == "input"]
+
     def boundary(net):
         if net in inputs:
             return ("port", net)
@@ -536,7 +552,7 @@ def main():
             if source in start_registers and source not in added:
                 return ("pin", start_registers[source][0], pin)
             return None
-        if net in shared:
+        if net in shared and net not in unshared:
             return shared[net]
         if master in clock_gates:
             fail(f"data cone reaches the clock gate {cell}")

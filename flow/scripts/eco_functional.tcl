@@ -173,7 +173,13 @@ proc eco_place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 # A cell's input counts at its net's driver and its output at each load, so that a cell on a wide net lands
-# beside what it reads and drives, not at the middle of the net
+# beside what it reads and drives, not at the middle of the net. An input from a start cell counts four times: a
+# new load far from a start net's driver slows the start's own paths through that net, which sizing a new cell
+# cannot mend, while a long wire between new cells is theirs to drive.
+array unset ::eco_is_new
+foreach inst $new_insts {
+  set ::eco_is_new([$inst getName]) 1
+}
 proc eco_neighbours {inst} {
   set points {}
   foreach iterm [$inst getITerms] {
@@ -186,7 +192,10 @@ proc eco_neighbours {inst} {
       if {$neighbour eq $inst || ![$neighbour isPlaced]} {
         continue
       }
-      if {([$iterm isInputSignal] && [$other isOutputSignal]) || ([$iterm isOutputSignal] && [$other isInputSignal])} {
+      if {[$iterm isInputSignal] && [$other isOutputSignal]} {
+        set weight [expr {[info exists ::eco_is_new([$neighbour getName])] ? 1 : 4}]
+        lappend points {*}[lrepeat $weight [eco_center $neighbour]]
+      } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
         lappend points [eco_center $neighbour]
       }
     }
@@ -433,6 +442,11 @@ foreach name $::eco_new_cells {
     set best_distance [eco_driver_distance $net $x $y]
     foreach other_name [dict get $::eco_alike [$net getName]] {
       set other [$block findNet $other_name]
+      # A copy behind a delay cell carries the signal late: hold repair put it there for that copy's loads
+      set other_driver [expr {$other eq "NULL" ? "NULL" : [eco_driver $other]}]
+      if {$other_driver ne "NULL" && [regexp -nocase {dly|delay} [[[$other_driver getInst] getMaster] getName]]} {
+        continue
+      }
       if {$other eq "NULL" || $other eq $net || [$other isDoNotTouch]
           || ($library_fanout ne "" && [eco_fanout $other] >= $library_fanout)} {
         continue
