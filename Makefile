@@ -530,7 +530,7 @@ SIGNOFF_LEVELS := $(LEVELS) $(addsuffix _eco1,$(ECO1_LEVELS))
 $(foreach level,$(ECO1_LEVELS),$(eval SIGNOFF_LAYOUT_$(level)_eco1 := $(level)-eco1))
 SIGNOFF_OWN := upset check-tmr check-power-sources $(foreach level,$(LEVELS),scan-flush-$(level) xcheck-$(level) xcheck-netlist-$(level) \
 	targets-$(level)) targets-vt-fault views check-views-fault check-dropin check-dropin-views check-dropin-views-fault \
-	clock-report power-breakdown power-breakdown-fault upset-reload-fault
+	clock-report power-breakdown power-breakdown-fault upset-reload-fault $(ECO1_OWN_CHECKS)
 SIGNOFF_STEPS := $(addprefix run-,$(SIGNOFF_LEVELS)) $(SIGNOFF_OWN)
 FINAL_INPUTS := TMR_NETLIST=$(BUILD)/css_ihp/final.v TMR_LAYOUT=$(BUILD)/css_ihp/final.def TARGETS_CLOCKS=6_final \
 	TARGETS_ROUTED_css_ihp=$(css_ihp_ECO_RESULTS) TARGETS_ROUTED_css_asap7=$(css_asap7_VT_RESULTS) \

@@ -400,7 +400,10 @@ registers, so the retry needs no other repair.
 
 The two resets may be asserted and released in any order, alone or together. After a release of both the block
 holds no coefficient set, ``STATUS.SET_MISSING`` reads 1 and the input holds ``s_axis_tready`` low at the first beat
-of a stripe until software commits a set. After ``rst_n`` alone the block takes the committed set back from the
+of a stripe until software commits a set. On ``css_ihp`` ``SET_MISSING`` can still read 0 in the first five address
+phases after the release, as *Powell-CSS interface* (Resets) gives, so software that waits for it polls ``STATUS``.
+A framing case or counted upset in the last few cycles before ``rst_n`` falls can be lost together with its count;
+*Powell-CSS interface* (Compute reset window) gives the window of each level. After ``rst_n`` alone the block takes the committed set back from the
 fabric side without any software action, if a commit has completed since the last fabric reset, and otherwise waits
 for one with ``STATUS.SET_MISSING`` at 1. After ``hresetn`` alone the stream runs on with the set it has, and the
 registers return to their reset values. While ``rst_n`` is asserted ``s_axis_tready`` and ``m_axis_tvalid`` are low,
@@ -463,9 +466,12 @@ Upsets on IHP
 -------------
 
 On IHP every register whose upset would outlive the pixels in flight is triplicated, and each copy reloads the vote
-in every cycle, so a single upset is corrected at the next edge. ``UPSETS[15:0]`` counts the ``clk`` cycles in which
+in every cycle of its clock, so a single upset is corrected at the next edge. An idle engine's registers sit behind
+its clock gate, which opens on the disagreement itself, so there the upset is corrected at the next edge or, when it
+lands after the gate has sampled its enable, at the one after. ``UPSETS[15:0]`` counts the ``clk`` cycles in which
 the copies of some protected register disagreed, and ``UPSETS[31:16]`` the ``hclk`` cycles with a disagreement in the
-fabric domain. Several upsets in one cycle count once. An upset in the first sixteen ``clk`` cycles after the compute
+fabric domain, and each upset counts once, the idle engine's too since functional ECO 1 (release 1.3 counted it
+twice). Several upsets in one cycle count once. An upset in the first sixteen ``clk`` cycles after the compute
 reset, or in the fabric side's acknowledge filter in the first eight ``hclk`` cycles after ``hresetn`` rises, is
 corrected but not counted. On ASAP7 both counts read 0 and ``UPSET`` never sets.
 

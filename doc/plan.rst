@@ -1405,3 +1405,46 @@ By region at the slow corner in closure-3, the west region spreads over 1.9 ps, 
 engines 0, 1 and 2 over 31.7, 32.7 and 13.9 ps. The setup paths that bind lie inside one region, the dispatcher's and
 the engines' own, so the spread between regions costs them little, and the common clock of the ten worst is 29 to 37
 ps. Inside the engines the spread is not reduced, which stays open.
+
+Functional ECO 1 (release 1.4)
+------------------------------
+
+Release 1.3 raised ``IRQ_STATUS.FRAMING``, and on IHP ``IRQ_STATUS.UPSET``, only when a status snapshot's count was
+greater than the fabric side's copy, which only ``hresetn`` cleared. After a compute reset the count starts from 0
+again, so a case that left it at or below the old copy raised nothing, and the first copy after ``hresetn`` raised
+nothing at all. On IHP the engine's clock gate opened on the registered upset flag, so an upset in an idle engine was
+corrected an edge late and counted twice. The chips are not rebuilt for this. The fix is a functional ECO on the final
+layouts of release 1.3 at all three levels, and the released RTL, bench and scripts stay as they are, so that make
+still rebuilds release 1.3. *Powell-CSS interface* (Status counts) specifies the block after the ECO.
+
+The compute side keeps a pending flag for each count, set in the cycle in which the count rises (a saturated count
+does not rise), cleared when the held snapshot loads it and by the compute reset. The held snapshot carries the two
+flags as bits 64 and 65, and the fabric side sets the events from them at each copy, so the comparators and the bit
+that marked the first copy after ``hresetn`` go. The flags cross with the snapshot, under the same handshake and
+constraint. The fabric state keeps its width and bit names: the upset event takes bit 1, the released mark's place,
+and the framing event stays at bit 3, so that the released flops keep their names in the layout. On IHP each engine's
+upset flag flop moves to the engine's gated clock, and the gate also opens on the unregistered disagreement of the
+engine's copies. The gate samples its enable about 0.9 ns before the gated registers' edge, so an upset that lands in
+that window is corrected at the next edge, and with the flag on the gated clock it is still flagged once. On ASAP7 the
+engine change is constant and leaves the netlist alone.
+
+No tool computes the patch, so ``eco/transplant.py`` writes it. The patched RTL is synthesized with each level's own
+settings. A register is changed where the ECO lists it or where what it reads of the added, removed or listed
+registers differs between the two syntheses, and for every new or changed register and each listed clock gate
+enable the script copies its input cone from the new netlist into the layout. The copy stops at the outputs of
+registers that both netlists have, at the input ports, and at every net of the layout that computes the same
+function. Those nets are found by simulating both netlists on 2,048 random words with the registers matched by name:
+each register reads all ones or all zeros in an eighth of the words, so that saturation and wrap show, and the copies
+of a triplicated bit differ in a few words, so that the voters' disagreement signals carry information. No net that
+reads a register whose state the ECO changes is taken on either side, since random words can miss a difference that
+few values show. Equivalence then proves every net taken. The layout's cells whose outputs no longer reach anything
+are removed, back to the registers.
+
+``flow/scripts/eco_functional.tcl`` applies the edits to the routed database, after sign-off has extracted it. New
+flops are scan flops, stitched into the chain of their own clock beside their nearest neighbour, and on IHP the three
+copies of each new bit stand at least the copy spacing apart and are locked. Each new or moved flop joins a leaf of
+its clock's tree with room under the library's fanout limit of 8 on IHP, and scan enable likewise. Only new cells are
+placed and legalized, every start cell keeps its place, the changed nets are routed again, repair is by sizing
+alone on sign-off's extraction, and filler cells and metal fill come back. Each level's ECO has its own sign-off
+configuration, ``signoff/LEVEL_eco1.toml``, with the same locked limits and a ``[frozen]`` table against release
+1.3's final layout that keeps ports, placement, pins, pin order and outline, with each removed cell an exception.

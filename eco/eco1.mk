@@ -328,11 +328,23 @@ $(foreach level,$(ECO1_LEVELS),$(eval $(call eco1_power_breakdown,$(level))))
 eco1-targets:
 	$(MAKE) --no-print-directory $(foreach level,$(ECO1_LEVELS),targets-$(level)_eco1) TARGETS_CLOCKS=6_final
 
+# Hand-off views of each ECO layout, from its sign-off run's extraction. The block keeps its release's name, so
+# that the ECO's views stand in for the release's at the SoC.
+define eco1_views
+.PHONY: views-$(1)_eco1
+views-$(1)_eco1:
+	$$(MAKE) --no-print-directory views-$(1) VIEWS_LAYOUT_$(1)=$$($(1)_ECO1_RESULTS) \
+		$(1)_VIEWS=$(BUILD)/$(1)_eco1/views $(1)_VIEWS_WORK=$(BUILD)/$(1)_eco1/views_work \
+		VIEWS_PARASITICS_$(1)=$$(SIGNOFF_OUT)/$(1)_eco1/parasitics \
+		$$(if $$(filter $(ASAP7_LEVELS),$(1)),VT_REPORT_FILE_$(1)=$$(VT_REPORT_$(1)_eco1))
+endef
+$(foreach level,$(ECO1_LEVELS),$(eval $(call eco1_views,$(level))))
+
 # Every own check of the ECO. make -k runs each even when another fails.
 ECO1_OWN_CHECKS := $(foreach level,$(ECO1_LEVELS),scan-flush-$(level)_eco1 xcheck-$(level)_eco1 \
 	xcheck-netlist-$(level)_eco1 clock-report-$(level)_eco1 power-breakdown-$(level)_eco1) \
 	$(foreach level,$(ASAP7_LEVELS),vt-report-$(level)_eco1) scan-flush-eco1-fault upset-eco1 check-tmr-eco1 \
-	check-dropin-eco1 eco1-targets
+	check-dropin-eco1 eco1-targets eco1-release-faults $(foreach level,$(ECO1_LEVELS),views-$(level)_eco1)
 
 .PHONY: eco1-own-checks
 eco1-own-checks: $(ECO1_OWN_CHECKS)

@@ -11,8 +11,7 @@ from pathlib import Path
 
 REASON = ("functional ECO 1 removes the logic that it replaces: the interrupt flags' comparators, the bit that "
           "marked the first copy after hresetn, and the gates of the cones that the new status flags, the "
-          "interrupt bits and, on IHP, the upset counts and the engines' gate enables read; filler cells are placed "
-          "again around the new cells")
+          "interrupt bits and, on IHP, the upset counts and the engines' gate enables read")
 
 
 def main():
@@ -42,7 +41,7 @@ def main():
     removed = [line.strip() for line in Path(arguments.removed).read_text().splitlines() if line.strip()]
     if not removed:
         sys.exit(f"eco1_config: {arguments.removed} lists no cell")
-    names = ", ".join('"' + name.replace("\\", "\\\\").replace('"', '\\"') + '"' for name in removed + ["FILLER*"])
+    names = ", ".join('"' + name.replace("\\", "\\\\").replace('"', '\\"') + '"' for name in removed)
     frozen = (f"\n# Release 1.3's final layout, against which the ECO is frozen. The exceptions are written by "
               f"eco/eco1_config.py\n# from the ECO's list of removed cells; do not edit by hand.\n"
               f"[frozen]\nstart = \"build/{level}/final.def\"\n"

@@ -468,7 +468,9 @@ def main():
     shared = {}
     alike_words = {}
     alike_of_ref = {}
-    if not arguments.no_sharing and level_changes.get("share", True):
+    alike_net = {}
+    layout_support = None
+    if not arguments.no_sharing:
         functions = liberty_functions(arguments.liberty)
         layout_cells, layout_inputs = read_netlist(arguments.start_layout)
         start_by_instance = {value[0]: source for source, value in start_registers.items()}
@@ -490,6 +492,7 @@ def main():
         layout_taint = fanout(layout_cells, directions, sequential,
                               {value[0] for source, value in start_registers.items()
                                if source in set(removed) | set(changed)})
+        layout_support = supports(layout_cells, layout_inputs, start_by_instance, directions, sequential).of_net
         by_word = {}
         for net, word in layout_words.items():
             if (net in layout_driver and net not in layout_taint
@@ -508,13 +511,13 @@ def main():
             else:
                 continue
             alike_of_ref[alike_words[(word, layout_second[net])][-1]] = (word, layout_second[net])
+            alike_net[alike_words[(word, layout_second[net])][-1]] = net
         least = WIDTH // 256
         # A net is taken only where it also reads exactly the same registers and ports as its match
-        layout_support = supports(layout_cells, layout_inputs, start_by_instance, directions, sequential).of_net
         for net, word in new_words.items():
             ones = bin(word).count("1")
-            if (net in inputs or net in new_taint or ones < least or ones > WIDTH - least
-                    or (word, new_second[net]) not in by_word):
+            if (not level_changes.get("share", True) or net in inputs or net in new_taint or ones < least
+                    or ones > WIDTH - least or (word, new_second[net]) not in by_word):
                 continue
             match = by_word[(word, new_second[net])]
             if new_support.of_net(net) != layout_support(match):
@@ -754,7 +757,11 @@ def main():
         key = alike_of_ref.get(ref)
         if key is None or len(alike_words[key]) < 2:
             continue
-        out.append("eco_alike " + " ".join(word(other) for other in alike_words[key]))
+        # Copies that read other registers or ports than the net itself are left out, as for shared nets
+        own = layout_support(alike_net[ref])
+        others = [other for other in alike_words[key] if layout_support(alike_net[other]) == own]
+        if len(others) >= 2:
+            out.append("eco_alike " + " ".join(word(other) for other in others))
     out.append("eco_finish")
 
     Path(arguments.output).write_text("\n".join(out) + "\n")

@@ -65,8 +65,8 @@ gds = "build/css_asap7_1180_eco1/css_asap7_1180_eco1.gds"
 [frozen]
 start = "build/css_asap7_1180/final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
-except = ["u_regs._0840_", "u_regs._0849_", "u_regs._1088_", "u_regs._1089_", "u_regs._1090_", "u_regs._1099_", "u_regs._1100_", "u_regs._1105_", "u_regs._1106_", "u_regs._1109_", "u_regs._1110_", "u_regs._1111_", "u_regs._1112_", "u_regs._1208_", "u_regs._1221_", "u_regs._1238_", "u_regs._1316_", "u_regs._1347_", "u_regs.u_irq._11_", "u_status_sync.u_fabric_state._039_", "u_status_sync.u_fabric_state._040_", "u_status_sync.u_fabric_state._041_", "u_status_sync.u_fabric_state._042_", "u_status_sync.u_fabric_state._043_", "u_status_sync.u_fabric_state._044_", "u_status_sync.u_fabric_state._045_", "u_status_sync.u_fabric_state._046_", "u_status_sync.u_fabric_state._047_", "u_status_sync.u_fabric_state._048_", "u_status_sync.u_fabric_state._049_", "u_status_sync.u_fabric_state._050_", "u_status_sync.u_fabric_state._051_", "u_status_sync.u_fabric_state._052_", "u_status_sync.u_fabric_state._053_", "u_status_sync.u_fabric_state._055_", "u_status_sync.u_fabric_state._056_", "u_status_sync.u_fabric_state._057_", "u_status_sync.u_fabric_state._058_", "u_status_sync.u_fabric_state._059_", "u_status_sync.u_fabric_state._060_", "u_status_sync.u_fabric_state._061_", "u_status_sync.u_fabric_state._062_", "u_status_sync.u_fabric_state._063_", "u_status_sync.u_fabric_state._064_", "u_status_sync.u_fabric_state._065_", "u_status_sync.u_fabric_state._066_", "u_status_sync.u_fabric_state._067_", "u_status_sync.u_fabric_state._068_", "u_status_sync.u_fabric_state._069_", "u_status_sync.u_fabric_state._070_", "u_status_sync.u_fabric_state._071_", "u_status_sync.u_fabric_state._072_", "u_status_sync.u_fabric_state._073_", "u_status_sync.u_fabric_state._074_", "u_status_sync.u_fabric_state._075_", "u_status_sync.u_fabric_state.single.value\\[4\\]$_SDFF_PP0_", "FILLER*"]
-reason = "functional ECO 1 removes the logic that it replaces: the interrupt flags' comparators, the bit that marked the first copy after hresetn, and the gates of the cones that the new status flags, the interrupt bits and, on IHP, the upset counts and the engines' gate enables read; filler cells are placed again around the new cells"
+except = ["u_regs._0840_", "u_regs._0849_", "u_regs._1088_", "u_regs._1089_", "u_regs._1090_", "u_regs._1099_", "u_regs._1100_", "u_regs._1105_", "u_regs._1106_", "u_regs._1109_", "u_regs._1110_", "u_regs._1111_", "u_regs._1112_", "u_regs._1208_", "u_regs._1221_", "u_regs._1238_", "u_regs._1316_", "u_regs._1347_", "u_regs.u_irq._11_", "u_status_sync.u_fabric_state._039_", "u_status_sync.u_fabric_state._040_", "u_status_sync.u_fabric_state._041_", "u_status_sync.u_fabric_state._042_", "u_status_sync.u_fabric_state._043_", "u_status_sync.u_fabric_state._044_", "u_status_sync.u_fabric_state._045_", "u_status_sync.u_fabric_state._046_", "u_status_sync.u_fabric_state._047_", "u_status_sync.u_fabric_state._048_", "u_status_sync.u_fabric_state._049_", "u_status_sync.u_fabric_state._050_", "u_status_sync.u_fabric_state._051_", "u_status_sync.u_fabric_state._052_", "u_status_sync.u_fabric_state._053_", "u_status_sync.u_fabric_state._055_", "u_status_sync.u_fabric_state._056_", "u_status_sync.u_fabric_state._057_", "u_status_sync.u_fabric_state._058_", "u_status_sync.u_fabric_state._059_", "u_status_sync.u_fabric_state._060_", "u_status_sync.u_fabric_state._061_", "u_status_sync.u_fabric_state._062_", "u_status_sync.u_fabric_state._063_", "u_status_sync.u_fabric_state._064_", "u_status_sync.u_fabric_state._065_", "u_status_sync.u_fabric_state._066_", "u_status_sync.u_fabric_state._067_", "u_status_sync.u_fabric_state._068_", "u_status_sync.u_fabric_state._069_", "u_status_sync.u_fabric_state._070_", "u_status_sync.u_fabric_state._071_", "u_status_sync.u_fabric_state._072_", "u_status_sync.u_fabric_state._073_", "u_status_sync.u_fabric_state._074_", "u_status_sync.u_fabric_state._075_", "u_status_sync.u_fabric_state.single.value\\[4\\]$_SDFF_PP0_"]
+reason = "functional ECO 1 removes the logic that it replaces: the interrupt flags' comparators, the bit that marked the first copy after hresetn, and the gates of the cones that the new status flags, the interrupt bits and, on IHP, the upset counts and the engines' gate enables read"
 
 # Feed points written by scripts/power_sources.py from the routed DEF; do not edit by hand
 # Worst placement: a VDD feed centred at x = 0 um, y = 9.295 um from the die's lower left corner, which leaves

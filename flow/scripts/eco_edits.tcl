@@ -32,6 +32,8 @@ proc eco_touch {net} {
   }
 }
 
+# Brackets in a new cell's name are escaped as the layout's own names have them, since a DEF reads a bare one as
+# a bus bit and sign-off's extraction then misses the cell's pins
 proc eco_cell {name master kind} {
   set cell [[ord::get_db] findMaster $master]
   if {$cell eq "NULL"} {
@@ -40,10 +42,10 @@ proc eco_cell {name master kind} {
   if {[$::eco_block findInst $name] ne "NULL"} {
     utl::error FLW 1004 "ECO: instance $name exists already."
   }
-  odb::dbInst_create $::eco_block $cell $name
-  lappend ::eco_new_cells $name
+  set inst [odb::dbInst_create $::eco_block $cell [string map {[ \\[ ] \\]} $name]]
+  lappend ::eco_new_cells [$inst getName]
   if {$kind eq "flop"} {
-    lappend ::eco_new_flops $name
+    lappend ::eco_new_flops [$inst getName]
   }
 }
 
@@ -135,7 +137,7 @@ proc eco_clock_join {name reference {moved ""}} {
     eco_touch [$clock getNet]
     eco_rewire $clock NULL
   }
-  dict set ::eco_clock_joins $name [eco_join_flop $reference]
+  dict set ::eco_clock_joins [$inst getName] [eco_join_flop $reference]
 }
 
 # Nets of the start layout that carry the same signal, buffered copies of one another. The layout step hangs each

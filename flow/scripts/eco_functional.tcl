@@ -438,8 +438,9 @@ foreach name $::eco_new_cells {
     if {![$iterm isInputSignal] || $net eq "NULL" || ![dict exists $::eco_alike [$net getName]]} {
       continue
     }
+    # A port's own net takes no new load, since sign-off wants a buffer between a port and logic
     set best $net
-    set best_distance [eco_driver_distance $net $x $y]
+    set best_distance [expr {[llength [$net getBTerms]] > 0 ? inf : [eco_driver_distance $net $x $y]}]
     foreach other_name [dict get $::eco_alike [$net getName]] {
       set other [$block findNet $other_name]
       # A copy behind a delay cell carries the signal late: hold repair put it there for that copy's loads
@@ -447,7 +448,7 @@ foreach name $::eco_new_cells {
       if {$other_driver ne "NULL" && [regexp -nocase {dly|delay} [[[$other_driver getInst] getMaster] getName]]} {
         continue
       }
-      if {$other eq "NULL" || $other eq $net || [$other isDoNotTouch]
+      if {$other eq "NULL" || $other eq $net || [$other isDoNotTouch] || [llength [$other getBTerms]] > 0
           || ($library_fanout ne "" && [eco_fanout $other] >= $library_fanout)} {
         continue
       }
