@@ -348,3 +348,15 @@ ECO1_OWN_CHECKS := $(foreach level,$(ECO1_LEVELS),scan-flush-$(level)_eco1 xchec
 
 .PHONY: eco1-own-checks
 eco1-own-checks: $(ECO1_OWN_CHECKS)
+
+# Picture of each ECO layout, from the DEF that its sign-off run judges
+define eco1_image
+.PHONY: $(1)-eco1-image
+$(1)-eco1-image:
+	@test -f $(BUILD)/$(1)_eco1/final.def || { echo "FAIL: $(BUILD)/$(1)_eco1/final.def is missing, run make $(1)-eco1"; exit 1; }
+	$$($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/image.tcl RUN_LOG_NAME_STEM=eco1_image \
+		OPENROAD_EXE=$$(shell command -v openroad) QT_QPA_PLATFORM=offscreen \
+		PLACED_DEF=$$(abspath $(BUILD)/$(1)_eco1/final.def) IMAGE_FILE=$$($(1)_ECO1_WORK)/routed_full.png
+	python3 flow/scripts/png_palette.py $$($(1)_ECO1_WORK)/routed_full.png doc/images/$(1)_eco1_routed.png
+endef
+$(foreach level,$(ECO1_LEVELS),$(eval $(call eco1_image,$(level))))
