@@ -330,13 +330,16 @@ eco1-targets:
 
 # Hand-off views of each ECO layout, from its sign-off run's extraction. The block keeps its release's name, so
 # that the ECO's views stand in for the release's at the SoC.
+# The release's views take the Vt-mix report of the release's layout, so the ECO's run leaves that step out
+# (no ASAP7 levels in the sub-make) and takes the ECO's own report.
 define eco1_views
 .PHONY: views-$(1)_eco1
 views-$(1)_eco1:
 	$$(MAKE) --no-print-directory views-$(1) VIEWS_LAYOUT_$(1)=$$($(1)_ECO1_RESULTS) \
 		$(1)_VIEWS=$(BUILD)/$(1)_eco1/views $(1)_VIEWS_WORK=$(BUILD)/$(1)_eco1/views_work \
-		VIEWS_PARASITICS_$(1)=$$(SIGNOFF_OUT)/$(1)_eco1/parasitics \
-		$$(if $$(filter $(ASAP7_LEVELS),$(1)),VT_REPORT_FILE_$(1)=$$(VT_REPORT_$(1)_eco1))
+		VIEWS_PARASITICS_$(1)=$$(SIGNOFF_OUT)/$(1)_eco1/parasitics ASAP7_LEVELS=
+	$$(if $$(filter $(ASAP7_LEVELS),$(1)),test -f $$(VT_REPORT_$(1)_eco1) && \
+		cp $$(VT_REPORT_$(1)_eco1) $(BUILD)/$(1)_eco1/views/$(1)_vt_mix.rpt)
 endef
 $(foreach level,$(ECO1_LEVELS),$(eval $(call eco1_views,$(level))))
 
