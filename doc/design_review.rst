@@ -378,3 +378,102 @@ them are part of the release 1.3 sign-off, which has not been run yet.
      - none in this release. The tree is held to RVT and LVT cells in release 1.3 (``CLOCK_TREE_DONT_USE``), since
        the tree builder had chosen SLVT buffers for the gated branches, and leaks 7.32 uW in ``make vt-report``
        (closure-6)
+
+Released RTL and functional ECO 1
+---------------------------------
+
+After release 1.3 the released RTL was read against the interface and the integration notes for faults at the ports
+and registers. The reading found no fault in the register file, the commit handshake or the stream handshakes, and
+showed cases E1 to E3. The fixes are functional ECO 1 on the final layouts of release 1.3, with the RTL and bench
+changes as patches applied to a copy. The ECO's plan was then read against the requirements, the RTL, the flow's
+scripts and the sign-off command's frozen check, which showed cases E4 to E8 in its first version. The new bench and
+upset tests ran on release 1.3 and on the ECO RTL (eco1-tests-1), and the ECO's whole sign-off runs judged its
+layouts (eco1-signoff-1), all three ending ``SIGNOFF PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, status
+   * - E1
+     - high
+     - The fabric side sets ``IRQ_STATUS.FRAMING``, and on IHP ``UPSET`` for ``UPSETS[15:0]``, only when a snapshot's
+       count is greater than its own copy, which only ``hresetn`` clears. With ``FRAMING_ERRORS`` at 1, a compute
+       reset and then a first beat with ``s_axis_tuser`` and ``s_axis_tlast`` high, the first snapshot after the
+       reset reads 1 again, 1 is not greater than 1, and no interrupt sets. After ``hresetn`` the first copy raises
+       nothing at all.
+     - The compute side keeps a pending flag for each count, set when the count rises and carried in the held
+       snapshot as two more bits. The fabric side sets the event from the flag at each copy, and the comparators
+       go. A saturated count does not rise, so saturation behaves as before.
+     - bench tests ``framing_reset`` (a case after a compute reset with the count at 2 before it) and
+       ``framing_hreset`` (cases around an 8-cycle ``hresetn``), and ``upset_reset`` of ``make upset-eco1`` on IHP
+       (40 compute resets, each followed by one flip 8 to 47 ``clk`` cycles after the release). Each fails on release 1.3 and passes on the ECO RTL,
+       run eco1-tests-1 (tests on release 1.3 and the ECO RTL)
+   * - E2
+     - low
+     - On IHP the engine's clock gate opens on the registered upset flag, so one upset in an idle engine is corrected
+       one edge late and counts twice in ``UPSETS``.
+     - The loop enable also opens on the unregistered disagreement of the engine's triplicated state (with E6). On
+       ASAP7 this logic is constant and the netlist does not change.
+     - ``idle`` of ``make upset-eco1``: one flip in a slot counter and two context sites of each idle engine, each
+       corrected at the first ``clk`` edge and counted once. Fails on release 1.3 and passes on the ECO RTL, run
+       eco1-tests-1 (tests on release 1.3 and the ECO RTL)
+   * - E3
+     - low
+     - After both resets ``STATUS.SET_MISSING`` reads 0 for the first 4 or 5 ``hclk`` cycles on IHP, while the
+       specification said that it reads 1 from the release.
+     - None in the RTL. The interface now gives the delay for each product (Resets).
+     - bench test ``status_start``: ``STATUS`` in each ``hclk`` cycle after both resets, with ``rst_n`` falling at 8
+       points of an ``hclk`` cycle. Passes on release 1.3 and on the ECO RTL by design (E8), run eco1-tests-1 (tests
+       on release 1.3 and the ECO RTL)
+   * - E4
+     - high
+     - A ``[frozen]`` table that keeps ports, pins, pin order and outline and names the removed cells as exceptions
+       fails, because an exception that matches no change fails the check, and nothing would compare placement.
+     - The table keeps ports, placement, pins, pin order and outline. The removed cells then show under placement
+       and match their exceptions, each with its reason.
+     - ``frozen`` check of each ``LEVEL_eco1`` sign-off run, passed at all three levels with 0 start cells moved
+       (eco1-signoff-1)
+   * - E5
+     - high
+     - On IHP the library's fanout limit of 8 binds the clock and scan enable nets, and their leaves and buffers are
+       full. New flops hung on their neighbours' clock leaf and scan enable buffer fail the electrical check, which
+       sizing cannot repair.
+     - A new flop goes on a clock leaf and a scan enable buffer that have room, or the ECO adds a leaf buffer and
+       checks insertion and skew again. Fanout is checked before routing.
+     - electrical and clocks checks of the ECO runs, passed on ``css_ihp_eco1`` with every new flop on a leaf and
+       a scan enable net with room and no leaf buffer added (eco1-signoff-1)
+   * - E6
+     - medium
+     - On IHP the engine's gate samples its enable about 0.9 ns before the gated registers and the flag flop are
+       clocked. An upset inside that window is flagged at one edge and corrected at the next, so with E2's fix alone
+       it still counts twice.
+     - The engine's upset flag flop runs on the gated clock, so it is raised at the edge that corrects the copies.
+       The interface says what ``UPSETS[15:0]`` counts (Corrected upsets).
+     - ``window`` of ``make upset-eco1``: flips in each idle engine with the gate's enable held through the last
+       0.9 ns before the edge, and at the edge after the gate's latch has closed, each corrected at the next edge
+       and counted once. Fails on release 1.3 and passes on the ECO RTL, run eco1-tests-1 (tests on release 1.3
+       and the ECO RTL)
+   * - E7
+     - medium
+     - A case whose flag has moved into the held snapshot is lost with its count when a compute reset drops the
+       request before the fabric side copies the snapshot.
+     - The flag clears with the compute reset. The interface gives the window for each product (Compute reset
+       window), and the bench requires every case outside it to be reported.
+     - bench test ``status_sweep``: a compute reset in each ``clk`` cycle of a status transfer, with a framing case
+       from 0 to the window plus 8 ``clk`` cycles before ``rst_n`` falls, run eco1-tests-1 (tests on release 1.3 and
+       the ECO RTL)
+   * - E8
+     - low
+     - A test of E3 written to the corrected specification passes on release 1.3, so the rule that each new test is
+       seen to fail there cannot hold for it.
+     - None needed. The test passes on both, and its description says so.
+     - as E3
+
+The reading found the rest sound. The new snapshot bits cross under the existing handshake and its constraint,
+which covers every path from ``clk`` into the fabric state. The engine change is constant on ASAP7, and the ASAP7
+libraries set no fanout limit.

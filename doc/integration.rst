@@ -17,7 +17,12 @@ The speed grade ``css_asap7_1180`` has a section of its own (`Speed grade css_as
 release 1.2 on. Release 1.3 rebuilt all three layouts for power (closure-6 at 7c8d9cb) with the same outline, pins,
 feed points, grid and port constraints. Its figures replace the earlier ones for power, leakage, the Vt mix, the clock
 latency, the port registers' spread and IR drop, and in the grade's table; the other figures in these notes were not
-read again on the release 1.3 layouts.
+read again on the release 1.3 layouts. Release 1.4 is functional ECO 1 on those layouts, with the same outline, pins,
+placement of every released cell, grid and constraints (eco1-signoff-1). Its scan chains are in the table of Scan,
+its power is 21.10 mW for ``css_asap7``, 24.16 mW for the grade and 96.34 mW for ``css_ihp`` (0.04%, 0.04% and 0.33%
+above release 1.3), its IR drop is 0.65%, 0.78% and 0.08%, and ``make views-LEVEL_eco1`` builds its hand-off views
+from the ECO layouts and their sign-off extraction, under the release's block names. The other figures are release
+1.3's and were not read again on the ECO layouts, whose whole sign-off runs passed every check.
 
 Instances
 ---------
@@ -496,51 +501,60 @@ the shift mode the two clocks need no relation to each other. The lengths and in
 simulation traced through the final netlists (``make scan-flush``). ASAP7's scan flop has only an inverted output, so
 a chain with an odd number of flops inverts the data between ``scan_in`` and ``scan_out``.
 
-.. list-table::
+.. list-table:: Scan chains of the ECO layouts (``make scan-flush-LEVEL_eco1``, eco1-signoff-1)
    :header-rows: 1
 
    * - Chain
      - Clock
      - ``css_asap7`` flops
+     - ``css_asap7_1180`` flops
      - ``css_ihp`` flops
    * - 0
      - ``clk``
-     - 1,610
-     - 1,483
+     - 1,657, inverting
+     - 1,656
+     - 1,525
    * - 1
      - ``clk``
-     - 1,611, inverting
-     - 1,484
+     - 1,659, inverting
+     - 1,657, inverting
+     - 1,518
    * - 2
      - ``clk``
-     - 1,610
-     - 1,484
+     - 1,657, inverting
+     - 1,660
+     - 1,515
    * - 3
      - ``clk``
-     - 1,611, inverting
-     - 1,484
+     - 1,656
+     - 1,656
+     - 1,516
    * - 4
      - ``clk``
-     - 1,610
-     - 1,484
+     - 1,657, inverting
+     - 1,657, inverting
+     - 1,515
    * - 5
      - ``clk``
-     - 1,611, inverting
-     - 1,484
+     - 1,656
+     - 1,656
+     - 1,516
    * - 6
      - ``clk``
-     - 1,611, inverting
-     - 1,484
+     - 1,657, inverting
+     - 1,657, inverting
+     - 1,516
    * - 7
      - ``hclk``
-     - 606
-     - 1,933
+     - 605, inverting
+     - 605, inverting
+     - 1,930
 
 In the shift mode ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at the shift rate, 100 MHz on ASAP7
 and 25 MHz on IHP. ``test_mode`` at 1 opens every clock gate and takes ``rst_n`` past its synchronizer, so the tester
 drives the compute reset directly and times it like a data input. In functional operation the SoC ties both
-``scan_en`` and ``test_mode`` to 0. The longest chain sets the shift time of one load, 1,611 cycles or 16.1 us on
-ASAP7 and 1,933 cycles or 77.3 us on IHP, where chain 7 holds the three copies of the fabric side's coefficient
+``scan_en`` and ``test_mode`` to 0. The longest chain sets the shift time of one load, 1,660 cycles or 16.6 us on
+ASAP7 and 1,930 cycles or 77.2 us on IHP, where chain 7 holds the three copies of the fabric side's coefficient
 sets.
 
 Power feed and IR drop

@@ -1432,12 +1432,15 @@ No tool computes the patch, so ``eco/transplant.py`` writes it. The patched RTL 
 settings. A register is changed where the ECO lists it or where what it reads of the added, removed or listed
 registers differs between the two syntheses, and for every new or changed register and each listed clock gate
 enable the script copies its input cone from the new netlist into the layout. The copy stops at the outputs of
-registers that both netlists have, at the input ports, and at every net of the layout that computes the same
-function. Those nets are found by simulating both netlists on 2,048 random words with the registers matched by name:
+registers that both netlists have and at the input ports, and on IHP also at every net of the layout that computes
+the same function, since the fabric upset count's cone there is nearly 3,000 cells of logic that the layout already
+has. On ASAP7 the cones are copied whole, a few hundred cells, and the IHP gate enables' cones too, since the gate
+samples its enable at the clock's root and the layout's own logic there was sized for a full cycle. Those nets are found by simulating both netlists on 2,048 random words with the registers matched by name, twice:
 each register reads all ones or all zeros in an eighth of the words, so that saturation and wrap show, and the copies
-of a triplicated bit differ in a few words, so that the voters' disagreement signals carry information. No net that
-reads a register whose state the ECO changes is taken on either side, since random words can miss a difference that
-few values show. Equivalence then proves every net taken. The layout's cells whose outputs no longer reach anything
+of a triplicated bit differ in a few words, so that the voters' disagreement signals carry information. The second simulation draws every copy
+on its own, and a net is taken only where both agree and it reads the same registers and ports. No net that reads a
+register whose state the ECO changes is taken on either side, since random words can miss a difference that few
+values show. Equivalence then proves every net taken. The layout's cells whose outputs no longer reach anything
 are removed, back to the registers.
 
 ``flow/scripts/eco_functional.tcl`` applies the edits to the routed database, after sign-off has extracted it. New

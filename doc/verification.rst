@@ -288,3 +288,80 @@ The survivors, and why no output can show them:
    * - ``css_engine``, ``accept`` stuck at 1 as the load condition of the entry target (ASAP7)
      - The register is read only at the edge after an accepted entry, which loads it, so extra loads reach no slot
        and no output.
+
+Functional ECO 1
+----------------
+
+Functional ECO 1 changes the status crossing and, on IHP, the engine's upset flag, so its bench is the released bench
+with the patch in ``eco/`` applied to the copy in ``build/eco1/src/`` (``make eco1-src``). The design files
+``designs/LEVEL_eco1.json`` name that copy's RTL and bench. The patch adds four bench tests and three tests of the
+upset bench, which ``make upset-eco1`` runs on the patched copy. Each test covers a case of the review of the released
+RTL (*Design review*, Released RTL and functional ECO 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Test
+     - Case
+     - What it checks
+   * - ``framing_reset``
+     - E1
+     - ``FRAMING_ERRORS`` at 2, then a compute reset longer than the resend length with a stripe's first beat with
+       both markers waiting at the input. The case counts before the first snapshot after the reset, which reads 1,
+       and ``IRQ_STATUS.FRAMING`` must read set in the same ``hclk`` cycle in which the count first reads 1. Four
+       rounds, each with another reset length and phase.
+   * - ``framing_hreset``
+     - E1
+     - ``FRAMING_ERRORS`` at 1 or more, then one framing case for each point from one status transfer ahead of an
+       8-cycle ``hresetn`` to a few ``hclk`` cycles after it. No case may be lost. It is reported before the reset,
+       by the count and the event together, or after the release, where the count reads 0 until the first copy. The
+       run fails if no case was reported only after the reset, since the sweep would then have missed its target.
+   * - ``status_start``
+     - E3, E8
+     - ``STATUS`` in each ``hclk`` cycle after both resets, with ``rst_n`` at its minimum length falling at 8 points
+       of an ``hclk`` cycle. ``COMMIT_PENDING`` and ``COMMITTED_VALID`` read 0, and ``SET_MISSING`` reads 1 from the
+       address phase that the interface gives (Resets) at the latest and never falls again.
+   * - ``status_sweep``
+     - E7
+     - ``FRAMING_ERRORS`` at 1, a framing case, and a compute reset of the minimum length 0 to the window plus 8
+       ``clk`` cycles after it, which puts the reset in each ``clk`` cycle of a status transfer. The case is
+       reported with its count or lost with it, and must be reported when taken more than the window plus 2 ``clk``
+       cycles before ``rst_n`` falls (*Powell-CSS interface*, Compute reset window).
+   * - ``upset_reset``
+     - E1
+     - IHP only. ``UPSETS[15:0]`` at 1, then 40 compute resets, each followed by one single-copy flip 8 to 47
+       ``clk`` cycles after the release. A flip that counts must set ``IRQ_STATUS.UPSET``, one that comes before
+       counting starts must leave it clear, and at least 20 must count.
+   * - ``idle``
+     - E2
+     - IHP only. One flip in the slot counter and in two context sites of each idle engine. The copies must agree
+       at the first ``clk`` edge, and ``UPSETS`` must rise by exactly one for each flip.
+   * - ``window``
+     - E6
+     - IHP only. The same sites, flipped after the gate has sampled its enable for an edge. The enable is held at 0
+       for the last 0.9 ns before the edge with the flip halfway through, or the flip lands in the edge's own time
+       step after the gate's latch has closed. The copies still disagree after that edge, agree at the next, and the
+       flip counts once.
+
+The sign-off command allows the bench at most 12 runs, and the released bench has 12, so each new test is chained
+onto a related run with a comma, as in ``+test=fabric_reset,framing_hreset``. The tests of a chain run one after
+another in one simulation, each from its own power-on, and only the first may be a released test. The ECO's design
+files chain ``framing_hreset`` onto ``fabric_reset``, ``status_start`` onto ``both_resets``, ``framing_reset`` onto
+``half_written`` and ``status_sweep`` onto ``reset_sweep``.
+
+``framing_reset``, ``framing_hreset``, ``upset_reset``, ``idle`` and ``window`` fail on the release 1.3 RTL, as
+recorded in run eco1-tests-1, and pass on the patched RTL. ``status_start`` passes on both, because E3 changes only
+the specification.
+``status_sweep`` also passes on both: it checks the window of E7, which release 1.3 already met. ``make
+eco1-release-fault-LEVEL`` repeats the failing bench runs on the release RTL and passes only when the framing tests
+fail.
+
+In the ECO's whole sign-off runs (eco1-signoff-1) the bench passed 16 of 16 items at each level, with these tests in
+its runs, and gate-level simulation passed on the patched synthesis and the ECO's netlist. Coverage stayed at
+99.61% of lines and 98.60% of branches on ASAP7 and 99.64% and 98.60% on IHP. The mutants caught were 28 of 30 at
+each level, and among the control mutants 20 of 20 on ASAP7 and 19 of 20 on IHP. The survivors are drawn from the
+patched copy's netlist: the dispatcher's wrap (``css_dispatch.sv:169``) and a split multiplier register stuck at 0
+(``css_engine.sv:316``) on ASAP7, two of the compute synchronizer's filter (``css_sync.sv:37`` and
+``ihp_clock_gate.sv:9``) on IHP, and on IHP the control mutant of the engine's entry target load
+(``css_engine.sv:163``). The bench stays as released, so no better test was added for them.

@@ -72,3 +72,7 @@ closure-6,7c8d9cb,css_asap7_1180,GDS after ECO and Vt recovery,0.0046,-,0.0100,-
 closure-6,7c8d9cb,css_ihp,GDS after two ECO rounds,0.0314,-,0.0736,-,-,1577728,75590,"whole run SIGNOFF PASS; 96.02 mW (-11.3%), 8638 nJ"
 release-4,7c8d9cb,all three levels,whole sign-off runs with --release on the closure-6 layouts,-,-,-,-,-,-,-,"SIGNOFF PASS at all three: css_asap7 28 passed, css_asap7_1180 28 passed, css_ihp 29 passed; tb/pending with its project row"
 ci-dry-8,d0e2904,all three levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"14 passed, 0 failed in 855 s with nothing else running"
+eco1-signoff-1,5440b9e,css_asap7_eco1,functional ECO on closure-6's final layout,0.0101,-,0.0083,-,0,10079,63223,"whole run SIGNOFF PASS, 28 passed; 277 cells added, 56 removed, 0 moved; 21.10 mW (+0.04%); leakage 25.63 uW"
+eco1-signoff-1,5440b9e,css_asap7_1180_eco1,functional ECO on closure-6's final layout,0.0046,-,0.0100,-,0,10235,64518,"whole run SIGNOFF PASS, 28 passed; 269 cells added, 56 removed, 0 moved; 24.16 mW (+0.04%); leakage 44.84 uW"
+eco1-signoff-1,5440b9e,css_ihp_eco1,functional ECO on closure-6's final layout,0.0279,-,0.0735,-,0,1582534,90896,"whole run SIGNOFF PASS, 29 passed; 1,184 cells added, 653 removed, 0 moved; 96.34 mW (+0.33%)"
+ci-dry-9,e7c95d9,all levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"16 passed, 0 failed in 932 s, beside two whole sign-off runs"
