@@ -76,3 +76,4 @@ eco1-signoff-1,5440b9e,css_asap7_eco1,functional ECO on closure-6's final layout
 eco1-signoff-1,5440b9e,css_asap7_1180_eco1,functional ECO on closure-6's final layout,0.0046,-,0.0100,-,0,10235,64518,"whole run SIGNOFF PASS, 28 passed; 269 cells added, 56 removed, 0 moved; 24.16 mW (+0.04%); leakage 44.84 uW"
 eco1-signoff-1,5440b9e,css_ihp_eco1,functional ECO on closure-6's final layout,0.0279,-,0.0735,-,0,1582534,90896,"whole run SIGNOFF PASS, 29 passed; 1,184 cells added, 653 removed, 0 moved; 96.34 mW (+0.33%)"
 ci-dry-9,e7c95d9,all levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"16 passed, 0 failed in 932 s, beside two whole sign-off runs"
+ci-dry-10,6ff6d4e,all levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"16 passed, 0 failed in 624 s with only a views run beside it"
