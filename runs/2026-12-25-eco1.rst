@@ -178,5 +178,4 @@ What failed or went unchecked
   for the release's Vt report, whose inputs an earlier rebuild had removed.
 - CI on a clean clone of e7c95d9 (ci-dry-9) passed 16 of 16 steps in 15.5 minutes, with two sign-off runs going on
   beside it, and on 6ff6d4e (ci-dry-10) in 10.4 minutes.
-- ``make views-css_asap7_eco1`` and ``make views-css_ihp_eco1`` built and checked the hand-off views of those ECO
-  layouts. The grade's views were still being built when this record was written.
+- ``make views-LEVEL_eco1`` built and checked the hand-off views of all three ECO layouts.
