@@ -30,6 +30,7 @@ module css_axis_in
   output logic        front_end,
   output logic [53:0] front_rgb,
   output logic [15:0] framing_errors,
+  output logic        framing_errors_rise,
   output logic        upset
 );
 
@@ -349,6 +350,7 @@ module css_axis_in
 
   assign load_grant = grant_q;
   assign framing_errors = state.errors;
+  assign framing_errors_rise = count_error && state.errors != 16'hFFFF;
 
   // Credits never exceed what was handed out
   always_ff @(posedge clk) begin

@@ -152,7 +152,7 @@ module css_decimator
     logic [9:0]  sample;
 
     assign sum = 15'(stored_q[c]) + 15'(filtered_q[c]);
-    assign rounded = 11'((sum + 15'd16) >> 5);
+    assign rounded = 11'((16'(sum) + 16'd16) >> 5);
     assign sample = rounded[10] ? 10'd1023 : rounded[9:0];
 
     if (c == 0) begin : g_blue

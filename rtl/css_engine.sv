@@ -57,6 +57,7 @@ module css_engine
 
   logic                            loop_clk;
   logic                            loop_enable;
+  logic                            disagreement;
   logic [2:0][15:0]                weight;
   logic                            retire;
   logic                            accept;
@@ -102,7 +103,10 @@ module css_engine
 
   // Clock gate
   // Reset and a disagreement between copies also open the gate, so that both are acted on while the ring is idle.
-  assign loop_enable = busy || in_valid || reset || upset;
+  // The gate samples its enable well ahead of the gated registers' edge, so it opens on the disagreement itself
+  // as well as on the registered flag: an upset in an idle engine is then corrected at the first edge that the
+  // gate passes.
+  assign loop_enable = busy || in_valid || reset || upset || disagreement;
 
   css_clock_gate u_clock_gate (
     .clk        (clk),
@@ -225,11 +229,15 @@ module css_engine
   assign busy = |valid_q;
 
   // Registered in the unit, so that the flag leaves it from a flop
+  // The flag runs on the gated clock, so that it is raised at the edge that corrects the copies and once only.
   if (CONFIG_TMR) begin : upset_flag
-    always_ff @(posedge clk) begin
-      upset <= |valid_upset || |step_upset || slot_upset;
+    assign disagreement = |valid_upset || |step_upset || slot_upset;
+
+    always_ff @(posedge loop_clk) begin
+      upset <= disagreement;
     end
   end else begin : no_upset_flag
+    assign disagreement = 1'b0;
     assign upset = 1'b0;
   end
 

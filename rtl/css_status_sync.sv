@@ -3,7 +3,9 @@
 // acknowledge is seen low, then raises the request. The fabric side copies the held
 // register when it sees the request rise and acknowledges it. Transfers repeat without
 // pause. After a compute reset the compute side waits a guard time before it loads
-// the held register, so the fabric side has seen the old request fall.
+// the held register, so the fabric side has seen the old request fall. Each count has a
+// pending flag that is set when the count rises and travels with the next snapshot, and
+// the fabric side raises its interrupt events from those flags.
 module css_status_sync
   import css_product_pkg::*;
 (
@@ -11,7 +13,9 @@ module css_status_sync
   input  logic        reset,
   input  logic [31:0] stripes,
   input  logic [15:0] framing_errors,
+  input  logic        framing_errors_rise,
   input  logic [15:0] compute_upsets,
+  input  logic        compute_upsets_rise,
   output logic        upset_compute,
 
   input  logic        hclk,
@@ -37,17 +41,18 @@ module css_status_sync
   logic request_next;
   logic acknowledge_seen;
   logic start;
-  logic [63:0] held;
+  logic [1:0] pending;
+  logic [1:0] pending_next;
+  logic [65:0] held;
   logic request_send;
-  logic [3:0] compute_upset_flags;
+  logic [4:0] compute_upset_flags;
   logic held_upset;
 
   logic request_seen;
   logic acknowledge;
-  logic received;
   logic copy;
   logic [63:0] fabric_snapshot;
-  logic [4:0] fabric_state_next;
+  logic [3:0] fabric_state_next;
   logic acknowledge_send;
   logic [2:0] fabric_upset_flags;
 
@@ -94,14 +99,28 @@ module css_status_sync
     .upset  (compute_upset_flags[2])
   );
 
+  // Pending flags, set by a rise of their count and cleared when the held register takes them
+  assign pending_next = {compute_upsets_rise, framing_errors_rise} | (pending & ~{2{start}});
+
+  css_tmr_reg #(
+    .WIDTH (2)
+  ) u_pending (
+    .clk    (clk),
+    .reset  (reset),
+    .enable (1'b1),
+    .d      (pending_next),
+    .q      (pending),
+    .upset  (compute_upset_flags[4])
+  );
+
   // Held snapshot, never reset
   css_tmr_reg #(
-    .WIDTH (64)
+    .WIDTH (66)
   ) u_held (
     .clk    (clk),
     .reset  (1'b0),
     .enable (start),
-    .d      ({compute_upsets, framing_errors, stripes}),
+    .d      ({pending, compute_upsets, framing_errors, stripes}),
     .q      (held),
     .upset  (held_upset)
   );
@@ -134,19 +153,20 @@ module css_status_sync
   assign copy = request_seen & ~acknowledge;
 
   assign fabric_state_next[0] = request_seen;
-  assign fabric_state_next[1] = received | copy;
+  assign fabric_state_next[1] = copy & held[65];
   assign fabric_state_next[2] = copy;
-  assign fabric_state_next[3] = copy & received & (held[47:32] > fabric_framing_errors);
-  assign fabric_state_next[4] = copy & received & (held[63:48] > fabric_compute_upsets);
+  assign fabric_state_next[3] = copy & held[64];
 
+  // Bit 1 held the first copy's mark in release 1.3, and the upset event takes its place, so that the other bits
+  // keep their names in the released layout
   css_tmr_reg #(
-    .WIDTH (5)
+    .WIDTH (4)
   ) u_fabric_state (
     .clk    (hclk),
     .reset  (hreset),
     .enable (1'b1),
     .d      (fabric_state_next),
-    .q      ({upsets_rose, framing_rose, updated, received, acknowledge}),
+    .q      ({framing_rose, updated, upsets_rose, acknowledge}),
     .upset  (fabric_upset_flags[1])
   );
 
@@ -157,7 +177,7 @@ module css_status_sync
     .clk    (hclk),
     .reset  (hreset),
     .enable (copy),
-    .d      (held),
+    .d      (held[63:0]),
     .q      (fabric_snapshot),
     .upset  (fabric_upset_flags[2])
   );

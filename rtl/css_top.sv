@@ -97,6 +97,7 @@ module css_top
   logic                     front_in_end;
   logic [53:0]              front_in_rgb;
   logic [15:0]              framing_errors;
+  logic                     framing_errors_rise;
   logic                     input_upset;
   logic                     front_out_valid;
   logic                     front_flushed;
@@ -156,6 +157,7 @@ module css_top
   logic                     compute_upset;
   logic [15:0]              compute_upsets;
   logic [15:0]              compute_upsets_next;
+  logic                     compute_upsets_rise;
   logic                     counter_upset;
   logic                     upsets_counted;
 
@@ -224,7 +226,9 @@ module css_top
     .reset                 (core_reset),
     .stripes               (stripes),
     .framing_errors        (framing_errors),
+    .framing_errors_rise   (framing_errors_rise),
     .compute_upsets        (compute_upsets),
+    .compute_upsets_rise   (compute_upsets_rise),
     .upset_compute         (status_upset_compute),
     .hclk                  (hclk),
     .hreset                (hreset),
@@ -325,6 +329,7 @@ module css_top
     .front_end      (front_in_end),
     .front_rgb      (front_in_rgb),
     .framing_errors (framing_errors),
+    .framing_errors_rise (framing_errors_rise),
     .upset          (input_upset)
   );
 
@@ -545,7 +550,8 @@ module css_top
   end
 
   assign compute_upset = upsets_counted && (|stream_upsets || |control_upsets || |engine_upsets);
-  assign compute_upsets_next = compute_upset && compute_upsets != 16'hFFFF ? compute_upsets + 16'd1 : compute_upsets;
+  assign compute_upsets_rise = compute_upset && compute_upsets != 16'hFFFF;
+  assign compute_upsets_next = compute_upsets_rise ? compute_upsets + 16'd1 : compute_upsets;
 
   css_tmr_reg #(
     .WIDTH (16)

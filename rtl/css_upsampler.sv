@@ -134,7 +134,7 @@ module css_upsampler
 
   // Issue condition
   assign following_slot = read_slot == 2'd2 ? 2'd0 : read_slot + 2'd1;
-  assign needed = 6'((read_column + 5'd1) >> 1) + 6'd1;
+  assign needed = ((6'(read_column) + 6'd1) >> 1) + 6'd1;
   assign even_ready = pairs_ready != 2'd0 && written_view[read_slot] == 5'd16;
   assign following_ready = pairs_ready >= 2'd2 && (6'(written_view[following_slot]) >= needed
                          || written_view[following_slot] == 5'd16);
