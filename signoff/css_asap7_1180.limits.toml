@@ -1,7 +1,7 @@
 # Powell-CSS on ASAP7, 1.18 GHz speed grade: the limits of the broadcast encoder part with a shorter compute period.
 kind = "block"
 kit = "asap7"
-cells = 92000            # ceiling: twice the planned 46,000
+cells = 46000            # the specification's planned size, about 46,000 cells
 
 [limits]
 ir_drop_pct = 2.0

@@ -1,7 +1,7 @@
 # Functional ECO 1 on the released css_asap7 layout: the same limits as css_asap7.
 kind = "block"
 kit = "asap7"
-cells = 92000            # ceiling: twice the planned 46,000
+cells = 46000            # the specification's planned size, about 46,000 cells
 
 [limits]
 ir_drop_pct = 2.0

@@ -1,7 +1,7 @@
 # Powell-CSS on IHP SG13G2: the specification's limits for the spacecraft camera part.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 58000            # ceiling: twice the planned 29,000
+cells = 29000            # the specification's planned size, about 29,000 cells
 
 [limits]
 ir_drop_pct = 3.0

@@ -1,7 +1,7 @@
 # Functional ECO 1 on the released css_ihp layout: the same limits as css_ihp.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 58000            # ceiling: twice the planned 29,000
+cells = 29000            # the specification's planned size, about 29,000 cells
 
 [limits]
 ir_drop_pct = 3.0
