@@ -404,9 +404,10 @@ pass after the release. Any ``COEF`` or ``CTRL`` write that still gets an ERROR 
 registers, so the retry needs no other repair.
 
 The two resets may be asserted and released in any order, alone or together. After a release of both the block
-holds no coefficient set, ``STATUS.SET_MISSING`` reads 1 and the input holds ``s_axis_tready`` low at the first beat
-of a stripe until software commits a set. On ``css_ihp`` ``SET_MISSING`` can still read 0 in the first five address
-phases after the release, as *Powell-CSS interface* (Resets) gives, so software that waits for it polls ``STATUS``.
+holds no coefficient set, ``STATUS.SET_MISSING`` reads 1 and the input holds ``s_axis_tready`` low, whatever beat is
+offered, until software commits a set and it has loaded. ``SET_MISSING`` can still read 0 in the first address phase
+after the release on ASAP7 and in the first six on ``css_ihp``, as *Powell-CSS interface* (Resets) gives, so software
+that waits for it polls ``STATUS``.
 A framing case or counted upset in the last few cycles before ``rst_n`` falls can be lost together with its count;
 *Powell-CSS interface* (Compute reset window) gives the window of each level. After ``rst_n`` alone the block takes the committed set back from the
 fabric side without any software action, if a commit has completed since the last fabric reset, and otherwise waits
@@ -427,9 +428,11 @@ already hold BT.2020 but no set has reached the compute side.
    ``CTRL.COMMIT`` reads 0. Then write 1 to ``IRQ_STATUS`` bit 0 to clear it.
 
 A commit waits until no stripe is open inside the block and every accepted pixel has left the engines, and the set
-then loads everywhere at once. With the input idle a commit completes in about 10 ``hclk`` cycles on ASAP7 and 25 on
-IHP. During traffic the first beat of the next stripe waits for the load, which the bench measured at up to 337
-``clk`` cycles on ASAP7 and 455 on IHP. A stripe that the colour pipeline leaves open, with no ``s_axis_tlast`` and
+then loads everywhere at once. With the input idle a commit takes at most 12 ``hclk`` cycles on ASAP7 and 27 on IHP,
+from the start of the ``CTRL`` write's data phase to the end of the data phase of the first ``CTRL`` read that returns
+0 (*Powell-CSS interface*, Coefficient sets). During traffic the first beat of the next stripe waits for the load, which the bench measured at up to 337
+``clk`` cycles on ASAP7 and 455 on IHP with ``m_axis_tready`` held high. A stalled output holds the load as long as
+it keeps pixels in the engines. A stripe that the colour pipeline leaves open, with no ``s_axis_tlast`` and
 no new ``s_axis_tuser``, holds the commit until it ends. A commit that the compute side sees before a stripe starts
 applies to that stripe, so software that needs a set to apply from a known stripe waits for ``COMMIT_DONE`` before the
 stripe is sent.

@@ -115,8 +115,9 @@ Each component is linear light, where code ``c`` stands for ``c / 2^18`` of 10,0
 output pixel, overlap columns included. The encoder discards two columns on each side of an overlap, where the edge
 replication of the filters differs from a full-frame result.
 
-``s_axis_tready`` is low while the input buffers are full, during a compute reset, and at the first beat of a stripe
-while a coefficient set is waiting to load or no set has been loaded (see `Coefficient sets`_).
+``s_axis_tready`` is low while the input buffers are full, during a compute reset, and, while a coefficient set is
+waiting to load or none is loaded, from the end of the open stripe until the set has loaded, whatever beat is offered
+(see `Coefficient sets`_).
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -133,8 +134,8 @@ output stripe ends with ``m_axis_tlast``. Each case below adds one to ``FRAMING_
    * - Input
      - What the block does
    * - Beats with ``s_axis_tuser`` low while no stripe is open
-     - Accepts and discards them until a beat with ``s_axis_tuser`` high. A run of such beats counts once. The first
-       run after a compute reset is not counted.
+     - Accepts and discards them until a beat with ``s_axis_tuser`` high. A run of such beats counts once. The run
+       that a compute reset leaves before the first beat with ``s_axis_tuser`` high is not counted.
    * - ``s_axis_tlast`` on any beat other than column 31 of an odd row, including a beat that also has
        ``s_axis_tuser`` high
      - Ends the stripe at that beat and completes its current row pair with zero pixels (R = G = B = 0)
@@ -187,7 +188,11 @@ Registers
 
 The registers sit on the fabric clock. Only 32-bit accesses are supported. OKAY responses have no wait state, and
 read data follows in the data phase. A write takes effect at the end of its data phase, so a read in the next
-transfer returns the new value.
+transfer returns the new value. A read returns the register as it stands at the edge that ends its address phase.
+``IRQ_STATUS`` includes an event of that edge, and ``CTRL``, ``STATUS``, ``STRIPES``, ``FRAMING_ERRORS`` and
+``UPSETS`` show the value from before it. For example, in the address phase in which ``COMMIT_DONE`` sets,
+``IRQ_STATUS`` shows it while ``CTRL.COMMIT`` still reads 1 and a ``COEF`` write is refused. One transfer later
+``CTRL`` reads 0 and the write is taken.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +218,8 @@ transfer returns the new value.
      - ``STATUS``
      - RO
      - [0] ``COMMIT_PENDING``, [1] ``SET_MISSING`` (the compute side holds no set, see `Resets`_),
-       [2] ``COMMITTED_VALID``
+       [2] ``COMMITTED_VALID``, set at the edge at which a commit copies the staging registers, cleared only by
+       ``hresetn``
    * - 0x010
      - ``IRQ_STATUS``
      - RW1C
@@ -254,34 +260,35 @@ enable bit, and comes from a flop.
    * - 0 to 2
      - ``M_YR``, ``M_YG``, ``M_YB``
      - s1.14
-     - BT.2020 Kr, Kg, Kb. Y' row of the matrix.
+     - 0x10D0, 0x2B64, 0x03CC. Y' row of the matrix, Kr, Kg, Kb.
    * - 3 to 5
      - ``M_UR``, ``M_UG``, ``M_UB``
      - s1.14
-     - Cb row, BT.2020
+     - 0xF710, 0xE8F0, 0x2000. Cb row.
    * - 6 to 8
      - ``M_VR``, ``M_VG``, ``M_VB``
      - s1.14
-     - Cr row, BT.2020
+     - 0x2000, 0xE293, 0xFD6D. Cr row.
    * - 9
      - ``I_RV``
      - s1.14
-     - Cr to R' of the inverse matrix, 2(1 - Kr)
+     - 0x5E60. Cr to R' of the inverse matrix, 2(1 - Kr).
    * - 10, 11
      - ``I_GU``, ``I_GV``
      - s1.14
-     - Cb and Cr to G', -2Kb(1 - Kb)/Kg and -2Kr(1 - Kr)/Kg
+     - 0xF578, 0xDB6F. Cb and Cr to G', -2Kb(1 - Kb)/Kg and -2Kr(1 - Kr)/Kg.
    * - 12
      - ``I_BU``
      - s1.14
-     - Cb to B', 2(1 - Kb)
+     - 0x7869. Cb to B', 2(1 - Kb).
    * - 13 to 15
      - ``W_R``, ``W_G``, ``W_B``
      - u0.16
-     - Luminance weights Kr, Kg, Kb for the target and the engines
+     - 0x4340, 0xAD91, 0x0F2E. Luminance weights Kr, Kg, Kb for the target and the engines.
 
-The s1.14 format is two's complement with 14 fraction bits, and u0.16 is unsigned with 16 fraction bits. The reference
-model (``model/css_model.py``) gives the BT.2020 and BT.709 register values.
+The s1.14 format is two's complement with 14 fraction bits, and u0.16 is unsigned with 16 fraction bits. The reset
+values are 2^14 or 2^16 times the BT.2020 values (Kr 0.2627, Kb 0.0593), rounded half up, so the weights sum to
+65535. The reference model (``model/css_model.py``) also gives the BT.709 register values.
 
 Error responses
 ~~~~~~~~~~~~~~~
@@ -303,10 +310,17 @@ write until then.
 
 A new set takes effect between stripes and everywhere at once, so no pixel is computed with parts of two sets. While a
 load is waiting, the first beat of the next stripe is held with ``s_axis_tready`` low until the previous stripe has
-left the engines. The set then loads without waiting for further input. The bench measured the first beat of a stripe
-waiting at most 337 cycles on ASAP7 and 455 on IHP, and only when a commit is pending. A commit with the input idle
-completes in about 10 ``hclk`` cycles on ASAP7 and 25 on IHP, where every handshake level is filtered over four
-samples.
+left the engines. The set then loads without waiting for further input. With ``m_axis_tready`` held high, the bench
+measured the first beat of a stripe waiting at most 337 ``clk`` cycles on ASAP7 and 455 on IHP, and only when a commit
+is pending. A stalled output keeps pixels in the engines, so the wait then has no bound of its own.
+
+With the input idle, a commit takes at most 12 ``hclk`` cycles on ASAP7 and 27 on IHP at the rated clocks, from the
+start of the ``CTRL`` write's data phase to the end of the data phase of the first ``CTRL`` read that returns 0. The
+fabric side raises its request 2 ``hclk`` cycles into that span, the compute side needs one ``clk`` cycle beyond the
+request's transfer to load the set and acknowledge, the other three transfers follow as `Compute reset window`_
+counts them, and the read takes 2 cycles. That sums to 10 ``hclk`` + 7 ``clk`` on ASAP7 (31.6 ns on ``css_asap7``,
+30.9 ns on the grade) and 20 ``hclk`` + 17 ``clk`` on IHP (363.8 ns). The bench measured 11 to 12 cycles on both ASAP7
+levels and 26 on ``css_ihp`` over 128 phases of the two clocks (run commit-span-1).
 
 The resend after a compute reset uses the same handshake, so ``COMMIT_PENDING`` reads 1 while it runs and a
 coefficient write or a commit gets an ERROR response. The resend starts when the fabric side sees the compute side's
@@ -351,9 +365,9 @@ Resets
    * - both
      - both of the above
      - As both alone. Counted from the first ``hclk`` edge at which both are released, with ``rst_n`` held for its
-       minimum length, ``STATUS.SET_MISSING`` reads 1 from the first address phase on ``css_asap7`` and
-       ``css_asap7_1180``. On ``css_ihp`` it can read 0 in the first five address phases and reads 1 from the sixth. It
-       then reads 1 until software commits a set.
+       minimum length, ``STATUS.SET_MISSING`` reads 1 from the second address phase on ``css_asap7`` and
+       ``css_asap7_1180``. On ``css_ihp`` it can read 0 in the first six address phases and reads 1 from the seventh.
+       It then reads 1 until software commits a set.
 
 ``rst_n`` is synchronized on both edges by two stages, so the block needs ``clk`` running during the reset. A reset
 shorter than its minimum length may be missed by the other clock's synchronizers. ``hresetn`` is used directly as a
@@ -367,15 +381,19 @@ IHP, where the filter adds four. ``SET_MISSING`` therefore reads 1 at the latest
 after ``rst_n`` falls on ASAP7 and 5 ``clk`` plus 6 ``hclk`` cycles on IHP, and shows the state from before the reset
 until then. With ``rst_n`` at its minimum length of 3 ``hclk`` cycles, that point lies at most 2.21 ns after the rise
 of ``rst_n`` on ``css_asap7`` and 1.74 ns on ``css_asap7_1180``, less than one ``hclk`` cycle, and at most 68.57 ns
-(5.14 ``hclk`` cycles) after it on ``css_ihp``, which gives the figures of the table.
+(5.14 ``hclk`` cycles) after it on ``css_ihp``. The first ``hclk`` edge after the rise can come before that point,
+and a read returns the flag as it stood before the edge that ends its address phase. The flag can therefore be missed
+by the first address phase on ASAP7 and by the first six on IHP, which gives the figures of the table. For example,
+on ``css_asap7`` with ``rst_n`` falling at 192.100 ns and rising at 199.835 ns, the read whose address phase ends at
+201.564 ns, the first edge with both resets released, returns ``STATUS`` = 0, and the next read returns 2.
 
 The response to a coefficient or ``CTRL`` write just after ``rst_n`` depends on whether the resend has started, so
 each product has a second figure for ``rst_n``, the resend length. When the fabric side holds a valid committed set
 and ``rst_n`` has been low for at least the resend length, the resend is pending by the first ``hclk`` edge after the
 release. A write whose address phase lies in the first ``hclk`` cycle after that edge, or in any cycle after it until
 ``COMMIT_PENDING`` reads 0, then gets the ERROR response. Between the minimum and the resend length either outcome can
-occur, and it depends on the phase of the two clocks when ``rst_n`` falls. ``doc/plan.rst`` (Reset lengths) derives
-both figures.
+occur, and it depends on the phase of the two clocks when ``rst_n`` falls. *Powell-CSS design plan* (Reset lengths)
+derives both figures.
 
 .. list-table::
    :header-rows: 1
@@ -415,14 +433,17 @@ the next snapshot. We call the ``hclk`` edge at which the registers take a snaps
 that carries a mark sets ``IRQ_STATUS.FRAMING`` or ``IRQ_STATUS.UPSET``, which reads set in the same ``hclk`` cycle in
 which the register first shows the raised count. Every rise therefore raises the event, after either reset too and
 whatever the count read before. Several rises between two snapshots raise one event. A saturated count no longer
-rises, so it raises no event. The compute reset clears the counts and their marks together.
+rises, so it raises no event. The compute reset clears the counts and their marks together. ``STRIPES`` rises one
+``clk`` edge after the edge at which the output transfers a stripe's last beat, and the register shows it within the level's window
+(`Compute reset window`_) after that.
 
 Compute reset window
 ~~~~~~~~~~~~~~~~~~~~
 
 A framing case or counted upset whose snapshot the fabric side has not yet copied when ``rst_n`` falls can be lost,
 because the reset clears the count and its mark and drops the request before the copy. The window is the longest time
-from a count's rise to the fabric copy that reports it. A case that rises earlier than the window before the fall of
+from a count's rise to the fabric copy that reports it. A case's count rises at the ``clk`` edge after the input skid
+handles its beat, one edge after the port takes it into an idle block that holds a set. A case that rises earlier than the window before the fall of
 ``rst_n`` is always reported, and a later one is either reported or lost together with its count, so
 ``FRAMING_ERRORS`` never shows it either. The figures hold with ``hresetn`` high and, on IHP, with no upset in the
 status handshake.
@@ -526,7 +547,8 @@ Requests that meet
    * - ``hresetn`` and a commit
      - The reset wins, and the commit is abandoned unless the compute side has already loaded the set
    * - ``rst_n`` and a commit
-     - The compute side loses its set and loads the committed copy again once out of reset
+     - The compute side loses its set and loads the committed copy again once out of reset. The commit still completes
+       and sets ``COMMIT_DONE``, and the compute side then holds its set.
    * - ``rst_n`` and a framing case or counted upset just before it
      - Reported if the count rose earlier than the window before ``rst_n`` falls (`Compute reset window`_), and
        otherwise either reported or lost together with its count
