@@ -108,15 +108,15 @@ check-layer-rc-fault:
 	! $(call LAYER_RC_RUN,$(abspath $(BUILD)/layer_rc)) > $(BUILD)/layer_rc/fault.log 2>&1
 	grep -q 'ihp_layer_rc: scaled 6 lines' $(BUILD)/layer_rc/fault.log
 
-# Upset injection on the IHP RTL
+# Upset injection on the IHP RTL, with the bench's patched copy
 .PHONY: upset
-upset:
-	tests/upset/run.sh
+upset: $(BENCH_SRC)/applied
+	$(BENCH_SRC)/tests/upset/run.sh
 
 # The resend test seen to fail with a compute reset two hclk cycles shorter than the IHP resend length
 .PHONY: upset-resend-fault
-upset-resend-fault:
-	! UPSET_BUILD=$(BUILD)/upset_resend_fault tests/upset/run.sh --test resend --resend-short 2 \
+upset-resend-fault: $(BENCH_SRC)/applied
+	! UPSET_BUILD=$(BUILD)/upset_resend_fault $(BENCH_SRC)/tests/upset/run.sh --test resend --resend-short 2 \
 		> $(BUILD)/upset_resend_fault.log 2>&1
 	grep -q "COEF\[0\] write in the first cycle after the release answered OKAY" $(BUILD)/upset_resend_fault.log
 	@echo "upset-resend-fault: the resend test failed with the shorter reset, as it must"
@@ -126,11 +126,11 @@ upset-resend-fault:
 UPSET_RELOAD_FAULT := $(BUILD)/upset_reload_fault
 
 .PHONY: upset-reload-fault
-upset-reload-fault:
+upset-reload-fault: $(BENCH_SRC)/applied
 	mkdir -p $(UPSET_RELOAD_FAULT)
 	sed "s/COEFFICIENT_RELOAD = 1'b1;/COEFFICIENT_RELOAD = 1'b0;/" rtl/product/ihp_pkg.sv > $(UPSET_RELOAD_FAULT)/ihp_pkg.sv
 	grep -q "COEFFICIENT_RELOAD = 1'b0;" $(UPSET_RELOAD_FAULT)/ihp_pkg.sv
-	! UPSET_BUILD=$(UPSET_RELOAD_FAULT) tests/upset/run.sh --test stages --package $(UPSET_RELOAD_FAULT)/ihp_pkg.sv \
+	! UPSET_BUILD=$(UPSET_RELOAD_FAULT) $(BENCH_SRC)/tests/upset/run.sh --test stages --package $(UPSET_RELOAD_FAULT)/ihp_pkg.sv \
 		> $(UPSET_RELOAD_FAULT).log 2>&1
 	grep -q "still differs from the shadow set" $(UPSET_RELOAD_FAULT).log
 	@echo "upset-reload-fault: the stages test failed without the reload, as it must"
@@ -180,10 +180,7 @@ checks: check-floorplan check-tmr check-power-sources check-dropin check-dropin-
 # and the summary counts the marks, so one failing step does not hide the others.
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= 3
-# Functional ECO 1's bench on the patched copy, at one level of each kit
-CI_ECO1_LEVELS := css_asap7 css_ihp
-CI_STEPS := model upset bench place $(foreach level,$(LEVELS),function-$(level) equivalence-$(level) early-$(level)) flow \
-	$(foreach level,$(CI_ECO1_LEVELS),function-$(level)_eco1)
+CI_STEPS := model upset bench place $(foreach level,$(LEVELS),function-$(level) equivalence-$(level) early-$(level)) flow
 
 .PHONY: ci ci-steps ci-summary $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -228,7 +225,7 @@ ci-flow: ci-place
 	touch $(CI_OUT)/passed/flow
 
 define ci_level
-ci-function-$(1):
+ci-function-$(1): $(BENCH_SRC)/applied
 	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_$(1)
 	touch $(CI_OUT)/passed/function-$(1)
 
@@ -241,14 +238,6 @@ ci-early-$(1): ci-place
 	touch $(CI_OUT)/passed/early-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_level,$(level))))
-
-define ci_eco1_level
-ci-function-$(1)_eco1:
-	$(MAKE) eco1-src
-	signoff run signoff/$(1)_eco1.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_$(1)_eco1
-	touch $(CI_OUT)/passed/function-$(1)_eco1
-endef
-$(foreach level,$(CI_ECO1_LEVELS),$(eval $(call ci_eco1_level,$(level))))
 
 # Clock tree, global and detailed routing with antenna repair, filler cells, metal fill and GDS of each
 # level, in the stock flow's folder of its placement. The stock flow keeps a database of each stage.
@@ -478,7 +467,6 @@ gds: $(addsuffix -gds,$(LEVELS))
 
 # Hand-off views and their checks
 include scripts/views.mk
-include eco/eco1.mk
 
 # Power by class, unit and register group, from each level's power run on the bench's workload: by default the
 # level's last whole sign-off run, or any run of the power check named by POWER_RUN_<level>
@@ -525,12 +513,10 @@ SIGNOFF_OPEN_LEVELS :=
 SIGNOFF_LAYOUT_css_asap7 := css_asap7-vt
 SIGNOFF_LAYOUT_css_ihp := css_ihp-eco
 SIGNOFF_LAYOUT_css_asap7_1180 := css_asap7_1180-vt
-# Functional ECO 1 of each level starts from the level's final layout, so it follows the level's own run
-SIGNOFF_LEVELS := $(LEVELS) $(addsuffix _eco1,$(ECO1_LEVELS))
-$(foreach level,$(ECO1_LEVELS),$(eval SIGNOFF_LAYOUT_$(level)_eco1 := $(level)-eco1))
+SIGNOFF_LEVELS := $(LEVELS)
 SIGNOFF_OWN := upset check-tmr check-power-sources $(foreach level,$(LEVELS),scan-flush-$(level) xcheck-$(level) xcheck-netlist-$(level) \
 	targets-$(level)) targets-vt-fault views check-views-fault check-dropin check-dropin-views check-dropin-views-fault \
-	clock-report power-breakdown power-breakdown-fault upset-reload-fault $(ECO1_OWN_CHECKS)
+	clock-report power-breakdown power-breakdown-fault upset-reload-fault
 SIGNOFF_STEPS := $(addprefix run-,$(SIGNOFF_LEVELS)) $(SIGNOFF_OWN)
 FINAL_INPUTS := TMR_NETLIST=$(BUILD)/css_ihp/final.v TMR_LAYOUT=$(BUILD)/css_ihp/final.def TARGETS_CLOCKS=6_final \
 	TARGETS_ROUTED_css_ihp=$(css_ihp_ECO_RESULTS) TARGETS_ROUTED_css_asap7=$(css_asap7_VT_RESULTS) \
@@ -562,7 +548,7 @@ signoff-run-$(1):
 	echo "not released: the level's open items stand in tb/pending" | tee $(SIGNOFF_OUT)/$(1).log
 	touch $(SIGNOFF_OUT)/open/run-$(1)
 else
-signoff-run-$(1):
+signoff-run-$(1): $(BENCH_SRC)/applied
 	mkdir -p $(SIGNOFF_OUT)/passed $(SIGNOFF_OUT)/open
 	flock $(SIGNOFF_OUT)/whole_run.lock signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
 	verdict=$$$$(tail -1 $(SIGNOFF_OUT)/$(1).log); echo "$$$$verdict"; \
@@ -574,7 +560,6 @@ signoff-run-$(1):
 endif
 endef
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
-$(foreach level,$(ECO1_LEVELS),$(eval signoff-level-$(level)_eco1: signoff-level-$(level)))
 
 $(addprefix signoff-,$(SIGNOFF_OWN)):
 	$(MAKE) $(patsubst signoff-%,%,$@) $(FINAL_INPUTS) > $(SIGNOFF_OUT)/$(patsubst signoff-%,%,$@).log 2>&1 \

@@ -51,14 +51,14 @@
     "files": [
       "tb/models/css_clock_probe_pkg.sv",
       "tb/models/ICGx1_ASAP7_75t_R.sv",
-      "tb/css_reference_pkg.sv",
-      "tb/css_tb.sv"
+      "build/bench/src/tb/css_reference_pkg.sv",
+      "build/bench/src/tb/css_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/bench/src/tb"
     ],
     "data": [
-      "tests/cases"
+      "build/bench/src/tests/cases"
     ],
     "seconds": 2,
     "defines": [
@@ -69,14 +69,14 @@
       "+test=workload",
       "+test=stalls +seed=2",
       "+test=compute_reset",
-      "+test=fabric_reset",
-      "+test=both_resets +seed=5",
+      "+test=fabric_reset,framing_hreset",
+      "+test=both_resets,status_start +seed=5",
       "+test=commits",
-      "+test=half_written",
-      "+test=reset_sweep",
+      "+test=half_written,framing_reset",
+      "+test=reset_sweep,status_sweep",
       "+test=framing +seed=3",
       "+test=registers",
-      "+test=cases",
+      "+test=cases,saturation,chroma_random",
       "+test=test_mode"
     ]
   },

@@ -6,6 +6,24 @@
 include tools/owncheck.mk
 
 OWNCHECK := $(BUILD)/owncheck
+
+# The bench and its test cases stay as released. The tests added since stand as patches in eco/, applied in this
+# order to a copy, and the design files name the copy's bench.
+BENCH_SRC := $(BUILD)/bench/src
+BENCH_PATCHES := eco/eco1_tests.patch eco/saturation_tests.patch
+BENCH_RELEASED := $(wildcard tb/*.sv tb/*.svh tb/models/*.sv tests/cases/* tests/upset/*)
+
+.PHONY: bench-src
+bench-src: $(BENCH_SRC)/applied
+
+$(BENCH_SRC)/applied: $(BENCH_PATCHES) $(BENCH_RELEASED)
+	rm -rf $(BENCH_SRC)
+	mkdir -p $(BENCH_SRC)
+	cp -r tb tests $(BENCH_SRC)/
+	for patch in $(BENCH_PATCHES); do \
+		patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(BENCH_SRC) < $$patch || exit 1; \
+	done
+	touch $@
 OWNCHECK_LEVELS := css_asap7 css_ihp css_asap7_1180
 PDK_ROOT ?= /opt/pdk
 
@@ -165,12 +183,12 @@ bench_runs = failed=0; \
 	done < $(1)/runs.txt; \
 	[ $$failed -eq 0 ]
 
-$(addprefix bench-,$(BENCH_LEVELS)): bench-%:
+$(addprefix bench-,$(BENCH_LEVELS)): bench-%: $(BENCH_SRC)/applied
 	rm -rf $(OWNCHECK)/$*/bench
 	python3 scripts/bench_sources.py --design designs/$*.json --out $(OWNCHECK)/$*/bench
 	@$(call bench_runs,$(OWNCHECK)/$*/bench,$*)
 
-$(addprefix bench-long-,$(BENCH_LEVELS)): bench-long-%:
+$(addprefix bench-long-,$(BENCH_LEVELS)): bench-long-%: $(BENCH_SRC)/applied
 	rm -rf $(OWNCHECK)/$*/bench_long
 	python3 scripts/bench_sources.py --design designs/$*.json $(addprefix --run ,$(BENCH_LONG_RUNS)) \
 		--out $(OWNCHECK)/$*/bench_long
@@ -181,7 +199,7 @@ bench-long: $(addprefix bench-long-,$(BENCH_LEVELS))
 
 # The bench seen to fail, on a copy of the engine whose loop clock enable is held at 1, which only the idle clock
 # gate check can see
-bench-fault:
+bench-fault: $(BENCH_SRC)/applied
 	rm -rf $(OWNCHECK)/bench_fault
 	mkdir -p $(OWNCHECK)/bench_fault
 	sed "s/^  assign loop_enable = .*;/  assign loop_enable = 1'b1;/" rtl/css_engine.sv > $(OWNCHECK)/bench_fault/css_engine.sv
@@ -197,7 +215,7 @@ bench-fault:
 # of a finishing commit leaves the first cycle after the release between the commit's end and the resend's start
 BENCH_RESET_FAULT := $(OWNCHECK)/bench_reset_fault
 
-bench-reset-fault:
+bench-reset-fault: $(BENCH_SRC)/applied
 	rm -rf $(BENCH_RESET_FAULT)
 	mkdir -p $(BENCH_RESET_FAULT)
 	sed "s/^  assign refused = hwrite & (index\[4\] | (index == INDEX_CTRL)) & busy;/  assign refused = hwrite \& (index == INDEX_CTRL) \& busy;/" \
