@@ -61,7 +61,8 @@ targets_run = $($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/targets.tcl LOG_DIR=
 	RUN_LOG_NAME_STEM=$(2) TARGETS_FIGURES=$(abspath $(OWNCHECK)/$(1)/targets)/$(2).txt $(3) > /dev/null \
 	|| { tail -20 $(OWNCHECK)/$(1)/targets/$(2).log; exit 1; }
 
-.PHONY: own-checks scan-flush xcheck xcheck-rtl xcheck-netlist targets bench bench-long bench-fault bench-reset-fault
+.PHONY: own-checks scan-flush xcheck xcheck-rtl xcheck-netlist targets bench bench-long bench-fault bench-reset-fault \
+	bench-saturation-fault
 
 define owncheck_level
 UTILIZATION_CEILING_$(1) := $$(call flow_setting,$(1),UTILIZATION_CEILING)
@@ -231,6 +232,28 @@ bench-reset-fault: $(BENCH_SRC)/applied
 	grep -q "resend length, [0-9]* clk cycles into a commit: first-cycle write got OKAY, expected ERROR" \
 		$(BENCH_RESET_FAULT)/short/test=compute_reset,resend_short=1.log
 	@echo "bench-reset-fault: the compute reset run failed on both faults, as it must"
+
+# The saturation tests seen to fail at both levels on a copy of the decimator that rounds in 15 bits, as release
+# 1.4 did, where a rounded 1024 wrapped to 0
+BENCH_SATURATION_FAULT := $(OWNCHECK)/bench_saturation_fault
+
+bench-saturation-fault: $(BENCH_SRC)/applied
+	rm -rf $(BENCH_SATURATION_FAULT)
+	mkdir -p $(BENCH_SATURATION_FAULT)
+	sed "s/11'((16'(sum) + 16'd16) >> 5)/11'((sum + 15'd16) >> 5)/" rtl/css_decimator.sv \
+		> $(BENCH_SATURATION_FAULT)/css_decimator.sv
+	grep -q "11'((sum + 15'd16) >> 5)" $(BENCH_SATURATION_FAULT)/css_decimator.sv
+	for level in $(BENCH_LEVELS); do \
+		python3 scripts/bench_sources.py --design designs/$$level.json --run +test=saturation --run +test=chroma_random \
+			--replace rtl/css_decimator.sv=$(BENCH_SATURATION_FAULT)/css_decimator.sv \
+			--out $(BENCH_SATURATION_FAULT)/$$level || exit 1; \
+	done
+	@for level in $(BENCH_LEVELS); do \
+		! { $(call bench_runs,$(BENCH_SATURATION_FAULT)/$$level,$$level with the 15-bit rounding); } || exit 1; \
+		grep -q "full-scale red: chroma beat .* Cr 0x000" $(BENCH_SATURATION_FAULT)/$$level/test=saturation.log || exit 1; \
+		grep -q "matches no allowed set" $(BENCH_SATURATION_FAULT)/$$level/test=chroma_random.log || exit 1; \
+	done
+	@echo "bench-saturation-fault: both tests failed at both levels on the 15-bit rounding, as they must"
 
 # The speed grade takes the slot of css_asap7, so its die, pins and supply grid must equal those of css_asap7.
 # DROPIN_DEF_<level> names another layout, such as the final DEF.
