@@ -208,7 +208,7 @@ ci-upset:
 	touch $(CI_OUT)/passed/upset
 
 ci-bench:
-	$(MAKE) bench bench-long bench-fault bench-reset-fault
+	$(MAKE) bench bench-long bench-fault bench-reset-fault bench-saturation-fault
 	touch $(CI_OUT)/passed/bench
 
 # Placement of every level, two at a time. The step itself always ends, so that equivalence and the early
