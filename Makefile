@@ -295,12 +295,13 @@ SIGNOFF_CORNER_css_ihp_fast := fast_1p32V_m40C
 # Sign-off extracts the layout that a round starts from, flow/scripts/eco.tcl repairs on those wires, legalizes
 # and routes what it changed and writes 6_1_fill.odb, and the stock flow's final report and GDS follow. The first
 # round starts from the level's GDS stage, the second from the first, whose new wires sign-off then knows. The
-# second round's layout then stands in for the final one. On the grade the routed layout missed by a few ps on the
-# front end's target products, and its Vt recovery starts from the ECO's layout. css_asap7 meets timing when routed
-# and needs none. Each margin is in the unit of its level's constraints, ns on IHP and ps on ASAP7.
-ECO_LEVELS := css_ihp css_asap7_1180
+# second round's layout then stands in for the final one. The Vt recovery of both ASAP7 levels starts from the
+# ECO's layout. Routing leaves a few scan shift paths of css_asap7 a few ps short of hold, and the grade a few ps
+# short of setup too. Each margin is in the unit of its level's constraints, ns on IHP and ps on ASAP7.
+ECO_LEVELS := css_ihp css_asap7_1180 css_asap7
 ECO_SETUP_MARGIN_css_ihp ?= 0.03
 ECO_SETUP_MARGIN_css_asap7_1180 ?= 5
+ECO_SETUP_MARGIN_css_asap7 ?= 10
 ECO_SIGNOFF_JOBS ?= 4
 
 # One round of level $(1) from the 6_final files of variant $(2) to those of variant $(3)
@@ -371,7 +372,7 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_level,$(level))))
 # pessimistically, on the routed layout. The flow's own final report extracts the wires afresh and reads paths
 # through long, heavily loaded nets up to 20 ps lower, so it can show a small miss that sign-off doesn't.
 ASAP7_LEVELS := css_asap7 css_asap7_1180
-VT_FROM_css_asap7 := base
+VT_FROM_css_asap7 := eco
 VT_FROM_css_asap7_1180 := eco
 VT_SETUP_MARGIN ?= 10
 # The grade's routed ECO closes setup to 5 ps, and a cell on a path under the recovery's margin cannot step back, so

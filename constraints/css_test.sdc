@@ -29,4 +29,8 @@ if {[info exists ::env(CSS_TEST_FREE)] && $::env(CSS_TEST_FREE)} {
     set_false_path -from [get_clocks clk] -through [get_ports {test_mode scan_en}] -to [get_clocks hclk]
     # The same for a control launched against the fabric clock and captured by compute flops.
     set_false_path -from [get_clocks hclk] -through [get_ports {test_mode scan_en}] -to [get_clocks clk]
+    # Sign-off holds both controls constant in every mode, so no path from them has a setup check there. They
+    # stay free here for the hold repair of the shift paths alone, and the setup repair would otherwise spend
+    # itself on a path from test_mode through the reset bypass to an engine's gate enable.
+    set_false_path -setup -from [get_ports {test_mode scan_en}]
 }
