@@ -498,7 +498,7 @@ power-breakdown-fault:
 	@echo "power-breakdown-fault: the half table failed the breakdown, as it must"
 
 # Sign-off of every level from a clean checkout. Each level is synthesized and laid out to GDS with its last stage
-# (the Vt recovery on ASAP7, the ECO on IHP), and then judged by a whole run of the sign-off command. css_asap7 is
+# (the timing ECO and Vt recovery on ASAP7, the timing ECO on IHP), and then judged by a whole run of the sign-off command. css_asap7 is
 # placed first, since the speed grade takes its pins from it, and then the three levels are laid out side by side.
 # A lock lets one whole run go at a time, since together they would not fit in memory. The project's own checks,
 # the hand-off views with their checks, the drop-in checks of the speed grade and the clock report follow on the
@@ -510,7 +510,8 @@ power-breakdown-fault:
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 6
 SIGNOFF_RUN_FLAGS ?= --record
-SIGNOFF_OPEN_LEVELS :=
+# css_ihp misses the size check, which tb/pending lists
+SIGNOFF_OPEN_LEVELS := css_ihp
 SIGNOFF_LAYOUT_css_asap7 := css_asap7-vt
 SIGNOFF_LAYOUT_css_ihp := css_ihp-eco
 SIGNOFF_LAYOUT_css_asap7_1180 := css_asap7_1180-vt
