@@ -256,16 +256,19 @@ Sizes and margins
 Size
 ~~~~
 
-The specification planned about 46,000 cells on ASAP7 and 29,000 on IHP SG13G2, with three and two engines. These
-are the smallest engine counts that meet the throughput limits, since one engine fewer would give 5.0 cycles per
-pixel on ASAP7 against 3.7 and 10 on IHP against 5.5 (see `Throughput`_), so they stay. Synthesis of the frozen RTL
-(commit 14279a1), whose netlists the whole sign-off runs signoff-2 and signoff-3 judged, gave 57,133 and 80,992
-cells, and these are the planned sizes. No unit was padded or cut to reach them. The RTL of release 1.3 (commit
-0c70246), synthesized with its inferred clock gates, gives 52,246 and 75,590 cells, since a gate replaces the
-multiplexer of every bit behind it. Sign-off's size check allows 1.5 times the locked figure of 92,000 and 58,000
-cells, which is 138,000 on ASAP7 and 87,000 on IHP, so the levels stand at 38% and 87% of their ceilings.
+The specification plans about 46,000 cells on ASAP7 and 29,000 on IHP SG13G2, with three and two engines, and these
+are the planned sizes. Sign-off's size check allows 1.5 times them, buffers and ties aside, which is 69,000 cells on
+ASAP7 and 43,500 on IHP. The engine counts are the smallest that meet the throughput limits, since one engine fewer
+would give 5.0 cycles per pixel on ASAP7 against 3.7 and 10 on IHP against 5.5 (see `Throughput`_), so they stay.
 
-The table gives each unit's cells and area from the release 1.3 netlists. On ASAP7 it also counts the full adders and
+The RTL of release 1.5, synthesized with its inferred clock gates, gives 54,034 cells on ``css_asap7``, 54,440 on the
+grade and 76,279 on ``css_ihp`` (run size-1). The check counts 53,980 on ``css_asap7`` and passes, at 1.17 times the
+planned size. ``css_ihp`` is 2.6 times its planned size, and the 72,916 cells that the check counts miss its 43,500.
+The miss stands in ``tb/pending``. Its causes are the radiation tolerance and the cell library, as the rest of this
+section shows: three flops and a voter for every protected bit, and no adder or majority cell in SG13G2. No unit was
+cut to reach the planned size, since every protected bit and adder is needed.
+
+The table gives each unit's cells and area from the release 1.5 netlists. On ASAP7 it also counts the full adders and
 majority gates (``FAx1``, ``MAJx2``), and on IHP the cells of the triplicated registers, which are the three copies,
 the voter, the reload and the disagreement flag of every ``css_tmr_reg``. The shares are of the unit's own cells or
 area. ``scripts/unit_sizes.py --write`` writes the table from the synthesis folders, and ``--check`` fails when it
@@ -285,118 +288,118 @@ differs from them.
      - IHP triplicated registers and voters, cells
      - IHP triplicated registers and voters, um2
    * - input skid
-     - 539
-     - 98
-     - 2 (0%)
-     - 1,077
-     - 23,759
-     - 413 (38%)
-     - 10,883 (46%)
+     - 495
+     - 95
+     - 3 (1%)
+     - 916
+     - 22,490
+     - 384 (42%)
+     - 10,676 (47%)
    * - front end
-     - 9,819
-     - 1,367
-     - 1,562 (16%)
-     - 17,111
-     - 218,009
+     - 9,700
+     - 1,359
+     - 1,541 (16%)
+     - 17,179
+     - 218,396
      - 107 (1%)
      - 4,320 (2%)
    * - decimator
-     - 1,151
-     - 240
+     - 1,169
+     - 242
      - 62 (5%)
-     - 1,692
-     - 43,233
-     - 95 (6%)
-     - 3,491 (8%)
+     - 1,712
+     - 43,353
+     - 97 (6%)
+     - 3,514 (8%)
    * - upsampler
-     - 4,443
-     - 661
-     - 60 (1%)
-     - 6,151
-     - 104,935
-     - 276 (4%)
-     - 7,012 (7%)
+     - 2,533
+     - 517
+     - 60 (2%)
+     - 3,999
+     - 89,434
+     - 263 (7%)
+     - 6,940 (8%)
    * - target buffer
-     - 3,072
+     - 3,053
      - 712
      - 0
-     - 5,018
-     - 133,349
-     - 527 (11%)
-     - 16,701 (13%)
+     - 4,996
+     - 133,266
+     - 537 (11%)
+     - 16,816 (13%)
    * - dispatcher
-     - 3,254
-     - 480
-     - 388 (12%)
-     - 5,203
-     - 77,317
-     - 125 (2%)
-     - 3,095 (4%)
+     - 3,597
+     - 514
+     - 397 (11%)
+     - 5,745
+     - 81,312
+     - 134 (2%)
+     - 3,166 (4%)
    * - engines, 3 and 2
-     - 24,266
-     - 3,646
-     - 3,126 (13%)
-     - 24,127
-     - 325,387
-     - 298 (1%)
-     - 10,558 (3%)
+     - 27,871
+     - 3,942
+     - 3,086 (11%)
+     - 26,441
+     - 343,678
+     - 300 (1%)
+     - 10,576 (3%)
    * - packer
-     - 1,499
-     - 271
-     - 1 (0%)
-     - 2,430
-     - 48,814
-     - 372 (15%)
-     - 10,899 (22%)
+     - 1,500
+     - 272
+     - 0
+     - 2,441
+     - 48,861
+     - 368 (15%)
+     - 10,868 (22%)
    * - registers
-     - 1,272
-     - 195
+     - 1,259
+     - 191
      - 0
-     - 3,746
-     - 70,913
-     - 1,177 (31%)
-     - 44,669 (63%)
+     - 3,713
+     - 70,648
+     - 1,176 (32%)
+     - 44,641 (63%)
    * - crossings
-     - 1,493
-     - 253
+     - 1,454
+     - 245
      - 0
-     - 5,341
-     - 131,545
-     - 3,448 (65%)
-     - 112,633 (86%)
+     - 5,285
+     - 131,459
+     - 3,378 (64%)
+     - 112,427 (86%)
    * - top level: region stages, upset count
-     - 1,438
-     - 171
+     - 1,403
+     - 172
      - 0
-     - 3,694
-     - 44,965
-     - 126 (3%)
-     - 3,556 (8%)
+     - 3,852
+     - 46,439
+     - 119 (3%)
+     - 3,429 (7%)
    * - all
-     - 52,246
-     - 8,095
-     - 5,201 (10%)
-     - 75,590
-     - 1,222,227
-     - 6,964 (9%)
-     - 227,816 (19%)
+     - 54,034
+     - 8,260
+     - 5,149 (10%)
+     - 76,279
+     - 1,229,336
+     - 6,863 (9%)
+     - 227,374 (18%)
 
 .. End of the table written by scripts/unit_sizes.py
 
-The engines are the largest part at both levels, about 8,090 cells each on ASAP7 and 12,060 on IHP, and the front
+The engines are the largest part at both levels, about 9,290 cells each on ASAP7 and 13,220 on IHP, and the front
 end comes next. On IHP two causes add to the cells that the same RTL takes on ASAP7.
 
-The triplicated registers hold 6,964 cells, three flops for each of the 1,380 protected bits and 2,824 gates of
-voters, reloads and disagreement flags. That is 9% of the cells but 19% of the area, because a flop is seven times
+The triplicated registers hold 6,863 cells, three flops for each of the 1,383 protected bits and 2,714 gates of
+voters, reloads and disagreement flags. That is 9% of the cells but 18% of the area, because a flop is seven times
 the area of a two-input gate. The crossings and the register file are mostly triplicated, since they hold the three
 coefficient sets.
 
 SG13G2 has no full adder, half adder or majority cell, so every adder bit that ASAP7 maps to one ``FAx1`` becomes a
 few XOR and and-or gates. The front end shows the effect best, because its RTL is the same at both levels apart from
-its protected bits. Outside its triplicated registers and buffers it takes 9,762 cells on ASAP7 and 16,530 on IHP,
-1.69 times as many, while the target buffer, which holds no adder, takes 1.39 times as many (2,831 and 3,933). At
-1.39 for the rest, each of the front end's 1,562 adder cells on ASAP7 stands for about 3.3 cells on IHP. Synthesis
-also leaves 3,122 buffers in the IHP netlist, against 44 on ASAP7, and the size check counts them too.
+its protected bits. Outside its triplicated registers and buffers it takes 9,649 cells on ASAP7 and 16,574 on IHP,
+1.72 times as many, while the target buffer, which holds no adder, takes 1.39 times as many (2,824 and 3,916). At
+1.39 for the rest, each of the front end's 1,541 adder cells on ASAP7 stands for about 3.4 cells on IHP. Synthesis
+also leaves 3,361 buffers in the IHP netlist, against 53 on ASAP7, which the size check leaves aside.
 ``scripts/unit_sizes.py --summary`` prints the figures of this comparison.
 
 Step loop
@@ -1406,48 +1409,28 @@ engines 0, 1 and 2 over 31.7, 32.7 and 13.9 ps. The setup paths that bind lie in
 the engines' own, so the spread between regions costs them little, and the common clock of the ten worst is 29 to 37
 ps. Inside the engines the spread is not reduced, which stays open.
 
-Functional ECO 1 (release 1.4)
-------------------------------
+Status events and idle upsets (release 1.4)
+-------------------------------------------
 
 Release 1.3 raised ``IRQ_STATUS.FRAMING``, and on IHP ``IRQ_STATUS.UPSET``, only when a status snapshot's count was
 greater than the fabric side's copy, which only ``hresetn`` cleared. After a compute reset the count starts from 0
 again, so a case that left it at or below the old copy raised nothing, and the first copy after ``hresetn`` raised
 nothing at all. On IHP the engine's clock gate opened on the registered upset flag, so an upset in an idle engine was
-corrected an edge late and counted twice. The chips are not rebuilt for this. The fix is a functional ECO on the final
-layouts of release 1.3 at all three levels, and the released RTL, bench and scripts stay as they are, so that make
-still rebuilds release 1.3. *Powell-CSS interface* (Status counts) specifies the block after the ECO.
+corrected an edge late and counted twice. *Powell-CSS interface* (Status counts) specifies the block as it is now.
 
 The compute side keeps a pending flag for each count, set in the cycle in which the count rises (a saturated count
 does not rise), cleared when the held snapshot loads it and by the compute reset. The held snapshot carries the two
 flags as bits 64 and 65, and the fabric side sets the events from them at each copy, so the comparators and the bit
 that marked the first copy after ``hresetn`` go. The flags cross with the snapshot, under the same handshake and
 constraint. The fabric state keeps its width and bit names: the upset event takes bit 1, the released mark's place,
-and the framing event stays at bit 3, so that the released flops keep their names in the layout. On IHP each engine's
-upset flag flop moves to the engine's gated clock, and the gate also opens on the unregistered disagreement of the
-engine's copies. The gate samples its enable about 0.9 ns before the gated registers' edge, so an upset that lands in
-that window is corrected at the next edge, and with the flag on the gated clock it is still flagged once. On ASAP7 the
-engine change is constant and leaves the netlist alone.
+and the framing event stays at bit 3. On IHP each engine's upset flag flop moves to the engine's gated clock, and the
+gate also opens on the unregistered disagreement of the engine's copies. The gate samples its enable about 0.9 ns
+before the gated registers' edge, so an upset that lands in that window is corrected at the next edge, and with the
+flag on the gated clock it is still flagged once. On ASAP7 the engine change is constant and leaves the netlist alone.
 
-No tool computes the patch, so ``eco/transplant.py`` writes it. The patched RTL is synthesized with each level's own
-settings. A register is changed where the ECO lists it or where what it reads of the added, removed or listed
-registers differs between the two syntheses, and for every new or changed register and each listed clock gate
-enable the script copies its input cone from the new netlist into the layout. The copy stops at the outputs of
-registers that both netlists have and at the input ports, and on IHP also at every net of the layout that computes
-the same function, since the fabric upset count's cone there is nearly 3,000 cells of logic that the layout already
-has. On ASAP7 the cones are copied whole, a few hundred cells, and the IHP gate enables' cones too, since the gate
-samples its enable at the clock's root and the layout's own logic there was sized for a full cycle. Those nets are found by simulating both netlists on 2,048 random words with the registers matched by name, twice:
-each register reads all ones or all zeros in an eighth of the words, so that saturation and wrap show, and the copies
-of a triplicated bit differ in a few words, so that the voters' disagreement signals carry information. The second simulation draws every copy
-on its own, and a net is taken only where both agree and it reads the same registers and ports. No net that reads a
-register whose state the ECO changes is taken on either side, since random words can miss a difference that few
-values show. Equivalence then proves every net taken. The layout's cells whose outputs no longer reach anything
-are removed, back to the registers.
-
-``flow/scripts/eco_functional.tcl`` applies the edits to the routed database, after sign-off has extracted it. New
-flops are scan flops, stitched into the chain of their own clock beside their nearest neighbour, and on IHP the three
-copies of each new bit stand at least the copy spacing apart and are locked. Each new or moved flop joins a leaf of
-its clock's tree with room under the library's fanout limit of 8 on IHP, and scan enable likewise. Only new cells are
-placed and legalized, every start cell keeps its place, the changed nets are routed again, repair is by sizing
-alone on sign-off's extraction, and filler cells and metal fill come back. Each level's ECO has its own sign-off
-configuration, ``signoff/LEVEL_eco1.toml``, with the same locked limits and a ``[frozen]`` table against release
-1.3's final layout that keeps ports, placement, pins, pin order and outline, with each removed cell an exception.
+Release 1.4 made these changes as functional ECO 1 on the final layouts of release 1.3, with the RTL and bench
+changes as patches in ``eco/`` and a sign-off configuration ``signoff/LEVEL_eco1.toml`` for each level, frozen
+against release 1.3. Since release 1.5 the RTL holds the changes and every level is laid out anew, so the ECO's
+scripts (``eco/transplant.py``, ``eco/eco1.mk``, ``flow/scripts/eco_functional.tcl``) and configurations are kept as
+they ran at commit e00faf7 and are not part of the build or CI. *Releases* (Release 1.4) gives how the ECO was made
+and its figures. Its test patch, ``eco/eco1_tests.patch``, still applies to the bench copy of every level.
