@@ -187,6 +187,7 @@ ci:
 	rm -rf $(CI_OUT)
 	mkdir -p $(CI_OUT)/passed
 	$(MAKE) tools-present
+	$(MAKE) bench-src
 	-$(MAKE) -k -j4 ci-steps
 	$(MAKE) ci-summary
 
@@ -534,6 +535,7 @@ SIGNOFF_OWN_JOBS ?= 3
 signoff:
 	rm -rf $(SIGNOFF_OUT)
 	mkdir -p $(SIGNOFF_OUT)/passed $(SIGNOFF_OUT)/open
+	$(MAKE) bench-src
 	-$(MAKE) css_asap7-place
 	-$(MAKE) -k -j3 $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
 	-$(MAKE) -k -j$(SIGNOFF_OWN_JOBS) $(addprefix signoff-,$(SIGNOFF_OWN))

@@ -8,7 +8,8 @@ include tools/owncheck.mk
 OWNCHECK := $(BUILD)/owncheck
 
 # The bench and its test cases stay as released. The tests added since stand as patches in eco/, applied in this
-# order to a copy, and the design files name the copy's bench.
+# order to a copy, and the design files name the copy's bench. CI and make signoff make the copy before their
+# parallel steps, which would otherwise make it side by side and remove each other's.
 BENCH_SRC := $(BUILD)/bench/src
 BENCH_PATCHES := eco/eco1_tests.patch eco/saturation_tests.patch
 BENCH_RELEASED := $(wildcard tb/*.sv tb/*.svh tb/models/*.sv tests/cases/* tests/upset/*)
