@@ -69,7 +69,7 @@ Lines of the failing run at ``css_asap7`` (``css_ihp`` prints the same apart fro
 
 The whole bench with both patches passed all 12 runs at ``css_asap7`` and ``css_ihp`` on the mended RTL, and the
 released ``cases`` test alone still passes on release 1.4, since none of its cases reaches the wrap. Gate-level
-simulation, coverage and mutants of the mended RTL came with the whole sign-off runs (closure-7).
+simulation, coverage and mutants of the mended RTL came with the whole sign-off runs (closure-7 and closure-8).
 
 What was not run: the tests on the release 1.4 layouts' netlists, and the grade, which runs the RTL and bench of
 ``css_asap7`` at a shorter period.

@@ -77,3 +77,15 @@ eco1-signoff-1,5440b9e,css_asap7_1180_eco1,functional ECO on closure-6's final l
 eco1-signoff-1,5440b9e,css_ihp_eco1,functional ECO on closure-6's final layout,0.0279,-,0.0735,-,0,1582534,90896,"whole run SIGNOFF PASS, 29 passed; 1,184 cells added, 653 removed, 0 moved; 96.34 mW (+0.33%)"
 ci-dry-9,e7c95d9,all levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"16 passed, 0 failed in 932 s, beside two whole sign-off runs"
 ci-dry-10,6ff6d4e,all levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"16 passed, 0 failed in 624 s with only a views run beside it"
+layout-1,71f9d42,css_asap7,routed,-0.0644,-2.466,0.0163,-,0,-,54034,"flow's own report; repair after the tree taken back on a path from test_mode to engine 2's gate enable"
+layout-1,71f9d42,css_asap7_1180,first routed ECO round,-0.0246,-2.191,0.0100,-,-,-,54440,"-0.0503 before the round; stopped"
+cts-func-1,71f9d42,css_asap7,routed,-0.0471,-2.918,0.0168,-,0,-,54034,"setup repair after the tree in the functional mode alone: +0.0090 after the tree"
+sdc-test-1,71f9d42,css_asap7,routed,0.0132,-,-0.0036,-,0,-,54034,"setup false path from the test controls in the flow's SDC branch; +0.0207 after the tree"
+ci-dry-11,c2ba14e,all levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"14 passed, 0 failed in 911 s beside make signoff"
+closure-7,a0eedff,css_ihp,GDS after two ECO rounds,0.4971,-,0.0589,-,0,1600649,76279,"clean clone and empty build with make signoff; whole run SIGNOFF OPEN, 27 passed, size open; 104.72 mW"
+closure-7,a0eedff,css_asap7,GDS after ECO and Vt recovery,0.0101,-,0.0100,-,0,10418,54034,"whole run SIGNOFF FAIL on clock slew, 122.96 ps at TT; 25.17 mW; grade's run stopped"
+ci-dry-12,4ac5334,all levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"9 passed, 5 failed: parallel steps made the bench copy side by side"
+ihp-rebuild-1,4ac5334,css_ihp,GDS after two ECO rounds,-,-,-,-,-,-,76279,"clean clone; database, DEF and netlist equal closure-7's, GDS differs only in dates"
+ci-dry-13,2196cb1,all levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"14 passed, 0 failed in 982 s beside two layout runs"
+closure-8,4ac5334,css_asap7,GDS after ECO and Vt recovery,0.0101,-,0.0102,-,0,10239,54034,"closure-7's build folder; whole run SIGNOFF PASS, 27 passed; 24.56 mW; leakage 23.27 uW in make vt-report"
+closure-8,4ac5334,css_asap7_1180,GDS after ECO and Vt recovery,0.0051,-,0.0100,-,0,10294,54440,"whole run SIGNOFF OPEN, 26 passed, clk port skew 44.7 ps at SS against 42.35; 28.62 mW; leakage 31.69 uW"
