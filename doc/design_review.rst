@@ -477,3 +477,37 @@ layouts (eco1-signoff-1), all three ending ``SIGNOFF PASS``.
 The reading found the rest sound. The new snapshot bits cross under the existing handshake and its constraint,
 which covers every path from ``clk`` into the fabric state. The engine change is constant on ASAP7, and the ASAP7
 libraries set no fanout limit.
+
+Chroma saturation
+-----------------
+
+A field case showed that a full-scale red or blue stripe came out with its decimated Cr or Cb at 0 instead of 1023,
+at every released level. Every rounding and saturating step of the RTL was then read for sums narrower than their
+operands and constants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, status
+   * - S1
+     - high
+     - The decimator rounds the sum of a column pair as ``11'((sum + 15'd16) >> 5)``, whose addition the cast sizes
+       to 15 bits, so sums from 32752 to 32767 wrap and a rounded 1024 gives 0. The luma chosen with that chroma is
+       wrong too (full-scale red gives Y' 0x25C for 0x10D).
+     - The addition is done in 16 bits, and the saturation on bit 10 is reached.
+     - bench tests ``saturation`` and ``chroma_random``, which fail on release 1.4's decimator and pass on the
+       mended RTL at both levels (saturation-tests-1), and ``make bench-saturation-fault`` in CI, covered
+   * - S2
+     - low
+     - The upsampler counts the columns that an odd row's pixel needs as ``6'((read_column + 5'd1) >> 1)``, which
+       wraps at column 31 and asks for one column. Column 30 has already waited for the whole following row, so no
+       output changes.
+     - The addition is done in 6 bits.
+     - none can fail, since no output changes; the bench passes on both (saturation-tests-1)
+
+No other step sums in fewer bits than it needs. Release 1.5 carries both fixes in new layouts of every level.

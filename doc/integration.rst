@@ -13,16 +13,18 @@ a1a483e with the RTL frozen at commit 14279a1, and from their whole sign-off run
 and ``css_ihp`` figures are those of release 1.0 (closure-1), which closure-3 gave again. Release 1.2 changed the
 specification and the bench, not the layouts, and its ``make signoff`` (closure-4) gave the same recorded figures at
 all three levels. The ASAP7 layouts are the ones after Vt recovery and the ``css_ihp`` layout the one after the ECO.
-The speed grade ``css_asap7_1180`` has a section of its own (`Speed grade css_asap7_1180`_), and is signed off from
-release 1.2 on. Release 1.3 rebuilt all three layouts for power (closure-6 at 7c8d9cb) with the same outline, pins,
+The speed grade ``css_asap7_1180`` has a section of its own (`Speed grade css_asap7_1180`_), and was signed off in
+releases 1.2 to 1.4. Release 1.3 rebuilt all three layouts for power (closure-6 at 7c8d9cb) with the same outline, pins,
 feed points, grid and port constraints. Its figures replace the earlier ones for power, leakage, the Vt mix, the clock
 latency, the port registers' spread and IR drop, and in the grade's table; the other figures in these notes were not
-read again on the release 1.3 layouts. Release 1.4 is functional ECO 1 on those layouts, with the same outline, pins,
-placement of every released cell, grid and constraints (eco1-signoff-1). Its scan chains are in the table of Scan,
-its power is 21.10 mW for ``css_asap7``, 24.16 mW for the grade and 96.34 mW for ``css_ihp`` (0.04%, 0.04% and 0.33%
-above release 1.3), its IR drop is 0.65%, 0.78% and 0.08%, and ``make views-LEVEL_eco1`` builds its hand-off views
-from the ECO layouts and their sign-off extraction, under the release's block names. The other figures are release
-1.3's and were not read again on the ECO layouts, whose whole sign-off runs passed every check.
+read again on the release 1.3 layouts.
+
+Release 1.5 lays all three levels out anew from one RTL with the same outline, pins, feed points, grid and port
+constraints (closure-7 for ``css_ihp`` at a0eedff, closure-8 for the ASAP7 levels at 4ac5334). Its figures replace
+the earlier ones for power, leakage, the Vt mix, IR drop and the scan chains, and the grade's port skew misses its
+limit (`Speed grade css_asap7_1180`_). The other figures in these notes were not read again on the release 1.5
+layouts, whose clock latencies and spreads differ from release 1.3's, so the SoC's tree has to be balanced to the
+release 1.5 views (``make views``).
 
 Instances
 ---------
@@ -46,20 +48,19 @@ has the same ports. On IHP the triplicated registers need no SoC support, since 
      - 1.0625 GHz
      - 400 MHz
      - 0.7 V
-     - 21.1 mW each (closure-6; 28.5 mW in release 1.2)
+     - 24.6 mW each (closure-8; 21.1 mW in release 1.3)
    * - ``css_ihp``
      - 1
      - 175 MHz
      - 75 MHz
      - 1.2 V
-     - 96.0 mW (closure-6; 108.3 mW in release 1.2)
+     - 104.7 mW (closure-7; 96.0 mW in release 1.3)
 
-Release 1.3 recovers power at the same clocks, outline, pins, feed points and layers: 21.1 mW for each ``css_asap7``
-instance (63.3 mW for three, 85.5 mW in release 1.2), 24.1 mW for the grade (32.8 mW) and 96.0 mW for ``css_ihp``
-(108.3 mW) on the same workload (closure-6). What else changed for the SoC is the clock latency that the Liberty
-views give, which the clock gates and the trees behind them lengthened (`Clocks`_), and the
-leakage of each ASAP7 instance (25.53 uW for ``css_asap7`` against 23.07 uW, 44.71 uW for the grade against 46.35 uW,
-at the typical corner after Vt recovery).
+Release 1.5 draws 24.6 mW for each ``css_asap7`` instance (73.7 mW for three, 63.3 mW in release 1.3), 28.6 mW
+for the grade (24.1 mW) and 104.7 mW for ``css_ihp`` (96.0 mW) on the same workload (closure-8 and closure-7), more
+than release 1.3 because its synthesis leaves more registers without a clock gate. Leakage at the typical corner after
+Vt recovery is 23.27 uW for ``css_asap7`` and 31.69 uW for the grade (25.53 and 44.71 uW in release 1.3, ``make
+vt-report``, closure-8).
 
 Speed grade css_asap7_1180
 --------------------------
@@ -78,7 +79,7 @@ abstracts of the two levels in closure-3 and again in closure-6, and both passed
 pins. Every section below
 holds for the grade too, except for what the table gives.
 
-.. list-table:: What differs for the SoC, from the final layouts of release 1.3 and their whole runs (closure-6)
+.. list-table:: What differs for the SoC, from the final layouts of release 1.3 (closure-6) and, for power, leakage, Vt mix and IR drop, of release 1.5 (closure-8)
    :header-rows: 1
 
    * - Figure
@@ -109,31 +110,32 @@ holds for the grade too, except for what the table gives.
      - 88 to 116 and 51 to 66 ps
      - 108 to 128 and 60 to 74 ps
    * - Power on the workload, typical corner
-     - 21.1 mW
-     - 24.1 mW
+     - 24.6 mW
+     - 28.6 mW
    * - Leakage at the typical corner, after Vt recovery
-     - 25.53 uW
-     - 44.71 uW
+     - 23.27 uW
+     - 31.69 uW
    * - Cells by Vt, RVT / LVT / SLVT by count
-     - 88.8 / 9.5 / 1.7%
-     - 85.0 / 12.7 / 2.3%
+     - 88.7 / 9.7 / 1.6%
+     - 84.6 / 13.6 / 1.8%
    * - Static IR drop, VDD and VSS
-     - 0.65% and 0.64%
-     - 0.78% and 0.69%
+     - 0.86% and 0.72%
+     - 0.98% and 0.84%
 
 The SoC runs the colour pipeline and the encoder's input buffer at the grade's period too, since the stream ports are
 synchronous to ``clk``. The port budgets stay at 375 ps, as the specification sets them, so the block's own share of
-each port path shrinks with the cycle. Sign-off's port skew figure is 17.5 ps (21.6 ps in release 1.2; the
-specification's bound is 42.4 ps, 5% of the period). The SoC's clock tree takes the Liberty views' latency as it does
+each port path shrinks with the cycle. Sign-off's port skew figure was 17.5 ps in release 1.3 (21.6 ps in release
+1.2). On the release 1.5 layout the ``clk`` port registers spread 44.7 ps about their mean at the slow corner, over
+the specification's bound of 42.35 ps (5% of the period), with the packer's output registers the latest (closure-8),
+so the grade is not signed off in release 1.5 and ``tb/pending`` lists the miss. The SoC's clock tree takes the Liberty views' latency as it does
 for ``css_asap7``: the views are ``build/css_asap7_1180/views/css_asap7_1180_slow.lib`` and ``_fast.lib``.
 
 The grade's faster cells cost leakage. The specification bounds the Vt mix (at least 35% RVT and at most 25% SLVT
-cells) so that the leakage stays within the SoC's budget, and the grade keeps that mix, but at 44.71 uW its leakage
-is 1.75 times that of ``css_asap7`` (25.53 uW) after the same recovery. Three instances in the encoder SoC draw
-134.1 uW of leakage at the typical corner instead of 76.6 uW. Of the grade's leakage 7.32 uW is its clock tree, which
-is held to RVT and LVT cells (12.0 uW with LVT and SLVT cells in release 1.2); the Vt recovery leaves clock cells
-alone, and the tree of ``css_asap7`` is RVT and leaks 0.78 uW with its clock gates
-(``css_asap7_1180_vt_mix.rpt``, closure-6).
+cells) so that the leakage stays within the SoC's budget, and the grade keeps that mix, but at 31.69 uW its leakage
+is 1.36 times that of ``css_asap7`` (23.27 uW) after the same recovery. Three instances in the encoder SoC draw
+95.1 uW of leakage at the typical corner instead of 69.8 uW. Of the grade's leakage 6.85 uW is its clock tree, which
+is held to RVT and LVT cells; the Vt recovery leaves clock cells alone, and the tree of ``css_asap7`` is RVT and leaks
+0.75 uW with its clock gates (``make vt-report`` and ``make vt-report-css_asap7_1180``, closure-8).
 
 After a compute reset alone the block resends its committed coefficient set, and a ``COEF`` or ``CTRL`` write gets
 the ERROR response while the resend is pending (`Resets`_). At the grade's shorter ``clk`` period the resend starts
@@ -504,7 +506,7 @@ the shift mode the two clocks need no relation to each other. The lengths and in
 simulation traced through the final netlists (``make scan-flush``). ASAP7's scan flop has only an inverted output, so
 a chain with an odd number of flops inverts the data between ``scan_in`` and ``scan_out``.
 
-.. list-table:: Scan chains of the ECO layouts (``make scan-flush-LEVEL_eco1``, eco1-signoff-1)
+.. list-table:: Scan chains of the release 1.5 layouts (``make scan-flush``, closure-8)
    :header-rows: 1
 
    * - Chain
@@ -515,38 +517,38 @@ a chain with an odd number of flops inverts the data between ``scan_in`` and ``s
    * - 0
      - ``clk``
      - 1,657, inverting
-     - 1,656
-     - 1,525
+     - 1,657, inverting
+     - 1,517
    * - 1
      - ``clk``
-     - 1,659, inverting
      - 1,657, inverting
-     - 1,518
+     - 1,657, inverting
+     - 1,517
    * - 2
      - ``clk``
      - 1,657, inverting
-     - 1,660
-     - 1,515
+     - 1,657, inverting
+     - 1,517
    * - 3
      - ``clk``
-     - 1,656
-     - 1,656
-     - 1,516
+     - 1,657, inverting
+     - 1,657, inverting
+     - 1,518
    * - 4
      - ``clk``
      - 1,657, inverting
      - 1,657, inverting
-     - 1,515
+     - 1,517
    * - 5
      - ``clk``
-     - 1,656
-     - 1,656
-     - 1,516
+     - 1,657, inverting
+     - 1,657, inverting
+     - 1,517
    * - 6
      - ``clk``
      - 1,657, inverting
      - 1,657, inverting
-     - 1,516
+     - 1,518
    * - 7
      - ``hclk``
      - 605, inverting
@@ -556,7 +558,7 @@ a chain with an odd number of flops inverts the data between ``scan_in`` and ``s
 In the shift mode ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at the shift rate, 100 MHz on ASAP7
 and 25 MHz on IHP. ``test_mode`` at 1 opens every clock gate and takes ``rst_n`` past its synchronizer, so the tester
 drives the compute reset directly and times it like a data input. In functional operation the SoC ties both
-``scan_en`` and ``test_mode`` to 0. The longest chain sets the shift time of one load, 1,660 cycles or 16.6 us on
+``scan_en`` and ``test_mode`` to 0. The longest chain sets the shift time of one load, 1,657 cycles or 16.6 us on
 ASAP7 and 1,930 cycles or 77.2 us on IHP, where chain 7 holds the three copies of the fabric side's coefficient
 sets.
 
@@ -591,27 +593,27 @@ and those crossings are the feed points. The placement across the strip is free,
    * - ``css_asap7``
      - VDD
      - 2%, 14 mV
-     - 0.65%, 4.6 mV
-     - 1.35%, 9.4 mV
+     - 0.86%, 6.0 mV
+     - 1.14%, 8.0 mV
    * - ``css_asap7``
      - VSS
      - 2%, 14 mV
-     - 0.64%, 4.5 mV
-     - 1.36%, 9.5 mV
+     - 0.72%, 5.0 mV
+     - 1.28%, 9.0 mV
    * - ``css_ihp``
      - VDD
      - 3%, 36 mV
-     - 0.07%, 0.88 mV
-     - 2.93%, 35.1 mV
+     - 0.08%, 0.95 mV
+     - 2.92%, 35.1 mV
    * - ``css_ihp``
      - VSS
      - 3%, 36 mV
-     - 0.07%, 0.89 mV
+     - 0.07%, 0.88 mV
      - 2.93%, 35.1 mV
 
 The block's drops are static, at the typical corner (0.7 V and 1.2 V) in the functional mode, at the power of the
-bench's workload, from closure-6. Each ASAP7 instance draws about 30 mA (21.1 mW at 0.7 V), and the IHP instance
-about 80 mA (96.0 mW at 1.2 V).
+bench's workload, from closure-8 and closure-7. Each ASAP7 instance draws about 35 mA (24.6 mW at 0.7 V), and the
+IHP instance about 87 mA (104.7 mW at 1.2 V).
 
 Fill and density
 ----------------

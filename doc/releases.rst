@@ -598,3 +598,73 @@ passed, ``css_ihp_eco1`` with 29. ``make signoff`` did not run from a clean clon
 
 On IHP the worst setup path is the upset count's top bit, whose enable logic the new pending flag also reads. The ECO's
 record in ``runs/`` has the failed steps on the way, the figures of each check and what went unchecked.
+
+Release 1.5
+-----------
+
+Release 1.5 lays every level out anew from one RTL, which holds functional ECO 1's changes of release 1.4 and two
+sums that now carry their rounding constant (*Design review*, Chroma saturation):
+
+- A decimated chroma sample whose rounded value was 1024 came out as 0 at every level of releases 1.0 to 1.4, and the
+  luma chosen with it was wrong too: full-scale red gave Cr = 0 and Y' 0x25C for 0x10D (S1). It now saturates at
+  1023. The bench tests ``saturation`` and ``chroma_random`` fail on release 1.4's decimator and pass on this RTL
+  (saturation-tests-1).
+- The upsampler's count of the columns that an odd row's pixel needs wrapped at column 31 (S2). No output changed.
+
+The bench and its cases stay as released, and ``make bench-src`` applies ``eco/eco1_tests.patch`` and
+``eco/saturation_tests.patch`` to the copy that every level's design file names. ECO 1's scripts and configurations
+stay in the tree as they ran at commit e00faf7 and are not part of the build or CI. The locked limits now plan the
+specification's 46,000 and 29,000 cells, and ``css_ihp`` misses its size check (size-1), which ``tb/pending`` lists.
+
+The flow changed in three places to lay out this RTL, whose synthesis leaves 1,062 more register bits without a clock
+gate than release 1.3's (2,022 against 960), the engines' among them. The setup repair leaves the paths from the test
+controls alone, which sign-off holds constant in every mode. ``css_asap7`` takes the routed timing ECO that the grade
+and ``css_ihp`` take. Clock buffers join the region of their loads before the repair after the tree, since the tree
+builder had put the engines' buffers up to 130 um from their loads.
+
+``make signoff`` on a clean clone of a0eedff (closure-7) ended ``SIGNOFF OPEN`` on ``css_ihp``, with every check
+passed but the size check, and ``SIGNOFF FAIL`` on ``css_asap7`` on clock slew. After the clock buffer step (commit
+4ac5334) the two ASAP7 levels were laid out again in closure-7's build folder and judged by whole runs with
+``--record`` (closure-8), and the project's own checks ran on all three levels. ``css_ihp`` laid out at 4ac5334 from
+another clean clone gave the same database, DEF and netlist as closure-7, and a GDS that differs only in its date
+fields (ihp-rebuild-1). ``make signoff`` has not run as a whole at the final commit, and ``signoff run --release``
+has not run.
+
+.. list-table:: Release 1.5 against release 1.4 (closure-8 and closure-7 against eco1-signoff-1)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``css_asap7``
+     - ``css_asap7_1180``
+     - ``css_ihp``
+   * - Whole sign-off run
+     - ``SIGNOFF PASS``, 27 passed
+     - ``SIGNOFF OPEN``, port skew, 26 passed
+     - ``SIGNOFF OPEN``, size, 27 passed
+   * - Worst setup, release 1.4 and 1.5
+     - +10.1 and +10.1 ps
+     - +4.6 and +5.1 ps
+     - +27.9 and +497 ps
+   * - Worst hold, release 1.4 and 1.5
+     - +8.3 and +10.2 ps
+     - +10.0 and +10.0 ps
+     - +73.5 and +58.9 ps
+   * - Power on the workload
+     - 21.10 and 24.56 mW
+     - 24.16 and 28.62 mW
+     - 96.34 and 104.72 mW
+   * - Static IR drop, VDD
+     - 0.65% and 0.86%
+     - 0.78% and 0.98%
+     - 0.08% and 0.08%
+   * - Synthesized cells
+     - 54,209 and 54,034
+     - 54,373 and 54,440
+     - 76,243 and 76,279
+   * - Coverage, lines and branches
+     - 99.61% and 98.60%, 99.61% and 98.95%
+     - 99.61% and 98.60%, 99.61% and 98.95%
+     - 99.64% and 98.60%, 99.64% and 98.95%
+
+The record of these runs in ``runs/`` has the failed steps on the way and what went unchecked.

@@ -224,6 +224,15 @@ on netlists, as described above.
 Mutants
 -------
 
+On the RTL of release 1.5 the whole sign-off runs (closure-7 on ``css_ihp``, closure-8 on the ASAP7 levels) caught 28
+of 30 mutants over all modules and 19 of 20 in control logic at each level. The survivors are those listed below: on
+ASAP7 the dispatcher's wrap (``css_dispatch.sv``, line 169) and the engine's product bit (``css_engine.sv``, line
+316), on IHP the steady condition of the compute synchronizer's request filter
+(``css_sync.sv``, line 37), the clock inverted into the upsampler's row-buffer clock gate (``ihp_clock_gate.sv``,
+line 9, drawn at pin ``CLK`` of ``u_upsampler.u_clock_gate.gate`` on the net that carries the filter's name because
+it is the ``clk`` net), and among the control mutants at every level the engine's entry target load
+(``css_engine.sv``, line 163).
+
 On the RTL of release 1.3 the whole sign-off runs of closure-6 (commit 7c8d9cb) caught 28 of 30 mutants over all modules
 at all three levels, and in control logic 19 of 20 on both ASAP7 levels and 20 of 20 on IHP, as ``signoff run
 signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`` did on the same RTL at 66b5450 (CI run ci-dry-6).
@@ -282,21 +291,22 @@ The survivors, and why no output can show them:
    * - ``css_sync``, the steady condition of the request filter inverted (IHP)
      - Without upsets the level only moves three cycles sooner, which the specification leaves free. The mutant
        removes the upset filter, which only an upset injection can show.
-   * - ``css_upsampler``, the clock inverted at its clock gate (IHP)
+   * - ``css_upsampler``, the clock inverted into its row-buffer clock gate (IHP)
      - The row buffer is never read in the cycle it is written, so a write half a cycle early changes no output in a
        simulation without delays. It is a timing fault.
-   * - ``css_engine``, ``accept`` stuck at 1 as the load condition of the entry target (ASAP7)
+   * - ``css_engine``, ``accept`` stuck at 1 as the load condition of the entry target (every level)
      - The register is read only at the edge after an accepted entry, which loads it, so extra loads reach no slot
        and no output.
 
-Functional ECO 1
-----------------
+Tests added since release 1.2
+-----------------------------
 
-Functional ECO 1 changes the status crossing and, on IHP, the engine's upset flag, so its bench is the released bench
-with the patch in ``eco/`` applied to the copy in ``build/eco1/src/`` (``make eco1-src``). The design files
-``designs/LEVEL_eco1.json`` name that copy's RTL and bench. The patch adds four bench tests and three tests of the
-upset bench, which ``make upset-eco1`` runs on the patched copy. Each test covers a case of the review of the released
-RTL (*Design review*, Released RTL and functional ECO 1).
+The bench and its test cases stay as released in release 1.2. The tests added since stand as two patches in
+``eco/``: ``eco1_tests.patch``, written for functional ECO 1 (release 1.4), and ``saturation_tests.patch``, for the
+chroma saturation of release 1.5. ``make bench-src`` applies both, in that order, to a copy in ``build/bench/src/``,
+and every level's design file names that copy's bench. The first patch adds four bench tests and three tests of the
+upset bench, which ``make upset`` runs from the copy, and each covers a case of the review of the released RTL
+(*Design review*, Released RTL and functional ECO 1). The second adds two bench tests.
 
 .. list-table::
    :header-rows: 1
@@ -343,25 +353,32 @@ RTL (*Design review*, Released RTL and functional ECO 1).
        for the last 0.9 ns before the edge with the flip halfway through, or the flip lands in the edge's own time
        step after the gate's latch has closed. The copies still disagree after that edge, agree at the next, and the
        flip counts once.
+   * - ``saturation``
+     -
+     - The reset set, committed unchanged, and two-row stripes of full-scale red, full-scale blue, R = 0x3FF00 and
+       R = 0x3F000. The first three must saturate a decimated chroma at 1023 (red gives Y' 0x10D, Cb 0x171, Cr
+       0x3FF), the last must give 1023 unrounded. Each beat is held to worked values and to the reference model.
+   * - ``chroma_random``
+     -
+     - Six sets with their Cb and Cr rows drawn over all 16 bits, and a two-row and a four-row stripe of random
+       pixels with each, against the reference model. The decimated chroma must reach both 0 and 1023.
 
 The sign-off command allows the bench at most 12 runs, and the released bench has 12, so each new test is chained
 onto a related run with a comma, as in ``+test=fabric_reset,framing_hreset``. The tests of a chain run one after
-another in one simulation, each from its own power-on, and only the first may be a released test. The ECO's design
-files chain ``framing_hreset`` onto ``fabric_reset``, ``status_start`` onto ``both_resets``, ``framing_reset`` onto
-``half_written`` and ``status_sweep`` onto ``reset_sweep``.
+another in one simulation, each from its own power-on, and only the first may be a released test. The design files
+chain ``framing_hreset`` onto ``fabric_reset``, ``status_start`` onto ``both_resets``, ``framing_reset`` onto
+``half_written``, ``status_sweep`` onto ``reset_sweep``, and ``saturation`` and ``chroma_random`` onto ``cases``.
 
 ``framing_reset``, ``framing_hreset``, ``upset_reset``, ``idle`` and ``window`` fail on the release 1.3 RTL, as
-recorded in run eco1-tests-1, and pass on the patched RTL. ``status_start`` passes on both, because E3 changes only
-the specification.
-``status_sweep`` also passes on both: it checks the window of E7, which release 1.3 already met. ``make
-eco1-release-fault-LEVEL`` repeats the failing bench runs on the release RTL and passes only when the framing tests
-fail.
+recorded in run eco1-tests-1, and pass on the RTL since release 1.4. ``status_start`` passes on both, because E3
+changes only the specification. It holds ``SET_MISSING`` to the first address phase on ASAP7 and the sixth on IHP,
+one earlier than *Powell-CSS interface* (Resets) now allows, and none of its eight reset phases meets the case that
+needs the later one. ``status_sweep`` also passes on both: it checks the window of E7, which release 1.3 already met.
+``saturation`` and ``chroma_random`` fail at ``css_asap7`` and ``css_ihp`` on the decimator of release 1.4, which
+rounded in 15 bits so that a rounded 1024 wrapped to 0, and pass on the mended RTL (saturation-tests-1). ``make
+bench-saturation-fault``, part of CI, repeats them on that rounding and passes only when every run fails.
 
-In the ECO's whole sign-off runs (eco1-signoff-1) the bench passed 16 of 16 items at each level, with these tests in
-its runs, and gate-level simulation passed on the patched synthesis and the ECO's netlist. Coverage stayed at
-99.61% of lines and 98.60% of branches on ASAP7 and 99.64% and 98.60% on IHP. The mutants caught were 28 of 30 at
-each level, and among the control mutants 20 of 20 on ASAP7 and 19 of 20 on IHP. The survivors are drawn from the
-patched copy's netlist: the dispatcher's wrap (``css_dispatch.sv:169``) and a split multiplier register stuck at 0
-(``css_engine.sv:316``) on ASAP7, two of the compute synchronizer's filter (``css_sync.sv:37`` and
-``ihp_clock_gate.sv:9``) on IHP, and on IHP the control mutant of the engine's entry target load
-(``css_engine.sv:163``). The bench stays as released, so no better test was added for them.
+In the whole sign-off runs of release 1.5 (closure-7 on ``css_ihp``, closure-8 on the ASAP7 levels) the bench passed
+16 of 16 items at each level with these tests in its runs, and gate-level simulation passed on the synthesized and
+the final netlists. Coverage reached 99.61% of lines and 98.95% of branches on ASAP7 and 99.64% and 98.95% on IHP,
+up from 98.60% of branches in release 1.4, because ``saturation`` reaches the decimator's saturation arm.

@@ -97,8 +97,8 @@ the netlist a cell that no kit library holds. Each check must fail on its copy w
 Results
 -------
 
-The figures come from ``make views`` in ``make signoff`` at a1a483e (run closure-3), on the final layouts of the
-three levels with the extraction of their whole runs.
+The figures come from ``make views`` on the release 1.5 layouts, with the extraction of their whole runs (closure-8 for
+the ASAP7 levels, closure-7 for ``css_ihp``).
 
 .. list-table::
    :header-rows: 1
@@ -113,26 +113,29 @@ three levels with the extraction of their whole runs.
      - 219 and 2
      - 219 and 2
    * - Instances linked against the kit at each corner
-     - 63,857
-     - 93,915
-     - 66,561
+     - not printed, since the check failed
+     - 91,898
+     - 65,069
    * - Arcs compared at each corner: setup, hold, clock-to-output, minimum period
      - 206, 204, 352, 4
      - 206, 204, 352, 4
      - 206, 204, 352, 4
    * - Largest difference at the slow corner, share of the period
-     - 0.112% (minimum period of ``clk``)
-     - 0.067% (setup of ``haddr[0]``)
-     - 0.098% (clock-to-output of ``m_axis_tdata[19]``)
+     - 1.05% (minimum period of ``hclk``), over the 1% limit
+     - 0.104% (minimum period of ``hclk``)
+     - 0.145% (minimum period of ``clk``)
    * - Largest difference at the fast corner, share of the period
-     - 0.038% (clock-to-output of ``m_axis_tdata[1]``)
-     - 0.048% (setup of ``haddr[2]``)
-     - 0.046% (clock-to-output of ``m_axis_tdata[18]``)
+     - not checked, since the slow corner failed first
+     - 0.056% (setup of ``haddr[3]``)
+     - 0.066% (clock-to-output of ``m_axis_tdata[4]``)
 
-``make check-dropin-views`` found the grade's abstract equal to that of ``css_asap7`` in closure-3, and
-``make check-dropin-views-fault`` saw it fail on the moved pin.
+On ``css_asap7`` the slow view gives ``hclk`` a minimum period of 0.9421 ns where the design's timing gives 0.9159 ns,
+so ``make views`` fails there and the miss stands in ``tb/pending``. ``make check-dropin-views`` found the grade's
+abstract equal to that of ``css_asap7`` in closure-8, and ``make check-dropin-views-fault`` saw it fail on the moved
+pin. The figures of release 1.1 (closure-3) were 0.112%, 0.067% and 0.098% at the slow corner.
 
-``make check-views-fault`` on the IHP views failed each check as it should, in 4.7 minutes.
+``make check-views-fault`` on the IHP views failed each check as it should (closure-3, and again on the release 1.5
+views, closure-8).
 
 .. list-table::
    :header-rows: 1
