@@ -89,3 +89,4 @@ ihp-rebuild-1,4ac5334,css_ihp,GDS after two ECO rounds,-,-,-,-,-,-,76279,"clean 
 ci-dry-13,2196cb1,all levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"14 passed, 0 failed in 982 s beside two layout runs"
 closure-8,4ac5334,css_asap7,GDS after ECO and Vt recovery,0.0101,-,0.0102,-,0,10239,54034,"closure-7's build folder; whole run SIGNOFF PASS, 27 passed; 24.56 mW; leakage 23.27 uW in make vt-report"
 closure-8,4ac5334,css_asap7_1180,GDS after ECO and Vt recovery,0.0051,-,0.0100,-,0,10294,54440,"whole run SIGNOFF OPEN, 26 passed, clk port skew 44.7 ps at SS against 42.35; 28.62 mW; leakage 31.69 uW"
+ci-dry-14,c53ffd8,all levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"14 passed, 0 failed in 860 s with nothing else running"
