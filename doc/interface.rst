@@ -218,8 +218,8 @@ transfer returns the new value. A read returns the register as it stands at the 
      - ``STATUS``
      - RO
      - [0] ``COMMIT_PENDING``, [1] ``SET_MISSING`` (the compute side holds no set, see `Resets`_),
-       [2] ``COMMITTED_VALID``, set at the edge at which a commit copies the staging registers, cleared only by
-       ``hresetn``
+       [2] ``COMMITTED_VALID``, set 2 ``hclk`` cycles after the start of the ``CTRL`` write's data phase, with the
+       commit's request, so the third transfer after the write reads it; cleared only by ``hresetn``
    * - 0x010
      - ``IRQ_STATUS``
      - RW1C
