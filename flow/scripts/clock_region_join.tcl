@@ -3,9 +3,39 @@
 # whose loads all lie in one region had its buffers put in the channels and
 # the middle region's margins, up to 130 um from their loads, where their
 # wires broke the clock slew limit. Each buffer whose loads all belong to one
-# group joins it at the centre of its loads, deepest first, and detailed
-# placement then legalizes it there.
+# group joins it, deepest first, and detailed placement then legalizes it.
+#
+# A buffer goes to the centre of its loads, except the first buffer behind a
+# clock gate in the same region, which goes beside the gate. The gate is the
+# weakest driver of the tree. With that buffer at the centre of its own
+# loads, an inferred gate drove 17 to 19 um of wire on average, the packer's
+# output gate had an output slew of 72 ps at the slow corner, and the grade's
+# packer output registers came 44.7 ps after the mean clock arrival, over
+# the port skew limit of 42.35 ps.
 set block [ord::get_db_block]
+
+proc ::clock_join_gate {inst} {
+  foreach pattern $::env(CLOCK_GATE_CELLS) {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The clock gate that drives a buffer, or an empty string
+proc ::clock_buffer_gate {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [::clock_join_gate [$driver getInst]]} {
+      return [$driver getInst]
+    }
+  }
+  return ""
+}
 
 proc ::clock_buffer_loads {inst} {
   set loads {}
@@ -31,6 +61,7 @@ foreach inst [$block getInsts] {
 
 # A buffer's loads may be buffers that join in an earlier pass
 set joined 0
+set beside_gates 0
 for {set pass 0} {$pass < 8} {incr pass} {
   set progress 0
   foreach inst $buffers {
@@ -53,7 +84,13 @@ for {set pass 0} {$pass < 8} {incr pass} {
       continue
     }
     [$block findGroup [lindex $groups 0]] addInst $inst
-    $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    set gate [::clock_buffer_gate $inst]
+    if {$gate ne "" && [$gate getGroup] ne "NULL" && [[$gate getGroup] getName] eq [lindex $groups 0]} {
+      $inst setLocation {*}[$gate getLocation]
+      incr beside_gates
+    } else {
+      $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    }
     incr joined
     incr progress
   }
@@ -61,7 +98,8 @@ for {set pass 0} {$pass < 8} {incr pass} {
     break
   }
 }
-utl::info FLW 931 "$joined clock buffers joined the region of their loads, of [llength $buffers] outside any."
+utl::info FLW 931 "$joined clock buffers joined the region of their loads, of [llength $buffers] outside any,\
+  $beside_gates of them beside the clock gate that drives them."
 if {$joined > 0} {
   detailed_placement
 }
