@@ -99,6 +99,10 @@ export CLOCK_TRUNK_SPACING = 135
 export CLOCK_TAP_BUFFER = BUFx12_ASAP7_75t_R
 export CLOCK_TAP_SPAN = 80
 export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_R
+# A root buffer on the other clocks' ports where the tree builder left more
+# than one load on the port (flow/scripts/clock_port_root.tcl)
+export CLOCK_PORT_ROOT_PORTS = hclk
+export CLOCK_PORT_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
 export CLOCK_TAP_SPREAD = 20
 # Trees of RVT cells. Left to choose, the tree builder took SLVT buffers for
 # most leaves and roots, even with an RVT buffer list or library, and 959 of

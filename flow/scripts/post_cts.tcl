@@ -2,6 +2,9 @@
 # The port delays refer to the register nearest each clock's mean arrival, which
 # only exists once the tree is built, so the constraints are read again here.
 set ::clock_tree_built 1
+if {[env_var_exists_and_non_empty CLOCK_PORT_ROOT_PORTS]} {
+  source $::env(FLOW_SCRIPTS)/clock_port_root.tcl
+}
 source $::env(FLOW_SCRIPTS)/clock_region_join.tcl
 read_sdc $::env(CLOCK_TREE_SDC)
 if {[env_var_exists_and_non_empty CLOCK_TREE_DONT_USE]} {
