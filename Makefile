@@ -511,8 +511,8 @@ power-breakdown-fault:
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 6
 SIGNOFF_RUN_FLAGS ?= --record
-# css_ihp misses the size check and the grade the port skew of clk at the slow corner, which tb/pending lists
-SIGNOFF_OPEN_LEVELS := css_ihp css_asap7_1180
+# css_ihp misses the size check, which tb/pending lists
+SIGNOFF_OPEN_LEVELS := css_ihp
 SIGNOFF_LAYOUT_css_asap7 := css_asap7-vt
 SIGNOFF_LAYOUT_css_ihp := css_ihp-eco
 SIGNOFF_LAYOUT_css_asap7_1180 := css_asap7_1180-vt
