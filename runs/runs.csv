@@ -90,3 +90,10 @@ ci-dry-13,2196cb1,all levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"14 pas
 closure-8,4ac5334,css_asap7,GDS after ECO and Vt recovery,0.0101,-,0.0102,-,0,10239,54034,"closure-7's build folder; whole run SIGNOFF PASS, 27 passed; 24.56 mW; leakage 23.27 uW in make vt-report"
 closure-8,4ac5334,css_asap7_1180,GDS after ECO and Vt recovery,0.0051,-,0.0100,-,0,10294,54440,"whole run SIGNOFF OPEN, 26 passed, clk port skew 44.7 ps at SS against 42.35; 28.62 mW; leakage 31.69 uW"
 ci-dry-14,c53ffd8,all levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"14 passed, 0 failed in 860 s with nothing else running"
+clock-join-1,aeb3dd5,css_asap7,detailed route,0.0236,0,-,-,-,-,54034,"scratch build from release 1.5's placements; first buffer behind each clock gate beside its gate; flow's extraction"
+clock-join-1,aeb3dd5,css_asap7_1180,detailed route,0.0147,0,0.0081,-,-,-,54440,"same; latest clk port register 31.6 ps after the mean by own reading; ECO and Vt recovery followed with 2b50bfd's settings"
+hclk-root-1,2b50bfd,css_asap7,GDS after ECO and Vt recovery,0.0129,0,0.0101,-,-,-,54034,"scratch build; hclk root buffer; flow's report after the ECO; views check 0.135% slow and 0.041% fast; same DEF as closure-9"
+closure-9,499bbc7,css_ihp,GDS after two ECO rounds,0.4971,-,0.0589,-,0,1600649,76279,"clean clone and empty build with make signoff; whole run SIGNOFF OPEN, 27 passed, size open; DEF and netlist equal closure-7's; 104.72 mW"
+closure-9,499bbc7,css_asap7,GDS after ECO and Vt recovery,0.0101,-,0.0101,-,0,10158,54034,"whole run SIGNOFF PASS, 27 passed; clk port skew 28.2 ps at SS; 24.49 mW; views 0.135%"
+closure-9,499bbc7,css_asap7_1180,GDS after ECO and Vt recovery,0.0051,-,0.0102,-,0,10269,54440,"whole run SIGNOFF PASS, 27 passed; clk port skew 29.1 ps at SS against 42.35; 28.67 mW; own checks all passed"
+ci-dry-15,499bbc7,all levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"14 passed, 0 failed in 893 s beside make signoff (closure-9)"

@@ -1,33 +1,33 @@
 name,figure,value
 css_asap7,bench_cycles_per_pixel,3.33
-css_asap7,cell_area_um2,10239.1
+css_asap7,cell_area_um2,10158.4
 css_asap7,core_area_um2,15863.8
 css_asap7,die_area_um2,17103.8
 css_asap7,excepted_endpoints,1120
 css_asap7,exceptions,18
-css_asap7,hold_slack_ns,0.0102
+css_asap7,hold_slack_ns,0.010112
 css_asap7,max_delays_ns,10.9412
 css_asap7,period_ns,0.9412
-css_asap7,power_mw,24.561
-css_asap7,setup_slack_ns,0.010058
+css_asap7,power_mw,24.4921
+css_asap7,setup_slack_ns,0.010081
 css_asap7,synth_cells,54034
 css_asap7,timed_endpoints,49445
-css_asap7,wire_length_um,314928
+css_asap7,wire_length_um,312231
 css_asap7_1180,bench_cycles_per_pixel,3.33
-css_asap7_1180,cell_area_um2,10294.1
+css_asap7_1180,cell_area_um2,10268.7
 css_asap7_1180,core_area_um2,15863.8
 css_asap7_1180,die_area_um2,17103.8
 css_asap7_1180,excepted_endpoints,1120
 css_asap7_1180,exceptions,18
-css_asap7_1180,hold_slack_ns,0.010036
+css_asap7_1180,hold_slack_ns,0.010163
 css_asap7_1180,max_delays_ns,10.847
 css_asap7_1180,period_ns,0.847
 css_asap7_1180,pixel_rate_mpx_s,354.546
-css_asap7_1180,power_mw,28.6155
-css_asap7_1180,setup_slack_ns,0.005125
+css_asap7_1180,power_mw,28.6693
+css_asap7_1180,setup_slack_ns,0.005066
 css_asap7_1180,synth_cells,54440
 css_asap7_1180,timed_endpoints,49445
-css_asap7_1180,wire_length_um,311909
+css_asap7_1180,wire_length_um,312808
 css_asap7_1180_eco1,bench_cycles_per_pixel,3.33
 css_asap7_1180_eco1,cell_area_um2,10234.7
 css_asap7_1180_eco1,core_area_um2,15863.8
