@@ -19,12 +19,13 @@ feed points, grid and port constraints. Its figures replace the earlier ones for
 latency, the port registers' spread and IR drop, and in the grade's table; the other figures in these notes were not
 read again on the release 1.3 layouts.
 
-Release 1.5 lays all three levels out anew from one RTL with the same outline, pins, feed points, grid and port
-constraints (closure-7 for ``css_ihp`` at a0eedff, closure-8 for the ASAP7 levels at 4ac5334). Its figures replace
-the earlier ones for power, leakage, the Vt mix, IR drop and the scan chains, and the grade's port skew misses its
-limit (`Speed grade css_asap7_1180`_). The other figures in these notes were not read again on the release 1.5
-layouts, whose clock latencies and spreads differ from release 1.3's, so the SoC's tree has to be balanced to the
-release 1.5 views (``make views``).
+Release 1.5 laid all three levels out anew from one RTL with the same outline, pins, feed points, grid and port
+constraints, and release 1.6 builds the clock trees of the ASAP7 levels anew on the same netlists; ``css_ihp``'s
+layout is the same in both. ``make signoff`` on a clean clone of 499bbc7 made the release 1.6 layouts (closure-9).
+Its figures replace the earlier ones for power, leakage, the Vt mix, IR drop, the scan chains and the port
+registers' spread. The other figures in these notes were not read again on the release 1.5 or 1.6 layouts, whose
+clock latencies differ from release 1.3's, so the SoC's tree has to be balanced to the release 1.6 views (``make
+views``).
 
 Instances
 ---------
@@ -48,19 +49,19 @@ has the same ports. On IHP the triplicated registers need no SoC support, since 
      - 1.0625 GHz
      - 400 MHz
      - 0.7 V
-     - 24.6 mW each (closure-8; 21.1 mW in release 1.3)
+     - 24.5 mW each (closure-9; 21.1 mW in release 1.3)
    * - ``css_ihp``
      - 1
      - 175 MHz
      - 75 MHz
      - 1.2 V
-     - 104.7 mW (closure-7; 96.0 mW in release 1.3)
+     - 104.7 mW (closure-9; 96.0 mW in release 1.3)
 
-Release 1.5 draws 24.6 mW for each ``css_asap7`` instance (73.7 mW for three, 63.3 mW in release 1.3), 28.6 mW
-for the grade (24.1 mW) and 104.7 mW for ``css_ihp`` (96.0 mW) on the same workload (closure-8 and closure-7), more
-than release 1.3 because its synthesis leaves more registers without a clock gate. Leakage at the typical corner after
-Vt recovery is 23.27 uW for ``css_asap7`` and 31.69 uW for the grade (25.53 and 44.71 uW in release 1.3, ``make
-vt-report``, closure-8).
+Release 1.6 draws 24.5 mW for each ``css_asap7`` instance (73.5 mW for three, 63.3 mW in release 1.3), 28.7 mW
+for the grade (24.1 mW) and 104.7 mW for ``css_ihp`` (96.0 mW) on the same workload (closure-9), more than release
+1.3 because its synthesis leaves more registers without a clock gate. Leakage at the typical corner after Vt recovery
+is 23.04 uW for ``css_asap7`` and 32.03 uW for the grade (25.53 and 44.71 uW in release 1.3, ``make vt-report``,
+closure-9).
 
 Speed grade css_asap7_1180
 --------------------------
@@ -69,8 +70,8 @@ Speed grade css_asap7_1180
 three engines: at the workload's 3.33 cycles per pixel it gives 354.5 Mpixel/s, where ``css_asap7`` gives 319. It is
 built from the same RTL with the same three engines, ``hclk`` stays at 400 MHz, and it has the same registers,
 interrupts, resets, scan chains and shift rate. Its whole sign-off run of release 1.1 met timing at 847 ps but ended
-``SIGNOFF OPEN`` on a bench run that release 1.2 corrected, and in releases 1.2 and 1.3 it ended ``SIGNOFF PASS``
-(closure-4 and closure-6).
+``SIGNOFF OPEN`` on a bench run that release 1.2 corrected, in releases 1.2 and 1.3 it ended ``SIGNOFF PASS``
+(closure-4 and closure-6), and in release 1.6 again (closure-9).
 
 It is a drop-in for ``css_asap7``: the same die of 291.924 by 58.59 um, every signal pin by name, layer, side and
 position, ``VDD`` and ``VSS`` on the same M9 straps, and the same power grid, so it sits on the same bumps in the same
@@ -79,7 +80,7 @@ abstracts of the two levels in closure-3 and again in closure-6, and both passed
 pins. Every section below
 holds for the grade too, except for what the table gives.
 
-.. list-table:: What differs for the SoC, from the final layouts of release 1.3 (closure-6) and, for power, leakage, Vt mix and IR drop, of release 1.5 (closure-8)
+.. list-table:: What differs for the SoC, from the final layouts of release 1.3 (closure-6) and, for power, leakage, Vt mix and IR drop, of release 1.6 (closure-9)
    :header-rows: 1
 
    * - Figure
@@ -110,32 +111,31 @@ holds for the grade too, except for what the table gives.
      - 88 to 116 and 51 to 66 ps
      - 108 to 128 and 60 to 74 ps
    * - Power on the workload, typical corner
-     - 24.6 mW
-     - 28.6 mW
+     - 24.5 mW
+     - 28.7 mW
    * - Leakage at the typical corner, after Vt recovery
-     - 23.27 uW
-     - 31.69 uW
+     - 23.04 uW
+     - 32.03 uW
    * - Cells by Vt, RVT / LVT / SLVT by count
-     - 88.7 / 9.7 / 1.6%
-     - 84.6 / 13.6 / 1.8%
+     - 88.6 / 9.7 / 1.7%
+     - 84.5 / 13.8 / 1.7%
    * - Static IR drop, VDD and VSS
-     - 0.86% and 0.72%
-     - 0.98% and 0.84%
+     - 0.91% and 0.71%
+     - 0.99% and 0.85%
 
 The SoC runs the colour pipeline and the encoder's input buffer at the grade's period too, since the stream ports are
 synchronous to ``clk``. The port budgets stay at 375 ps, as the specification sets them, so the block's own share of
-each port path shrinks with the cycle. Sign-off's port skew figure was 17.5 ps in release 1.3 (21.6 ps in release
-1.2). On the release 1.5 layout the ``clk`` port registers spread 44.7 ps about their mean at the slow corner, over
-the specification's bound of 42.35 ps (5% of the period), with the packer's output registers the latest (closure-8),
-so the grade is not signed off in release 1.5 and ``tb/pending`` lists the miss. The SoC's clock tree takes the Liberty views' latency as it does
+each port path shrinks with the cycle. Sign-off's port skew figure, the furthest ``clk`` port register from the mean
+arrival at the slow corner, is 29.1 ps against the specification's bound of 42.35 ps (5% of the period) on the
+release 1.6 layout (closure-9). The SoC's clock tree takes the Liberty views' latency as it does
 for ``css_asap7``: the views are ``build/css_asap7_1180/views/css_asap7_1180_slow.lib`` and ``_fast.lib``.
 
 The grade's faster cells cost leakage. The specification bounds the Vt mix (at least 35% RVT and at most 25% SLVT
-cells) so that the leakage stays within the SoC's budget, and the grade keeps that mix, but at 31.69 uW its leakage
-is 1.36 times that of ``css_asap7`` (23.27 uW) after the same recovery. Three instances in the encoder SoC draw
-95.1 uW of leakage at the typical corner instead of 69.8 uW. Of the grade's leakage 6.85 uW is its clock tree, which
+cells) so that the leakage stays within the SoC's budget, and the grade keeps that mix, but at 32.03 uW its leakage
+is 1.39 times that of ``css_asap7`` (23.04 uW) after the same recovery. Three instances in the encoder SoC draw
+96.1 uW of leakage at the typical corner instead of 69.1 uW. Of the grade's leakage 6.85 uW is its clock tree, which
 is held to RVT and LVT cells; the Vt recovery leaves clock cells alone, and the tree of ``css_asap7`` is RVT and leaks
-0.75 uW with its clock gates (``make vt-report`` and ``make vt-report-css_asap7_1180``, closure-8).
+0.75 uW with its clock gates (``make vt-report`` and ``make vt-report-css_asap7_1180``, closure-9).
 
 After a compute reset alone the block resends its committed coefficient set, and a ``COEF`` or ``CTRL`` write gets
 the ERROR response while the resend is pending (`Resets`_). At the grade's shorter ``clk`` period the resend starts
@@ -291,8 +291,8 @@ the SoC's clock tree has to be balanced to the new views. On IHP the earliest ar
 clock tree path of ``clk``, are those of the reset synchronizer's output flops, which hang on the trunk ahead of the
 west tap so that the compute reset reaches the engines in time; they drive the block's internal reset, and the port
 registers arrive within the spread given next. Sign-off's port skew figure, the spread of the port registers about the
-mean, is 26.0 ps on ``css_asap7``, 17.5 ps on the grade and 63.9 ps on IHP (18.2 and 81.3 ps in release 1.2 on
-``css_asap7`` and IHP). Sign-off holds them to 5% of the period or 30 ps on ASAP7 and to 2% or 300 ps on IHP, whichever
+mean, is 28.2 ps on ``css_asap7``, 29.1 ps on the grade and 136 ps on IHP at the slow corner in release 1.6
+(closure-9). Sign-off holds them to 5% of the period or 30 ps on ASAP7 and to 2% or 300 ps on IHP, whichever
 is more, so the mean stands for every port.
 
 Port budgets
@@ -506,7 +506,7 @@ the shift mode the two clocks need no relation to each other. The lengths and in
 simulation traced through the final netlists (``make scan-flush``). ASAP7's scan flop has only an inverted output, so
 a chain with an odd number of flops inverts the data between ``scan_in`` and ``scan_out``.
 
-.. list-table:: Scan chains of the release 1.5 layouts (``make scan-flush``, closure-8)
+.. list-table:: Scan chains of the release 1.6 layouts (``make scan-flush``, closure-9)
    :header-rows: 1
 
    * - Chain
@@ -593,13 +593,13 @@ and those crossings are the feed points. The placement across the strip is free,
    * - ``css_asap7``
      - VDD
      - 2%, 14 mV
-     - 0.86%, 6.0 mV
-     - 1.14%, 8.0 mV
+     - 0.91%, 6.4 mV
+     - 1.09%, 7.6 mV
    * - ``css_asap7``
      - VSS
      - 2%, 14 mV
-     - 0.72%, 5.0 mV
-     - 1.28%, 9.0 mV
+     - 0.71%, 5.0 mV
+     - 1.29%, 9.0 mV
    * - ``css_ihp``
      - VDD
      - 3%, 36 mV
@@ -612,7 +612,7 @@ and those crossings are the feed points. The placement across the strip is free,
      - 2.93%, 35.1 mV
 
 The block's drops are static, at the typical corner (0.7 V and 1.2 V) in the functional mode, at the power of the
-bench's workload, from closure-8 and closure-7. Each ASAP7 instance draws about 35 mA (24.6 mW at 0.7 V), and the
+bench's workload, from closure-9. Each ASAP7 instance draws about 35 mA (24.5 mW at 0.7 V), and the
 IHP instance about 87 mA (104.7 mW at 1.2 V).
 
 Fill and density

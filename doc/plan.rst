@@ -964,6 +964,14 @@ held to RVT cells (``CLOCK_TREE_DONT_USE`` in the level's settings), and on the 
 the tree builder otherwise picks SLVT buffers for most leaves, which leaked 73 to 80 uW, three times the rest of a
 level. With RVT alone the grade missed by 85 ps after routing, against 22 ps with the builder's own choice.
 
+The tree builder places its buffers clear of the regions, whose groups they do not belong to. After the trees, each
+clock buffer whose loads all lie in one region joins that region at the centre of its loads, except the first buffer
+behind a clock gate in the same region, which stands beside the gate: placed at the centre of its own loads, it left
+each inferred gate, the weakest driver of the tree, on 17 to 19 um of wire, and the gated registers late. On the
+ASAP7 levels ``hclk`` then gets one root buffer (``CLOCK_PORT_ROOT_PORTS``) where the tree builder left more than one
+load on its port, so that a timing model, which takes the minimum period at the clock pin's largest transition, sees
+every branch behind the same cell (*Hand-off views*).
+
 The deeper trees make the engines' taps the latest on IHP, so the west tap takes nine delay buffers (1.17 ns). The
 compute reset leaves the reset synchronizer in the west region for every register of the die over a path of about
 5.1 ns, and launched 0.24 ns after the engine registers that take it. The synchronizer's output flops

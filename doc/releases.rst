@@ -668,3 +668,57 @@ has not run.
      - 99.64% and 98.60%, 99.64% and 98.95%
 
 The record of these runs in ``runs/`` has the failed steps on the way and what went unchecked.
+
+Release 1.6
+-----------
+
+Release 1.6 keeps release 1.5's RTL, constraints and netlists and builds the clock trees of both ASAP7 levels anew
+(*Powell-CSS design plan*, Gates that synthesis infers):
+
+- The first clock buffer behind each clock gate stands beside its gate. In release 1.5 it stood at the centre of its
+  own loads, so each inferred gate drove 17 to 19 um of wire, and the grade's packer output registers came 44.7 ps
+  after the mean clock arrival at the slow corner, over the port skew limit of 42.35 ps (tree-diag-1).
+- The ``hclk`` port of ``css_asap7`` drives one root buffer, where the tree builder had left four loads on it. The slow
+  model's ``hclk`` minimum period, which the model gives at the pin's largest transition, read 0.9421 ns against the
+  design's 0.9159 ns, over the views check's 1% (views-diag-1).
+
+``css_ihp``'s clock buffers all lie in their regions and its settings name no root buffer, so it builds release 1.5's
+layout again: the same DEF and netlist as closure-7. ``make signoff`` ran as a whole on a clean clone of 499bbc7 with
+an empty build folder (closure-9). ``signoff run --release`` has not run.
+
+.. list-table:: Release 1.6 against release 1.5 (closure-9 against closure-8)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``css_asap7``
+     - ``css_asap7_1180``
+   * - Whole sign-off run
+     - ``SIGNOFF PASS``, 27 passed, in both
+     - ``SIGNOFF OPEN`` on port skew, 26 passed; ``SIGNOFF PASS``, 27 passed
+   * - ``clk`` port registers from the mean, slow corner
+     - 30.4 and 28.2 ps (at most 47.1)
+     - 44.7 and 29.1 ps (at most 42.35)
+   * - Worst setup
+     - +10.1 and +10.1 ps
+     - +5.1 and +5.1 ps
+   * - Worst hold
+     - +10.2 and +10.1 ps
+     - +10.0 and +10.2 ps
+   * - ``clk`` spread at the slow corner (``make clock-report``)
+     - 126.3 and 124.1 ps
+     - 164 and 104.3 ps
+   * - Views check, largest difference at the slow corner
+     - 1.05% (``hclk`` minimum period) and 0.135% (``clk`` minimum period)
+     - 0.145% and 0.093%
+   * - Power on the workload
+     - 24.56 and 24.49 mW
+     - 28.62 and 28.67 mW
+   * - Static IR drop, VDD
+     - 0.86% and 0.91%
+     - 0.98% and 0.99%
+   * - Leakage after Vt recovery, typical corner
+     - 23.27 and 23.04 uW
+     - 31.69 and 32.03 uW
+
+The record of these runs in ``runs/`` has the failed runs, the diagnosis and what went unchecked.

@@ -224,14 +224,16 @@ on netlists, as described above.
 Mutants
 -------
 
-On the RTL of release 1.5 the whole sign-off runs (closure-7 on ``css_ihp``, closure-8 on the ASAP7 levels) caught 28
-of 30 mutants over all modules and 19 of 20 in control logic at each level. The survivors are those listed below: on
+On the RTL of release 1.5, which release 1.6 keeps, the whole sign-off runs of closure-9 (commit 499bbc7) caught 28
+of 30 mutants over all modules at each level, and in control logic 19 of 20 on ``css_asap7`` and ``css_ihp`` and 20
+of 20 on the grade, where sign-off proved the engine's entry target load mutant equivalent, as it proved two other
+control mutants at every level (closure-8 had left that mutant a survivor on the grade too). The survivors are those listed below: on
 ASAP7 the dispatcher's wrap (``css_dispatch.sv``, line 169) and the engine's product bit (``css_engine.sv``, line
 316), on IHP the steady condition of the compute synchronizer's request filter
 (``css_sync.sv``, line 37), the clock inverted into the upsampler's row-buffer clock gate (``ihp_clock_gate.sv``,
 line 9, drawn at pin ``CLK`` of ``u_upsampler.u_clock_gate.gate`` on the net that carries the filter's name because
-it is the ``clk`` net), and among the control mutants at every level the engine's entry target load
-(``css_engine.sv``, line 163).
+it is the ``clk`` net), and among the control mutants on ``css_asap7`` and ``css_ihp`` the engine's entry target
+load (``css_engine.sv``, line 163).
 
 On the RTL of release 1.3 the whole sign-off runs of closure-6 (commit 7c8d9cb) caught 28 of 30 mutants over all modules
 at all three levels, and in control logic 19 of 20 on both ASAP7 levels and 20 of 20 on IHP, as ``signoff run
@@ -378,7 +380,7 @@ needs the later one. ``status_sweep`` also passes on both: it checks the window 
 rounded in 15 bits so that a rounded 1024 wrapped to 0, and pass on the mended RTL (saturation-tests-1). ``make
 bench-saturation-fault``, part of CI, repeats them on that rounding and passes only when every run fails.
 
-In the whole sign-off runs of release 1.5 (closure-7 on ``css_ihp``, closure-8 on the ASAP7 levels) the bench passed
+In the whole sign-off runs of release 1.6 (closure-9) the bench passed
 16 of 16 items at each level with these tests in its runs, and gate-level simulation passed on the synthesized and
 the final netlists. Coverage reached 99.61% of lines and 98.95% of branches on ASAP7 and 99.64% and 98.95% on IHP,
 up from 98.60% of branches in release 1.4, because ``saturation`` reaches the decimator's saturation arm.

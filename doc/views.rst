@@ -97,8 +97,8 @@ the netlist a cell that no kit library holds. Each check must fail on its copy w
 Results
 -------
 
-The figures come from ``make views`` on the release 1.5 layouts, with the extraction of their whole runs (closure-8 for
-the ASAP7 levels, closure-7 for ``css_ihp``).
+The figures come from ``make views`` on the release 1.6 layouts, with the extraction of their whole runs, in
+``make signoff`` (closure-9).
 
 .. list-table::
    :header-rows: 1
@@ -113,29 +113,31 @@ the ASAP7 levels, closure-7 for ``css_ihp``).
      - 219 and 2
      - 219 and 2
    * - Instances linked against the kit at each corner
-     - not printed, since the check failed
+     - 64,797
      - 91,898
-     - 65,069
+     - 64,684
    * - Arcs compared at each corner: setup, hold, clock-to-output, minimum period
      - 206, 204, 352, 4
      - 206, 204, 352, 4
      - 206, 204, 352, 4
    * - Largest difference at the slow corner, share of the period
-     - 1.05% (minimum period of ``hclk``), over the 1% limit
+     - 0.135% (minimum period of ``clk``)
      - 0.104% (minimum period of ``hclk``)
-     - 0.145% (minimum period of ``clk``)
+     - 0.093% (clock-to-output of ``m_axis_tdata[21]``)
    * - Largest difference at the fast corner, share of the period
-     - not checked, since the slow corner failed first
+     - 0.041% (clock-to-output of ``scan_out[1]``)
      - 0.056% (setup of ``haddr[3]``)
-     - 0.066% (clock-to-output of ``m_axis_tdata[4]``)
+     - 0.059% (clock-to-output of ``m_axis_tdata[24]``)
 
-On ``css_asap7`` the slow view gives ``hclk`` a minimum period of 0.9421 ns where the design's timing gives 0.9159 ns,
-so ``make views`` fails there and the miss stands in ``tb/pending``. ``make check-dropin-views`` found the grade's
-abstract equal to that of ``css_asap7`` in closure-8, and ``make check-dropin-views-fault`` saw it fail on the moved
-pin. The figures of release 1.1 (closure-3) were 0.112%, 0.067% and 0.098% at the slow corner.
+A model gives each clock's minimum period at the largest transition of its pin, and the check reads the design at the
+constraints' transition of 0 ps. The two agree where every branch of a clock passes the port's transition through
+one cell: ``clk`` enters a trunk buffer on every level, and ``hclk`` a root buffer on the ASAP7 levels (*Powell-CSS
+design plan*, Gates that synthesis infers). ``make check-dropin-views`` found the grade's abstract equal to that of
+``css_asap7``, and ``make check-dropin-views-fault`` saw it fail on the moved pin (closure-9). The figures of release
+1.1 (closure-3) were 0.112%, 0.067% and 0.098% at the slow corner.
 
-``make check-views-fault`` on the IHP views failed each check as it should (closure-3, and again on the release 1.5
-views, closure-8).
+``make check-views-fault`` on the IHP views failed each check as it should (closure-3, and again on the release 1.6
+views, closure-9, whose lines these are).
 
 .. list-table::
    :header-rows: 1
@@ -146,9 +148,9 @@ views, closure-8).
    * - pin moved
      - ``clk: layers ['TopMetal1'] in the abstract, ['Metal3'] in the DEF``
    * - setup arc moved
-     - ``setup_rising hready hclk rise max: 2.6875 ns in the model, 2.2866 ns in the design, 3.01% of the period``
+     - ``setup_rising hready hclk rise max: 1.8349 ns in the model, 1.4346 ns in the design, 3.00% of the period``
    * - both corners loaded
-     - ``minimum_period clk clk rise min: 5.6799 ns in the model, 2.4660 ns in the design, 56.24% of the period``,
-       and the same for ``hclk``
+     - ``minimum_period clk clk rise min: 5.2177 ns in the model, 2.2615 ns in the design, 51.73% of the period``,
+       and the same for ``hclk`` (7.9308 ns against 2.9644 ns)
    * - unknown cell
-     - ``instance _07256_ of sg13g2_nand2_1_missing, which no kit library holds``
+     - ``instance _07610_ of sg13g2_inv_1_missing, which no kit library holds``
