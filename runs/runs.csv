@@ -97,3 +97,4 @@ closure-9,499bbc7,css_ihp,GDS after two ECO rounds,0.4971,-,0.0589,-,0,1600649,7
 closure-9,499bbc7,css_asap7,GDS after ECO and Vt recovery,0.0101,-,0.0101,-,0,10158,54034,"whole run SIGNOFF PASS, 27 passed; clk port skew 28.2 ps at SS; 24.49 mW; views 0.135%"
 closure-9,499bbc7,css_asap7_1180,GDS after ECO and Vt recovery,0.0051,-,0.0102,-,0,10269,54440,"whole run SIGNOFF PASS, 27 passed; clk port skew 29.1 ps at SS against 42.35; 28.67 mW; own checks all passed"
 ci-dry-15,499bbc7,all levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"14 passed, 0 failed in 893 s beside make signoff (closure-9)"
+ci-dry-16,f6951c0,all levels,bash .ci/run on a clean clone,-,-,-,-,-,-,-,"14 passed, 0 failed in about 13 minutes with nothing else running"
